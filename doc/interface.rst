@@ -1,0 +1,208 @@
+..  ===========================================================================
+..  interface.rst : Hanko-ACQ ports, registers and transfer rules
+..  ===========================================================================
+
+=====================================
+Hanko-ACQ interface specification
+=====================================
+
+1 Ports
+=======
+
+The ports of ``acq`` are listed in the following table. Every port is
+synchronous to the clock named beside it, and the clocks and resets are
+described in the design specification (Hanko-ACQ design specification,
+section 7).
+
+=======================  ===  =====  ==========  =====  =======================
+Port                     Dir  Width  Clock       Edge   Function
+=======================  ===  =====  ==========  =====  =======================
+core_clk                 in   1      --          west   core clock, 75 MHz
+axi_aclk                 in   1      --          west   AXI clock, 37.5 MHz
+ddc_clk                  in   1      --          west   DDC clock, 40 MHz
+core_rst_n               in   1      async       west   core reset, active low
+axi_aresetn              in   1      async       west   AXI reset, active low
+ddc_rst_n                in   1      async       west   DDC reset, active low
+ddc_i                    in   8      ddc_clk     north  sample, in-phase
+ddc_q                    in   8      ddc_clk     north  sample, quadrature
+ddc_valid                in   1      ddc_clk     north  sample valid
+sym_i                    out  6      core_clk    south  soft symbol, in-phase
+sym_q                    out  6      core_clk    south  soft symbol, quadrature
+sym_valid                out  1      core_clk    south  soft symbol valid
+sym_carrier_lock         out  1      core_clk    south  carrier lock flag
+sym_timing_lock          out  1      core_clk    south  timing lock flag
+s_axi_aw*, w*, b*        --   --     axi_aclk    west   AXI4-Lite write channels
+s_axi_ar*, r*            --   --     axi_aclk    west   AXI4-Lite read channels
+test_mode                in   1      static      west   test mode
+scan_en                  in   1      all         west   scan shift enable
+scan_in                  in   8      all         west   scan chain inputs
+scan_out                 out  8      all         west   scan chain outputs
+=======================  ===  =====  ==========  =====  =======================
+
+The AXI ports are ``s_axi_awaddr[11:0]``, ``s_axi_awprot[2:0]``,
+``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata[31:0]``,
+``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
+``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``,
+``s_axi_araddr[11:0]``, ``s_axi_arprot[2:0]``, ``s_axi_arvalid``,
+``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
+``s_axi_rvalid`` and ``s_axi_rready``. The protection inputs are ignored.
+
+In the ECO revision the soft-symbol ports and lock flags move to the south
+end of the east edge. Every other pin keeps its place.
+
+2 Sample input
+==============
+
+A sample is taken on each rising ``ddc_clk`` edge at which ``ddc_valid`` is
+high, from 0 to 40 Msample/s. No sample is taken while ``ddc_rst_n`` is low
+or during the two ``ddc_clk`` edges after its release, nor while the core is
+in reset. The tracking loop takes at most 8 Msample/s (section 5.1 of the
+design specification). The input budget is 10 ns of the 25 ns period.
+
+3 Soft-symbol output
+====================
+
+``sym_valid`` is high for one ``core_clk`` cycle for each soft symbol, with
+``sym_i`` and ``sym_q`` valid in that cycle. The values hold until the next
+symbol. ``sym_carrier_lock`` and ``sym_timing_lock`` are levels that change
+only at the end of a 256-symbol lock window or at a reset. All five outputs
+are low while the core is in reset. The output budget is 5.3 ns of the
+13.333 ns period (7.3 ns in the ECO revision).
+
+4 AXI4-Lite transfers
+=====================
+
+The slave follows AXI4-Lite. It takes one write and one read at a time.
+
+- ``s_axi_awready`` and ``s_axi_wready`` are high while no write is in
+  progress and neither reset is asserted. The address and the data may come
+  in either order or together. The response follows both.
+- ``s_axi_arready`` is high while no read is in progress and neither reset
+  is asserted.
+- ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high, with their payload
+  stable, until the master takes them.
+- ``s_axi_wstrb`` selects the bytes written. Bytes outside the strobes keep
+  their values.
+- Addresses are byte addresses of 32-bit words. ``s_axi_awaddr[1:0]`` and
+  ``s_axi_araddr[1:0]`` are ignored.
+- The response is OKAY, or SLVERR (``2'b10``) in the cases of section 6.
+  Read data is 0 with SLVERR.
+
+5 Registers
+===========
+
+The registers are listed in the following table. RW registers read back what
+was written, within their fields. Unused bits read 0. Writes to RO registers
+are ignored and answer OKAY.
+
+======  ========================  ====  ============  =========================
+Offset  Name                      Type  Reset         Fields
+======  ========================  ====  ============  =========================
+0x000   ID                        RO    0x41435100    ``[7:0]`` LANES
+                                        + LANES
+0x004   CTRL                      RW    0             ``[0]`` CAPTURE_EN,
+                                                      ``[1]`` SEARCH_EN,
+                                                      ``[2]`` TRACK_EN,
+                                                      ``[3]`` QPSK
+0x008   COMMAND                   WO    0             ``[0]`` SUM_RESTART,
+                                                      ``[1]`` SEED_REQUEST;
+                                                      reads 0
+0x00C   STATUS                    W1C   0             see below
+0x010   GRID_START                RW    0             ``[31:0]``
+0x014   GRID_STEP                 RW    0             ``[31:0]``
+0x018   GRID_SPAN                 RW    32            ``[5:0]``
+0x01C   METRIC_SHIFT              RW    0             ``[4:0]``
+0x020   CAPTURES                  RW    1             ``[7:0]``
+0x024   DETECT_THRESHOLD          RW    0xFFFFFFFF    ``[31:0]``, unsigned
+0x028   LOOP_GAIN                 RW    0             ``[4:0]`` CARRIER_KP,
+                                                      ``[12:8]`` CARRIER_KI,
+                                                      ``[20:16]`` CARRIER_KR,
+                                                      ``[28:24]`` TIMING_KT
+0x02C   CARRIER_LOCK_THRESHOLD    RW    0             ``[31:0]``, signed
+0x030   TIMING_LOCK_THRESHOLD     RW    0             ``[31:0]``, signed
+0x034   HOLDOFF                   RW    0             ``[15:0]``, symbols
+0x038   SOFT_SHIFT                RW    0             ``[2:0]``
+0x040   PEAK_VALUE                RO    0             ``[31:0]``
+0x044   PEAK_INFO                 RO    0             ``[4:0]`` bin,
+                                                      ``[9:8]`` phase,
+                                                      ``[16]`` detected,
+                                                      ``[17]`` seeded
+0x048   PEAK_STAMP                RO    0             ``[31:0]``
+0x04C   PEAK_FREQ                 RO    0             ``[31:0]``
+0x050   SEARCH_CYCLES             RO    0             ``[31:0]``
+0x054   SEARCH_PASSES             RO    0             ``[3:0]``
+0x058   SKIPPED_CAPTURES          RO    0             ``[15:0]``, saturating
+0x05C   SAMPLE_COUNT              RO    0             ``[31:0]``
+0x060   TRACK_FREQ                RO    0             ``[31:0]``, omega
+0x064   TRACK_RATE                RO    0             ``[31:0]``, alpha
+0x068   SEARCH_COUNT              RO    0             ``[15:0]``, wrapping
+0x400   METRIC[0..255]            RO    --            metric store word
+..0x7FC
+======  ========================  ====  ============  =========================
+
+The bits of STATUS are listed in the following table. Sticky bits are set by
+their event and cleared by writing 1. Live bits ignore writes.
+
+=====  ===============  ======  ==============================================
+Bit    Name             Kind    Set by
+=====  ===============  ======  ==============================================
+0      OVERRUN          sticky  a sample dropped by the tracking loop
+1      CAPTURE_ABORT    sticky  a fill aborted by the DDC link going down
+2      SEARCH_DISCARD   sticky  a search abandoned by the DDC link going down
+3      PEAK_DONE        sticky  a peak reported
+4      SEEDED           sticky  a seed of the tracking loop
+5      LOCK_LOST        sticky  a fall of the carrier lock flag
+8      CARRIER_LOCK     live    carrier lock flag
+9      TIMING_LOCK      live    timing lock flag
+10     SEARCH_BUSY      live    a search is running
+11     CLEAR_BUSY       live    the metric store is being cleared
+12     SEED_PENDING     live    a seed request waits for a detected peak
+=====  ===============  ======  ==============================================
+
+``PEAK_INFO.seeded`` tells whether that peak seeded the loop.
+
+6 Error responses
+=================
+
+SLVERR is returned in these cases, and the access has no other effect:
+
+- an address that the register map does not list,
+- a write to the metric window,
+- a metric window read while ``STATUS.CLEAR_BUSY`` is set,
+- a transfer that was accepted before ``core_rst_n`` was asserted and has
+  not been answered.
+
+7 Requests that meet
+====================
+
+The outcome of requests that meet on one register or resource is listed in
+the following table.
+
+==========================================  ==================================
+Case                                        Outcome
+==========================================  ==================================
+Write to GRID_*, METRIC_SHIFT or CAPTURES   Takes effect at the next search
+during a search                             start (design specification,
+                                            section 4.4)
+COMMAND.SUM_RESTART during a search         Taken at the next search start
+Write and read accepted in the same         The write is applied first, and
+``axi_aclk`` cycle, same address            the read returns the new value
+STATUS write 1 in the cycle that sets the   The bit stays set
+same bit
+Metric window read during a pass            Waits for a free cycle of the
+                                            metric store. The value is the
+                                            word before or after an update
+                                            in the same pass (order free)
+COMMAND.SEED_REQUEST and a peak in the      The peak seeds the loop
+same cycle
+Search start while a search runs            Not possible: a full bank waits
+                                            (design specification, 3.3)
+``axi_aresetn`` during a transfer           The transfer is abandoned with no
+                                            response. A write that reached
+                                            the register file stays applied
+``core_rst_n`` during a transfer            SLVERR, then ready low until the
+                                            core is out of reset
+Access in the first cycle after a reset     Accepted once ready is high,
+                                            within 4 ``axi_aclk`` cycles of
+                                            the later release
+==========================================  ==================================

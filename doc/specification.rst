@@ -1,0 +1,598 @@
+..  ===========================================================================
+..  specification.rst : Hanko-ACQ design specification
+..  ===========================================================================
+
+=====================================
+Hanko-ACQ design specification
+=====================================
+
+1 Design
+========
+
+Hanko-ACQ is the Doppler and timing acquisition and tracking block of one
+telemetry receive channel. It captures blocks of 4,096 baseband samples from
+the DDC, scores each block over a grid of up to 32 Doppler bins and 4 timing
+phases, seeds a carrier and timing tracking loop from the best cell of the
+grid, and delivers 6-bit soft symbols with lock flags to the channel decoder.
+The input is BPSK or QPSK at 4 samples per symbol and up to 2 Msymbol/s.
+
+The block is one flat hardened level, ``acq``, in sky130hd at 75 MHz. It
+holds nine SRAM macros: two capture banks of four 512 x 32 macros and one
+256 x 32 metric store. It is placed twice on the chip, once for each
+polarization.
+
+Samples enter on the north edge, cross into the core clock domain and are
+written into the fill bank. The other bank is replayed into ``LANES`` grid
+lanes at one sample a cycle. The lanes' scores go to the metric store, the
+peak search picks the best cell, and the tracking loop runs on the live
+sample stream and drives the soft-symbol outputs. Software controls the
+block through an AXI4-Lite slave. Ports, registers and their timing are
+specified in the interface specification (Hanko-ACQ interface
+specification).
+
+1.1 Parameters
+--------------
+
+The block has one sizing parameter, listed in the following table.
+
+=========  =======  ==========================================================
+Parameter  Value    Meaning
+=========  =======  ==========================================================
+LANES      4        Doppler bins scored a pass; 4 to 6 are allowed
+=========  =======  ==========================================================
+
+Three lanes are not allowed. A 32-bin search would take 11 passes (45,056
+cycles), which misses the 32,768-cycle search time and cannot keep up with a
+fill at 8 Msample/s (38,400 cycles).
+
+2 Numeric formats
+=================
+
+All arithmetic is two's complement. A right shift of a signed value (written
+``>>>``) rounds toward minus infinity. Phases and frequencies are 32-bit
+words in units of 2^-32 cycles and wrap modulo 2^32. ``sat(x, n)`` clamps
+``x`` to the signed ``n``-bit range.
+
+The formats are listed in the following table.
+
+==========================  =====================  ===========================
+Quantity                    Format                 Range
+==========================  =====================  ===========================
+Input sample I, Q           signed 8 bits          -128 to 127
+Sine and cosine             signed 9 bits          -255 to 255
+Derotated sample            signed 9 bits          -255 to 255
+Filter output               signed 12 bits         -1,302 to 1,301
+Lane power                  unsigned 22 bits       0 to 3,388,808
+Phase sum                   unsigned 32 bits       no overflow in 1,024 terms
+Metric word                 unsigned 32 bits       saturating
+NCO phase, frequency, rate  32 bits                modulo 2^32
+Timing phase                unsigned 16 bits       modulo 2^16
+Soft symbol                 signed 6 bits          -32 to 31
+==========================  =====================  ===========================
+
+2.1 Sine and cosine table
+-------------------------
+
+The table is indexed by the top 8 bits of a phase word, ``k = phase[31:24]``.
+Each entry is rounded half up:
+
+::
+
+    cos_table[k] = floor(255 * cos(2 * pi * k / 256) + 0.5)
+    sin_table[k] = floor(255 * sin(2 * pi * k / 256) + 0.5)
+
+The grid lanes and the tracking loop use the same table.
+
+2.2 Derotator
+-------------
+
+A sample ``(i, q)`` is rotated by minus the phase ``theta``, with
+``c = cos_table[theta[31:24]]`` and ``s = sin_table[theta[31:24]]``:
+
+::
+
+    di = (i * c + q * s) >>> 8
+    dq = (q * c - i * s) >>> 8
+
+2.3 Matched filter
+------------------
+
+The matched filter is a root-raised-cosine filter with a roll-off of 0.35 at
+4 samples per symbol, spanning 4 symbols in 17 taps. The taps are the
+continuous response sampled at ``t = n / 4`` symbols for ``n = -8 .. 8``,
+scaled so that the centre tap is 127, and rounded to the nearest integer:
+
+::
+
+    h = [7, -3, -16, -22, -10, 24, 70, 111, 127, 111, 70, 24, -10, -22, -16, -3, 7]
+
+The taps are symmetric, so the filter has a group delay of exactly 8
+samples. The sum of their magnitudes is 653. For a derotated input stream
+``d``, the filter output at sample ``n`` is
+
+::
+
+    y[n] = (sum over k = 0 .. 16 of h[k] * d[n - k]) >>> 7
+
+applied to I and Q alike. With ``|d| <= 255``, ``y`` lies within -1,302 to
+1,301.
+
+3 Capture
+=========
+
+3.1 Sample stream and sample counter
+------------------------------------
+
+``sample_cdc`` registers ``ddc_i`` and ``ddc_q`` on each ``ddc_clk`` edge at
+which ``ddc_valid`` is high, and passes them through an 8-entry FIFO with
+Gray-coded pointers into the core domain. The core side pops one sample a
+cycle whenever the FIFO is not empty, so a sample reaches the core 3 to 5
+core cycles after its ``ddc_clk`` edge. The FIFO cannot fill, because the
+core side is faster than the DDC side. Should it fill, the DDC side drops the
+sample.
+
+The sample counter ``smp_count`` is a 32-bit count in the core domain of the
+samples popped from the FIFO since the core reset. Each popped sample carries
+the counter's value, starting at 0. The counter stamps captures, and its low
+two bits give the timing phase of the tracking loop.
+
+3.2 Banks and packing
+---------------------
+
+Each bank holds one capture of 4,096 samples in 2,048 words. Word ``w`` of a
+capture holds samples ``2w`` and ``2w + 1``:
+
+::
+
+    word[7:0]   = I of sample 2w
+    word[15:8]  = Q of sample 2w
+    word[23:16] = I of sample 2w + 1
+    word[31:24] = Q of sample 2w + 1
+
+Word ``w`` is stored in column ``w[10:9]`` at macro address ``w[8:0]``. The
+columns of bank A are ``bank_a[0..3]`` and those of bank B
+``bank_b[0..3]``. A word is written once its second sample has arrived.
+
+3.3 Fill, swap and skipped captures
+-----------------------------------
+
+After the core reset both banks are empty and bank A is the fill bank. While
+``CTRL.CAPTURE_EN`` is set and the DDC link is up (section 7), the fill bank
+takes every sample. A capture starts only at a sample whose ``smp_count`` is
+a multiple of 4, so that the four timing phases of every capture line up with
+the sample counter. The stamp of a capture is the ``smp_count`` of its first
+sample.
+
+A full fill bank is handed to the search as soon as the search is idle and
+``CTRL.SEARCH_EN`` is set. The hand-over (swap) makes the full bank the replay
+bank and the other bank the fill bank, which starts its next capture at the
+next sample whose count is a multiple of 4. When the fill bank is full while
+the replay bank is still being searched, the fill bank holds its capture and
+samples are discarded until the swap. ``SKIPPED_CAPTURES`` counts each such
+wait once.
+
+Clearing ``CTRL.CAPTURE_EN`` stops the fill at once and discards the partial
+capture. A full bank is kept.
+
+3.4 Clock gating
+----------------
+
+Each macro column has its own clock gate in its ``capture_ram`` wrapper. The
+gates of a bank are enabled while it fills or replays, and are off while the
+bank is idle or holds a full capture that waits for the search. The enables
+are registered in ``capture_ctrl``.
+
+4 Grid search
+=============
+
+4.1 Passes
+----------
+
+A search takes ``P = ceil(SPAN / LANES)`` passes, where ``SPAN`` is the
+search's copy of ``GRID_SPAN`` (section 4.4). Pass ``k`` (from 0) scores the
+bins ``b = k * LANES + l`` for lanes ``l = 0 .. LANES - 1``. Only bins below
+``SPAN`` are scored. A lane whose bin is ``SPAN`` or more has its clock gate
+off for that pass and writes nothing.
+
+A pass replays the 4,096 samples of the replay bank in order, one a cycle, in
+4,096 cycles. The passes run back to back. A pass-start tag travels with the
+first sample, and each lane clears its NCO phase, filter delay line and
+accumulators on it, so no pass needs a flush. ``replay_bus`` registers the
+sample once for each lane along the strip, so lane ``l`` sees a sample
+``l + 1`` cycles after the bus has it.
+
+4.2 Lane function
+-----------------
+
+For bin ``b`` the lane frequency is
+
+::
+
+    freq_b = (GRID_START + b * GRID_STEP) mod 2^32
+
+using the search's copies. For sample ``n = 0 .. 4095`` of the pass:
+
+::
+
+    theta[n]  = (n * freq_b) mod 2^32
+    (di, dq)  = derotate(x[n], theta[n])                (section 2.2)
+    (yi, yq)  = filter(di, dq)[n]                        (section 2.3, d[m] = 0 for m < 0)
+    p[n]      = yi * yi + yq * yq
+    S[b][f]   = sum of p[n] over n = 0 .. 4095 with n mod 4 = f,  f = 0 .. 3
+
+The sum ``S[b][f]`` is the non-data-aided log-likelihood of timing phase
+``f`` at Doppler bin ``b``. Because the filter's group delay is 8 samples, a
+large ``S[b][f]`` means symbol centres at samples whose count is ``f``
+modulo 4. ``S`` is below 2^32 for every input.
+
+The metric of a cell is ``M[b][f] = S[b][f] >> METRIC_SHIFT``, using the
+search's copy of ``METRIC_SHIFT``.
+
+4.3 Metric store
+----------------
+
+The metric store holds the grid of the current capture and the running sum
+across captures, as listed in the following table.
+
+=============  ==========================  ===================================
+Words          Contents                    Written
+=============  ==========================  ===================================
+0 to 127       grid, ``4 * b + f``         ``M[b][f]``, for each scored bin
+128 to 255     running sum, ``128 + 4b+f`` ``R[b][f]``, for each scored bin
+=============  ==========================  ===================================
+
+For each scored cell, the running sum is updated as
+
+::
+
+    R[b][f] = M[b][f]                            for the first capture of a sum
+    R[b][f] = min(R[b][f] + M[b][f], 2^32 - 1)   otherwise
+
+Words of bins at or above ``SPAN`` are not written, so they keep older
+values. The lanes send their sums to ``search_ctrl`` through a result chain
+that shifts while the next pass runs. The store makes 12 accesses for each
+lane and pass (a grid write, and a read and write of the running sum, for
+each of four phases).
+
+After every release of the core reset, ``search_ctrl`` writes zero to all
+256 words, one a cycle. No search starts, and metric window reads answer
+SLVERR, until the clear is done (``STATUS.CLEAR_BUSY`` low).
+
+4.4 Search start and settings copies
+------------------------------------
+
+A search starts when a full bank is ready, ``CTRL.SEARCH_EN`` is set and the
+clear is done. At its start ``search_ctrl`` copies ``GRID_START``,
+``GRID_STEP``, ``GRID_SPAN``, ``METRIC_SHIFT`` and ``CAPTURES``, and takes a
+pending sum restart request. The search uses only these copies, the seed
+included, so a register write during a search takes effect at the next
+search. ``GRID_SPAN`` is used as ``SPAN = min(max(GRID_SPAN, 1), 32)`` and
+``CAPTURES`` as ``max(CAPTURES, 1)``.
+
+A new running sum starts (its first capture overwrites, section 4.3) at a
+search whose start finds any of these conditions:
+
+- it is the first search after the core reset,
+- the previous sum was completed and its peak taken (section 4.5),
+- ``COMMAND.SUM_RESTART`` was written with 1 since the previous search start,
+- the copy of ``GRID_START``, ``GRID_STEP``, ``SPAN`` or ``METRIC_SHIFT``
+  differs from the previous search's copy,
+- the DDC link went down since the previous search start (section 7.3).
+
+4.5 Peak search and detection
+-----------------------------
+
+Each completed search adds one capture to the running sum. When the sum holds
+``CAPTURES`` captures, the peak search takes the largest ``R[b][f]`` over
+``b < SPAN`` and ``f = 0 .. 3``. A tie goes to the lowest word address. The
+sum is then complete, and the next search starts a new one.
+
+The peak is reported in ``PEAK_VALUE``, ``PEAK_INFO``, ``PEAK_FREQ`` and
+``PEAK_STAMP``, and sets ``STATUS.PEAK_DONE``. ``PEAK_FREQ`` is
+``freq_b`` of the winning bin, and ``PEAK_STAMP`` is the stamp of the
+capture that completed the sum. The peak is detected when
+``R > DETECT_THRESHOLD`` (unsigned). Every peak is reported, detected or
+not.
+
+4.6 Search time
+---------------
+
+A search of ``SPAN`` bins takes at most ``4096 * P + 256`` cycles, counted
+from the first replay read of pass 0 to the cycle in which the peak is
+reported (or, for a search that does not complete a sum, in which its last
+running-sum word is written). The 256 cycles cover the lane pipeline, the
+last result chain, the last metric updates and the peak search. A 32-bin
+search with 4 lanes therefore takes at most 33,024 cycles. ``SEARCH_CYCLES``
+and ``SEARCH_PASSES`` report the last completed search.
+
+5 Tracking loop
+===============
+
+5.1 Overview
+------------
+
+The tracking loop runs on the live sample stream from ``sample_cdc`` while
+``CTRL.TRACK_EN`` is set. It holds a derotator whose NCO is driven by a
+second-order phase and frequency loop with a Doppler-rate integrator, a
+matched filter, a timing loop with a linear interpolator and a Gardner
+detector, two lock detectors and the soft-symbol quantizer. Every processed
+sample runs through the whole loop before the next is taken, so the loop is
+defined sample by sample as below.
+
+A sample that arrives fewer than 8 core cycles after the previous processed
+sample is dropped by the loop and sets ``STATUS.OVERRUN``. At 8 Msample/s
+samples arrive 9.375 cycles apart on average. A dropped sample still
+advances ``smp_count`` and still goes to the capture. While
+``CTRL.TRACK_EN`` is clear the loop holds its state and takes no sample.
+
+5.2 Loop state
+--------------
+
+The state is listed in the following table. All of it is zero after the core
+reset.
+
+============  =========  =====================================================
+State         Width      Meaning
+============  =========  =====================================================
+theta         32         carrier NCO phase
+omega         32         carrier NCO frequency, per sample
+alpha         32         Doppler rate, per sample squared
+tau           16         timing phase: ``tau[15:14]`` sample of the symbol,
+                         ``tau[13:0]`` fraction of a sample
+y1, y2, y3    2 x 12     filter outputs of the three previous samples
+strobe_prev   1          the previous processed sample was a strobe
+since         2          processed samples since the last strobe, held at 3
+z_prev        2 x 12     previous on-time value
+hold          16         seeding hold-off, in symbols
+win_c, win_t  8 each     lock window counters
+acc_c, acc_t  32 each    lock accumulators
+============  =========  =====================================================
+
+5.3 Processing of one sample
+----------------------------
+
+A processed sample ``x`` with counter value ``n`` runs through these steps
+in order. ``shl(e, K)`` is 0 for ``K = 0`` and otherwise
+``(sign-extended e) << (K - 1)`` modulo 2^32. ``sgn(v)`` is +1 for
+``v >= 0`` and -1 otherwise.
+
+1. **Derotate and filter.** ``d = derotate(x, theta)`` and ``y`` is the
+   filter output for ``d`` (section 2.3), the delay line holding the
+   derotated samples that the loop processed before.
+
+2. **Interpolate and detect timing**, if ``strobe_prev`` is set. With
+   ``mu = tau[13:0]``:
+
+   ::
+
+       z  = y1 + (((y  - y1) * mu) >>> 14)     on-time value, per rail
+       m  = y3 + (((y2 - y3) * mu) >>> 14)     mid-point value, per rail
+       et = mi * (z_prev_i - zi) + mq * (z_prev_q - zq)
+       tau = (tau + sat(et >>> TIMING_KT, 13)) mod 2^16     (no change for TIMING_KT = 0)
+       z_prev = z
+
+   The soft symbol ``sym = sat(z >>> SOFT_SHIFT, 6)`` (per rail) is sent
+   with ``sym_valid``. The timing lock detector adds
+   ``(|zi| + |zq|) - (|mi| + |mq|)`` to ``acc_t``.
+
+3. **Strobe decision.** The sample is a strobe when ``n mod 4 = tau[15:14]``
+   and ``since >= 2``. A strobe sets ``since`` to 0, and any other sample
+   increments it (held at 3).
+
+4. **Carrier detector**, at a strobe, on ``y``:
+
+   ::
+
+       BPSK: ec = sgn(yi) * yq
+       QPSK: ec = sgn(yi) * yq - sgn(yq) * yi
+
+   The carrier lock detector adds ``|yi| - |yq|`` (BPSK) or
+   ``2 * min(|yi|, |yq|) - max(|yi|, |yq|)`` (QPSK) to ``acc_c``.
+
+5. **NCO update.** With ``ec = 0`` on samples that are not strobes:
+
+   ::
+
+       alpha = alpha + shl(ec, CARRIER_KR)
+       omega = omega + alpha + shl(ec, CARRIER_KI)
+       theta = theta + omega + shl(ec, CARRIER_KP)
+
+   each using the values just computed. The next processed sample is
+   derotated with the new ``theta``.
+
+6. **Shift the filter history**: ``y3 = y2``, ``y2 = y1``, ``y1 = y``, and
+   ``strobe_prev`` takes the strobe decision of step 3.
+
+The loop therefore corrects the phase of the sample after a strobe, with the
+matched filter's group delay of 8 samples inside the loop. In core cycles,
+the carrier update of a strobe reaches the NCO at most 7 cycles after the
+strobe sample was taken, so the round trip is the group delay plus at most
+7 cycles, within the limit of the group delay plus 10. The NCO update of
+step 5 completes in one cycle at 32 bits. The timing detector and the
+interpolator are outside the carrier loop.
+
+5.4 Lock detectors and hold-off
+-------------------------------
+
+Each lock detector sums 256 symbols. ``win_c`` counts strobes and ``win_t``
+counts interpolations. When a window ends, the flag is set if the
+accumulator is above its threshold (signed), and cleared otherwise, and the
+accumulator restarts from zero:
+
+::
+
+    carrier_lock = acc_c > CARRIER_LOCK_THRESHOLD
+    timing_lock  = acc_t > TIMING_LOCK_THRESHOLD
+
+A fall of ``carrier_lock`` sets ``STATUS.LOCK_LOST`` and loads ``hold`` with
+``HOLDOFF``. ``hold`` counts down by one at each strobe and stops at zero.
+
+5.5 Seeding
+-----------
+
+A reported peak (section 4.5) seeds the loop when ``CTRL.TRACK_EN`` is set,
+the peak is detected, and either the seed request is pending
+(``COMMAND.SEED_REQUEST``) or ``carrier_lock`` is low and ``hold`` is zero.
+The seed takes effect between two processed samples:
+
+::
+
+    omega = PEAK_FREQ,  alpha = 0,  tau = f << 14   (f: the winning phase)
+    since = 3, strobe_prev = 0, z_prev = 0
+    win_c = win_t = 0, acc_c = acc_t = 0, hold = HOLDOFF
+
+``theta``, the filter delay line and the lock flags keep their values. A seed
+clears the seed request and sets ``STATUS.SEEDED``. The hold-off keeps
+automatic seeding away while a seeded loop pulls in, so that a loop which
+needs several captures to lock is not reseeded at every peak.
+
+6 Control port
+==============
+
+The AXI4-Lite slave runs on ``axi_aclk``, which is ``core_clk`` divided by 2
+and timed synchronously to it. The register file lives in the core domain
+and is reset by ``core_rst_n``. The register map and the transfer rules are
+given in the interface specification.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The clocks are listed in the following table. Clock names in the SDC equal
+the port names.
+
+==========  ===================  =============================================
+Clock       Frequency            Relation
+==========  ===================  =============================================
+core_clk    75 MHz (13.333 ns)   master
+axi_aclk    37.5 MHz (26.667 ns) ``core_clk`` divided by 2, rising with a
+                                 rising ``core_clk`` edge, within 0.3 ns
+ddc_clk     40 MHz (25.0 ns)     asynchronous to both
+==========  ===================  =============================================
+
+7.2 Resets
+----------
+
+Each domain has its own active-low reset pin. ``reset_sync`` samples the pin
+in two flops of its own domain, so the internal reset both asserts and
+releases on a clock edge of that domain, two edges after the pin. Each pin
+must be held low for at least 4 cycles of its clock, with the clock running.
+Because every internal reset changes state on its own clock edge, the
+crossings between ``core_clk`` and ``axi_aclk`` stay timed through a reset,
+and no flop of a running domain samples a register that is clearing at an
+arbitrary time.
+
+The effect of each reset alone is listed in the following table.
+
+=============  ===============================================================
+Reset          Effect
+=============  ===============================================================
+core_rst_n     Clears the register file, capture, search, metric-store
+               sequencing and tracking loop. ``sym_valid`` is low. The AXI
+               port holds its ready signals low, and a transfer accepted
+               before the assertion completes with SLVERR. The sample FIFO is
+               emptied. On release the metric store is cleared (section 4.3).
+axi_aresetn    Clears the AXI channel logic only. Settings, search and
+               tracking run on. A transfer in progress is abandoned with no
+               response. The ready signals are low while in reset.
+ddc_rst_n      Clears the DDC side of ``sample_cdc``. The core sees the DDC
+               link go down (section 7.3). No sample is taken while in reset.
+=============  ===============================================================
+
+7.3 Sample FIFO across resets
+-----------------------------
+
+Each side of the FIFO holds an "up" flag, which is low while that side is in
+reset, and the other side sees it through ``sync_2ff``. The FIFO moves
+samples only while both sides are up, and each side clears its pointer while
+the other side is down. A side that leaves reset stays down until it has
+seen the other side's acknowledgement, so a short reset cannot be missed.
+The DDC side freezes its write pointer for two ``ddc_clk`` cycles after its
+up flag falls before it clears the pointer, so the core sees the link go
+down before any pointer bit changes and never pops a stale entry.
+
+``ddc_link_up`` is the core side's view. Its fall, with the core up, has
+these effects:
+
+- the fill in progress is aborted, and the fill restarts at word 0 with the
+  next aligned sample once the link is up (``STATUS.CAPTURE_ABORT``),
+- a running search is abandoned, writes no more metric words and reports no
+  peak (``STATUS.SEARCH_DISCARD``),
+- the next search starts a new running sum, so captures taken across the gap
+  are never summed with earlier ones.
+
+A full bank waiting for the search was captured before the gap and is kept.
+
+7.4 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1 and every clock pin runs at 25 MHz (40 ns).
+
+Full scan uses mux-D scan flops in eight chains of one clock domain each:
+six of ``core_clk``, one of ``axi_aclk`` and one of ``ddc_clk``. No chain
+mixes domains, so no lockup latch is needed. ``scan_out[k]`` is the AND of
+``test_mode`` and the last flop of chain ``k``, so it is constant in
+functional mode. ``test_mode`` bypasses every reset synchronizer to its pin
+and holds the chip selects of all macros off. ``scan_en`` drives the test
+enable of every clock gate.
+
+Clock gates (``sky130_fd_sc_hd__sdlclkp`` in ``clock_gate``) stop idle lanes
+(no search, or a bin at or above ``SPAN``) and the idle capture bank. Each
+gate sits on the clock trunk at its own lane or macro column, and only
+registered enables come from ``search_ctrl`` and ``capture_ctrl``.
+
+8 Units
+=======
+
+The RTL units are listed in the following table, one module per file.
+
+=============  ===============================================================
+Unit           Function
+=============  ===============================================================
+acq            Top level, wiring only
+sample_cdc     Input registers, 8-entry Gray-pointer FIFO, sample counter
+capture_ctrl   Packing, fill and replay banks, swap, bank clock-gate enables
+capture_ram    One 512 x 32 macro, its read register and its column's gate
+replay_bus     Replay addresses, word to sample, one register stage a lane
+grid_lane      Clock gate, NCO, derotator, matched filter, power, phase sums
+search_ctrl    Settings copies, passes, lane frequencies and enables, result
+               chain, metric clear and update, peak search
+metric_ram     The 256 x 32 macro and its read register
+track_loop     Tracking loop of section 5
+axi_regs       AXI4-Lite channels, register file, status, metric window
+sincos_table   Sine and cosine table of section 2.1
+derotator      Complex rotation of section 2.2
+rrc_filter     Matched filter of section 2.3
+reset_sync     Reset synchronizer with test bypass
+sync_2ff       Two-flop synchronizer
+clock_gate     Wrapper of ``sky130_fd_sc_hd__sdlclkp``
+=============  ===============================================================
+
+9 Memories
+==========
+
+The nine macros are listed in the following table. A capture bank is never
+written and read in the same cycle, and the metric store makes at most
+``12 * LANES`` accesses a pass plus its clear and the window reads, so every
+macro uses port 0 alone. Port 1 is tied off (``csb1`` high, ``clk1`` and
+``addr1`` low).
+
+=============  =====================================  =======================
+Instances      Macro                                  Use
+=============  =====================================  =======================
+bank_a[0..3]   sky130_sram_2kbyte_1rw1r_32x512_8      capture bank A
+bank_b[0..3]   sky130_sram_2kbyte_1rw1r_32x512_8      capture bank B
+metric         sky130_sram_1kbyte_1rw1r_32x256_8      grid and running sum
+=============  =====================================  =======================
+
+The macros give read data after the falling edge of their clock. Every read
+is captured by a register beside the macro's output pins on the next rising
+edge, and nothing else loads those pins. The kit ships typical Liberty only.
+For the slow and fast corners the flow uses copies of the typical view whose
+delays and constraints are scaled by the standard cells' delay ratio between
+typical and that corner, in the pessimistic direction for each check. Every
+macro timing figure is therefore an estimate. For IR drop each active macro
+is taken as 10 mW.
