@@ -193,8 +193,9 @@ Metric window read during a pass            Waits for a free cycle of the
                                             metric store. The value is the
                                             word before or after an update
                                             in the same pass (order free)
-COMMAND.SEED_REQUEST and a peak in the      The peak seeds the loop
-same cycle
+COMMAND.SEED_REQUEST and a detected peak    Order free: the peak takes the
+in the same cycle                           request, or it stays pending for
+                                            the next detected peak
 Search start while a search runs            Not possible: a full bank waits
                                             (design specification, 3.3)
 ``axi_aresetn`` during a transfer           The transfer is abandoned with no
