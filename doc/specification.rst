@@ -368,7 +368,7 @@ in order. ``shl(e, K)`` is 0 for ``K = 0`` and otherwise
        z  = y1 + (((y  - y1) * mu) >>> 14)     on-time value, per rail
        m  = y3 + (((y2 - y3) * mu) >>> 14)     mid-point value, per rail
        et = mi * (z_prev_i - zi) + mq * (z_prev_q - zq)
-       tau = (tau + sat(et >>> TIMING_KT, 13)) mod 2^16     (no change for TIMING_KT = 0)
+       tau = (tau + sat(et >>> TIMING_KT, 13)) mod 2^16     (tau unchanged for TIMING_KT = 0)
        z_prev = z
 
    The soft symbol ``sym = sat(z >>> SOFT_SHIFT, 6)`` (per rail) is sent
@@ -424,8 +424,11 @@ accumulator restarts from zero:
     carrier_lock = acc_c > CARRIER_LOCK_THRESHOLD
     timing_lock  = acc_t > TIMING_LOCK_THRESHOLD
 
-A fall of ``carrier_lock`` sets ``STATUS.LOCK_LOST`` and loads ``hold`` with
-``HOLDOFF``. ``hold`` counts down by one at each strobe and stops at zero.
+The 256th term is included in its window. A fall of ``carrier_lock`` sets
+``STATUS.LOCK_LOST`` and loads ``hold`` with ``HOLDOFF``. ``hold`` counts
+down by one at each strobe and stops at zero. When a fall and a strobe come
+together, the reload wins. The accumulators wrap at 32 bits, which no window
+of 256 terms reaches.
 
 5.5 Seeding
 -----------
@@ -441,8 +444,12 @@ The seed takes effect between two processed samples:
     since = 3, strobe_prev = 0, z_prev = 0
     win_c = win_t = 0, acc_c = acc_t = 0, hold = HOLDOFF
 
-``theta``, the filter delay line and the lock flags keep their values. A seed
-clears the seed request and sets ``STATUS.SEEDED``. The hold-off keeps
+``theta``, the filter delay line, ``y1`` to ``y3`` and the lock flags keep
+their values. A seed clears the seed request and sets ``STATUS.SEEDED``. The
+seed condition is tested when the seed would be applied. A peak that is not
+detected, or that fails the condition, is dropped and does not wait for a
+later chance. After the core reset the filter delay line and ``since`` are
+zero, so the earliest strobe is the third processed sample. The hold-off keeps
 automatic seeding away while a seeded loop pulls in, so that a loop which
 needs several captures to lock is not reseeded at every peak.
 
