@@ -1,0 +1,2 @@
+rtl/replay_bus.sv
+tests/unit/lane/tb_replay_bus.sv
