@@ -1,0 +1,145 @@
+# ============================================================================
+# settings.tcl : layout settings of the block, by stage
+# ============================================================================
+
+# ============================================================================
+# Design and views
+# ============================================================================
+set design_top                acq
+set build_dir                 build/flow
+set report_dir                $build_dir/reports
+set thread_count              4
+
+set platform_dir              $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef                  $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef                  $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib                  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set kit_macro_dir             $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set view_dir                  build/views
+set bank_master               sky130_sram_2kbyte_1rw1r_32x512_8
+set metric_master             sky130_sram_1kbyte_1rw1r_32x256_8
+
+# The run-time views with antenna values and slow-corner timing are used
+# where synthesis has written them, else the kit's own LEF and typical
+# Liberty. The flow's Liberty copy lacks the address pins' 0.04 ns slew
+# limit, which no cell meets.
+set view_slow_suffix          _ss_100C_1v60_flow
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Utilization is the standard-cell area after scan replacement, taps
+# excluded, over the row area outside the macros, their halos and the
+# soft-blocked channels, margins and gaps. With A the cell area, u the
+# target, W the core width, S the south-east region below the band and M
+# the strip below the shorter metric macro,
+#
+#   band = (A / u - S - M) / W
+#
+# Of the heights at which the north row's top edge lands on the macro grid,
+# the one whose whole rows give the utilization nearest the target is taken. floorplan.tcl computes it and writes the figures to
+# reports/floorplan_band.rpt. A number here fixes the band once the RTL
+# is frozen; "derive" recomputes it from each netlist.
+set floor_utilization         0.46
+set floor_band_um             derive
+set floor_channel_um          20.0
+set floor_margin_um           40.0
+set floor_gap_um              60.0
+set floor_halo_um             20.0
+set floor_core_space_x_um     10.12
+set floor_core_space_y_um     10.88
+
+# SRAM columns routed best with each top edge a little above a multiple of
+# 6.9 um, so both rows are moved onto that grid.
+set floor_macro_grid_um       6.9
+set floor_macro_top_offset_um 1.2
+set floor_north_orient        R0
+set floor_south_orient        MX
+
+set floor_pin_order           flow/pin_order_base.txt
+set floor_pin_layer_h         met3
+set floor_pin_layer_v         met2
+set floor_pin_min_distance    1
+set floor_symbol_span_um      200.0
+
+set tap_master                sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance_um           14
+
+# ============================================================================
+# Power grid
+# ============================================================================
+set pdn_power_net             VDD
+set pdn_ground_net            VSS
+set pdn_rail_width_um         0.48
+set pdn_met4_width_um         1.6
+set pdn_met4_pitch_um         27.14
+set pdn_met4_offset_um        13.57
+set pdn_met5_width_um         1.6
+set pdn_met5_pitch_um         27.2
+set pdn_met5_offset_um        13.6
+set pdn_macro_halo_um         2.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+# Mux-D twin of each flop that synthesis may use. A flop master missing
+# here stops scan replacement.
+set scan_twins {
+  sky130_fd_sc_hd__dfxtp_1    sky130_fd_sc_hd__sdfxtp_1
+  sky130_fd_sc_hd__dfxtp_2    sky130_fd_sc_hd__sdfxtp_2
+  sky130_fd_sc_hd__dfxtp_4    sky130_fd_sc_hd__sdfxtp_4
+  sky130_fd_sc_hd__dfrtp_1    sky130_fd_sc_hd__sdfrtp_1
+  sky130_fd_sc_hd__dfrtp_2    sky130_fd_sc_hd__sdfrtp_2
+  sky130_fd_sc_hd__dfrtp_4    sky130_fd_sc_hd__sdfrtp_4
+  sky130_fd_sc_hd__dfstp_1    sky130_fd_sc_hd__sdfstp_1
+  sky130_fd_sc_hd__dfstp_2    sky130_fd_sc_hd__sdfstp_2
+  sky130_fd_sc_hd__dfstp_4    sky130_fd_sc_hd__sdfstp_4
+  sky130_fd_sc_hd__dfrtn_1    sky130_fd_sc_hd__sdfrtn_1
+  sky130_fd_sc_hd__dfrbp_1    sky130_fd_sc_hd__sdfrbp_1
+  sky130_fd_sc_hd__dfrbp_2    sky130_fd_sc_hd__sdfrbp_2
+  sky130_fd_sc_hd__dfsbp_1    sky130_fd_sc_hd__sdfsbp_1
+  sky130_fd_sc_hd__dfsbp_2    sky130_fd_sc_hd__sdfsbp_2
+  sky130_fd_sc_hd__dfxbp_1    sky130_fd_sc_hd__sdfxbp_1
+  sky130_fd_sc_hd__dfxbp_2    sky130_fd_sc_hd__sdfxbp_2
+  sky130_fd_sc_hd__dfbbp_1    sky130_fd_sc_hd__sdfbbp_1
+  sky130_fd_sc_hd__dfbbn_1    sky130_fd_sc_hd__sdfbbn_1
+  sky130_fd_sc_hd__dfbbn_2    sky130_fd_sc_hd__sdfbbn_2
+  sky130_fd_sc_hd__edfxtp_1   sky130_fd_sc_hd__sedfxtp_1
+  sky130_fd_sc_hd__edfxbp_1   sky130_fd_sc_hd__sedfxbp_1
+}
+set scan_flop_pattern         {sky130_fd_sc_hd__*df*}
+set scan_enable_port          scan_en
+set scan_test_port            test_mode
+set scan_in_port              scan_in
+set scan_out_port             scan_out
+set scan_out_gate             sky130_fd_sc_hd__and2_2
+
+# Chains by clock, in the order of scan_in and scan_out bits.
+set scan_chains {
+  core_clk  6
+  axi_aclk  1
+  ddc_clk   1
+}
+set scan_report               $report_dir/scan_chains.rpt
+
+# ============================================================================
+# Placement
+# ============================================================================
+set route_signal_layers       met1-met4
+set route_clock_layers        met3-met4
+set place_density             0.58
+set place_timing_driven       1
+set place_routability_driven  0
+set place_pad_conb_sites      1
+set place_dout_shift_um       10.0
+set place_gate_shift_um       50.0
+
+# ============================================================================
+# Timing
+# ============================================================================
+set timing_sdc                constraints/func.sdc
+
+# ============================================================================
+# Floorplan check
+# ============================================================================
+set check_utilization_points  1.0
