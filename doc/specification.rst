@@ -61,8 +61,8 @@ Quantity                    Format                 Range
 Input sample I, Q           signed 8 bits          -128 to 127
 Sine and cosine             signed 9 bits          -255 to 255
 Derotated sample            signed 9 bits          -255 to 255
-Filter output               signed 12 bits         -1,302 to 1,301
-Lane power                  unsigned 22 bits       0 to 3,388,808
+Filter output               signed 12 bits         -1,301 to 1,300
+Lane power                  unsigned 22 bits       0 to 3,385,202
 Phase sum                   unsigned 32 bits       no overflow in 1,024 terms
 Metric word                 unsigned 32 bits       saturating
 NCO phase, frequency, rate  32 bits                modulo 2^32

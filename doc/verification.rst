@@ -23,33 +23,48 @@ testbench has no access to signals inside the design. Each run ends with
 
 The model's generator (``model/gen_cases.py``) writes one folder a case
 under ``tests/cases/``. The files are generated and must not be edited by
-hand. Each file is read with ``$readmemh``. The files of a case are listed
-in the following table.
+hand. Each file is read with ``$readmemh`` and holds exactly the lines given
+below, with no comments. A case is a sequence of steps. Each step sends a
+stretch of the case's sample stream and checks the search that follows.
 
-==================  ==========================================================
-File                Contents
-==================  ==========================================================
-samples.hex         one sample a line, 4 hex digits, ``{I[7:0], Q[7:0]}``
-meta.hex            one 32-bit word a line, in this order: number of samples,
-                    number of symbols in ``data.hex``, number of expected
-                    soft symbols in ``expect_sym.hex``, then case-specific
-                    words listed with the case
-data.hex            one transmitted symbol a line, 1 hex digit, ``{Q, I}``
-                    bits (1 means +1)
-regs.hex            one register write a line, 11 hex digits,
-                    ``{address[11:0], data[31:0]}``, ending with address
-                    ``FFF``
-expect_metric.hex   256 lines of 8 hex digits, the metric store after the
-                    case's checked search
-expect_peak.hex     4 lines: PEAK_VALUE, PEAK_INFO with bit 17 clear,
-                    PEAK_FREQ, PEAK_STAMP
-expect_sym.hex      one soft symbol a line, 3 hex digits,
-                    ``{I[5:0], Q[5:0]}``
-expect_track.hex    2 lines: TRACK_FREQ and TRACK_RATE at the end of the
-                    expected symbols
-==================  ==========================================================
+The files of a case folder are listed in the following table.
 
-A case may leave out the files that it does not use.
+====================  ========================================================
+File                  Contents
+====================  ========================================================
+meta.hex              number of steps, number of symbols in ``data.hex``,
+                      number of soft symbols in ``expect_sym.hex``
+samples.hex           the whole input stream, one sample a line, 4 hex digits
+                      ``{I[7:0], Q[7:0]}``, in send order
+data.hex              transmitted symbols, 1 hex digit ``{Q, I}`` a line,
+                      1 meaning +1
+expect_sym.hex        expected soft symbols, 3 hex digits ``{I[5:0], Q[5:0]}``
+expect_track.hex      TRACK_FREQ and TRACK_RATE after the last sample
+====================  ========================================================
+
+The files of a step folder (``stepN``) are listed in the following table.
+
+====================  ========================================================
+File                  Contents
+====================  ========================================================
+meta.hex              first sample index, number of samples, ``ddc_valid``
+                      spacing in ``ddc_clk`` cycles, flags, expected
+                      SAMPLE_COUNT after the step's samples, expected
+                      SEARCH_COUNT after the step's search
+regs.hex              register writes before the step, 11 hex digits
+                      ``{address[11:0], data[31:0]}``, ending with ``FFF``
+mid_regs.hex          writes made once STATUS.SEARCH_BUSY is seen
+expect_metric.hex     the 256 metric store words after the step's search
+expect_peak.hex       PEAK_VALUE, PEAK_INFO with bit 17 clear, PEAK_FREQ,
+                      PEAK_STAMP
+====================  ========================================================
+
+The flag bits are: 0, a peak is reported; 1, the metric store is checked;
+2, ``mid_regs.hex`` is written; 3, the core was reset before the step; 4,
+the step's peak seeds the loop. A step's samples are sent only after the
+previous step's search is done, so the fill bank takes exactly those
+samples and the model can follow. A step folder leaves out the files that
+its flags do not use.
 
 3 Runs
 ======
@@ -78,10 +93,11 @@ track_exact   Case ``track_exact``: QPSK. The bench sends samples 0 to 4095,
 span          Cases ``span32``, ``span5`` and ``span1`` in turn on one
               signal: the metric store after each search, words of unscored
               bins unchanged, and the peak within the span.
-sum           Case ``sum``: CAPTURES = 3, saturation of the running sum, a
-              GRID_START write and COMMAND.SUM_RESTART during a search (the
-              restart is taken at the next search), and a tie on an all-zero
-              input (lowest address wins).
+sum           Case ``sum``: CAPTURES = 3, a GRID_START write and
+              COMMAND.SUM_RESTART during a search (the restart is taken at
+              the next search), a tie on an all-zero input (lowest address
+              wins), and a 12-capture sum of a full-scale carrier whose
+              saturated cells tie.
 core_reset    ``core_rst_n`` pulsed during a search and during tracking, with
               a write and a read in flight (SLVERR), ready low in reset, the
               metric window SLVERR during the clear, a search right after
