@@ -114,8 +114,8 @@ samples. The sum of their magnitudes is 653. For a derotated input stream
 
     y[n] = (sum over k = 0 .. 16 of h[k] * d[n - k]) >>> 7
 
-applied to I and Q alike. With ``|d| <= 255``, ``y`` lies within -1,302 to
-1,301.
+applied to I and Q alike. With ``|d| <= 255``, ``y`` lies within -1,301 to
+1,300.
 
 3 Capture
 =========
