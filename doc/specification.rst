@@ -584,8 +584,9 @@ clock_gate     Wrapper of ``sky130_fd_sc_hd__sdlclkp``
 The nine macros are listed in the following table. A capture bank is never
 written and read in the same cycle, and the metric store makes at most
 ``12 * LANES`` accesses a pass plus its clear and the window reads, so every
-macro uses port 0 alone. Port 1 is tied off (``csb1`` high, ``clk1`` and
-``addr1`` low).
+macro uses port 0 alone. Port 1 is disabled (``csb1`` high, ``addr1``
+low). Its clock pin takes port 0's clock, because a tied clock pin is
+reported as an unclocked register by static timing.
 
 =============  =====================================  =======================
 Instances      Macro                                  Use
