@@ -1,0 +1,131 @@
+# ============================================================================
+# Makefile : views, synthesis, equivalence, layout and sign-off of acq
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+CONFIG      := signoff/acq.toml
+SIGNOFF     := signoff
+SIGNOFF_J   := -j $(THREADS)
+
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES   := $(wildcard constraints/*.sdc)
+LANES       ?= -
+
+# ============================================================================
+# Run-time macro views
+# ============================================================================
+VIEW_DIR    := build/views
+VIEW_STAMP  := $(VIEW_DIR)/.done
+
+.PHONY: views
+views: $(VIEW_STAMP)
+
+$(VIEW_STAMP): scripts/make_macro_views.py
+	python3 scripts/make_macro_views.py --out $(VIEW_DIR)
+	touch $@
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+SYNTH_DIR   := build/synth
+NETLIST     := $(SYNTH_DIR)/acq.v
+
+.PHONY: synth synth-units
+synth: $(NETLIST) $(SYNTH_DIR)/units/cells_by_unit.txt
+
+$(NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) design.json $(VIEW_STAMP)
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(LANES) flat $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Cell count by unit, from a second build with the units kept apart. The
+# flat netlist above is the one that the layout uses.
+synth-units: $(SYNTH_DIR)/units/cells_by_unit.txt
+
+$(SYNTH_DIR)/units/cells_by_unit.txt: $(NETLIST)
+	mkdir -p $(SYNTH_DIR)/units
+	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR)/units $(LANES) units $(RTL_FILES) > $(SYNTH_DIR)/units/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/units/synth.log; exit 1; }
+	cat $@
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# The checker refuses paths through the build link and inputs in its own
+# folder, so it runs in the real folder with its inputs one level down.
+EQUIV_NETLIST ?= $(NETLIST)
+EQUIV_DIR     ?= build/equiv
+MACRO_LIBS    := sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60_flow.lib sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60_flow.lib
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST) $(NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/acq.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp $(addprefix $(VIEW_DIR)/,$(MACRO_LIBS)) $(EQUIV_DIR)/in/
+	$(SYNTH_REF) --top acq --lib $(SYNTH_LIB) $(addprefix --lib $(EQUIV_DIR)/in/,$(MACRO_LIBS)) \
+	  --findings $(EQUIV_DIR)/in/acq_ref.findings -o $(EQUIV_DIR)/in/acq_ref.v $(RTL_FILES)
+	sed -e 's#@CELL_LIB@#$(SYNTH_LIB)#' -e 's#@WALL_S@#$(EQUIV_WALL_S)#' -e 's#@THREADS@#$(THREADS)#' \
+	  $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml 2>&1 | tee eqcheck.out
+
+# ============================================================================
+# Layout
+# ============================================================================
+# flow/flow.mk holds the floorplan, placement and later stages. CI takes the
+# layout through global placement and scan stitching (stage 4_scan).
+SCAN_DEF     := build/flow/4_scan.def
+SCAN_NETLIST := build/flow/4_scan.v
+FINAL_GDS    := build/flow/6_final.gds
+
+include flow/flow.mk
+
+# Scan flush and unknown-output simulations of the netlists.
+include scripts/checks.mk
+
+# ============================================================================
+# Testbench and model
+# ============================================================================
+.PHONY: bench model-test
+bench:
+	scripts/run_bench.sh
+
+model-test:
+	python3 -m pytest model/
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The checks that need only the sources. Mutants join them once every run
+# of the testbench passes.
+CI_CHECKS   ?= lock,design,bench
+
+.PHONY: signoff signoff-early signoff-design
+signoff: $(VIEW_STAMP) $(NETLIST) $(FINAL_GDS)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J)
+	$(MAKE) checks-bad checks scan-shift-routed
+
+signoff-design: $(VIEW_STAMP)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) --only $(CI_CHECKS) --out build/signoff-design
+
+signoff-early: $(VIEW_STAMP)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) --early $(SCAN_DEF) --out build/signoff-early
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+.PHONY: ci
+ci:
+	$(MAKE) signoff-design
+	$(MAKE) model-test
+	$(MAKE) scan
+	$(MAKE) equiv EQUIV_NETLIST=$(SCAN_NETLIST)
+	$(MAKE) signoff-early
+	$(MAKE) check-floorplan-bad check-floorplan
