@@ -1,0 +1,35 @@
+# ============================================================================
+# tools.mk : tool commands and their options
+# ============================================================================
+# Every make file takes the tools from here, so that nothing else names them.
+
+THREADS        ?= 4
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH          := gatesyn
+SYNTH_SCRIPT   := tools/synth.tcl
+SYNTH_REF      := gatesyn ref
+SYNTH_LIB      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+PNR            := laypnr
+PNR_FLAGS      := -no_init -exit -threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+SIM            := poppy sim
+SIM_VERILATE   := poppy verilate
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+EQUIV          := eqcheck
+EQUIV_JOB      := tools/equiv.yaml
+EQUIV_WALL_S   := 1800
+
+export SYNTH SYNTH_REF PNR PNR_FLAGS SIM SIM_VERILATE EQUIV THREADS
