@@ -54,9 +54,10 @@ end of the east edge. Every other pin keeps its place.
 ==============
 
 A sample is taken on each rising ``ddc_clk`` edge at which ``ddc_valid`` is
-high, from 0 to 40 Msample/s. No sample is taken while ``ddc_rst_n`` is low
-or during the two ``ddc_clk`` edges after its release, nor while the core is
-in reset. The tracking loop takes at most 8 Msample/s (section 5.1 of the
+high, from 0 to 40 Msample/s. No sample is taken while the internal DDC
+reset is asserted, which follows ``ddc_rst_n`` by two ``ddc_clk`` edges at
+both ends, nor while the core is in reset. A sample in the two edges after
+the pin falls can therefore still be taken or be flushed. The tracking loop takes at most 8 Msample/s (section 5.1 of the
 design specification). The input budget is 10 ns of the 25 ns period.
 
 3 Soft-symbol output
@@ -75,7 +76,10 @@ are low while the core is in reset. The output budget is 5.3 ns of the
 The slave follows AXI4-Lite. It takes one write and one read at a time.
 
 - ``s_axi_awready`` and ``s_axi_wready`` are high while no write is in
-  progress and neither reset is asserted. The address and the data may come
+  progress and neither reset is asserted. The ready signals are registered,
+  so they fall at the first ``axi_aclk`` edge after the core's internal
+  reset asserts, and a transfer accepted in that gap is answered with
+  SLVERR. The address and the data may come
   in either order or together. The response follows both.
 - ``s_axi_arready`` is high while no read is in progress and neither reset
   is asserted.
