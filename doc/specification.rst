@@ -38,8 +38,21 @@ The block has one sizing parameter, listed in the following table.
 =========  =======  ==========================================================
 Parameter  Value    Meaning
 =========  =======  ==========================================================
-LANES      4        Doppler bins scored a pass; 4 to 6 are allowed
+LANES      5        Doppler bins scored a pass; 4 to 6 are allowed
 =========  =======  ==========================================================
+
+LANES is the value from 4 to 6 whose synthesized cell count lies nearest
+the planned 38,000 cells. The first synthesis of the complete RTL gave the
+counts in the following table, so LANES is 5, and a 32-bin search takes 7
+passes.
+
+=====  ==========  ============================
+LANES  Cells       Passes for 32 bins
+=====  ==========  ============================
+4      34,204      8
+5      38,923      7
+6      44,366      6
+=====  ==========  ============================
 
 Three lanes are not allowed. A 32-bin search would take 11 passes (45,056
 cycles), which misses the 32,768-cycle search time and cannot keep up with a
@@ -303,7 +316,7 @@ from the first replay read of pass 0 to the cycle in which the peak is
 reported (or, for a search that does not complete a sum, in which its last
 running-sum word is written). The 256 cycles cover the lane pipeline, the
 last result chain, the last metric updates and the peak search. A 32-bin
-search with 4 lanes therefore takes at most 33,024 cycles. ``SEARCH_CYCLES``
+search with 5 lanes therefore takes at most 28,928 cycles. ``SEARCH_CYCLES``
 and ``SEARCH_PASSES`` report the last completed search.
 
 5 Tracking loop

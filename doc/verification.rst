@@ -78,7 +78,7 @@ output is unknown after the core reset.
 Run           Stimulus and checks
 ============  ================================================================
 workload      Case ``workload``: BPSK at 2 Msymbol/s, 8 Msample/s continuous,
-              with Doppler offset and rate. 32-bin search, 4 lanes. Checks
+              with Doppler offset and rate. 32-bin search, 5 lanes. Checks
               the first capture's metric store and peak against the model,
               prints ``FIGURE search_cycles N`` and ``FIGURE search_passes
               N`` from SEARCH_CYCLES and SEARCH_PASSES, checks the seed,

@@ -2,7 +2,7 @@
 // acq.sv : acquisition and tracking block, top level
 // ============================================================================
 module acq #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   // Clocks and resets
   input  logic        core_clk,
