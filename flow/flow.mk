@@ -91,3 +91,111 @@ check-floorplan-bad: scripts/check_floorplan.py
 ci-flow: check-floorplan-bad
 	$(MAKE) scan
 	$(MAKE) check-floorplan
+
+# ============================================================================
+# Clock tree, routing and final database
+# ============================================================================
+FLOW_VIEWS    := $(VIEW_DIR)/.done
+FLOW_CORNERS  := flow/corners.tcl
+
+$(FLOW_DIR)/6_1_cts.odb: $(FLOW_DIR)/5_place.odb flow/cts.tcl flow/clock_tree.tcl \
+    $(FLOW_CORNERS) $(FLOW_COMMON) $(FLOW_VIEWS)
+	$(call run_stage,cts)
+
+$(FLOW_DIR)/6_2_route_global.odb: $(FLOW_DIR)/6_1_cts.odb flow/route_global.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
+	$(call run_stage,route_global)
+
+$(FLOW_DIR)/6_3_route_detail.odb: $(FLOW_DIR)/6_2_route_global.odb flow/route_detail.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
+	$(call run_stage,route_detail)
+
+# The SPEF files are written after the database, so their absence fails the
+# stage too.
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_3_route_detail.odb flow/finish.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
+	$(call run_stage,finish)
+	@for corner in slow typical fast; do test -s $(FLOW_DIR)/6_final_$$corner.spef \
+	  || { echo "layout: $(FLOW_DIR)/6_final_$$corner.spef not written"; rm -f $@; exit 1; }; done
+
+# ============================================================================
+# GDS
+# ============================================================================
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/sky130hd
+SRAM_DIR       := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACROS         := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/merge_gds.py
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "flow.mk: PYTHON_EXE is not set"; exit 1; }
+	@echo "layout: gds"
+	@$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/6_final.def --top acq \
+	  --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  $(foreach macro,$(MACROS),--lef $(VIEW_DIR)/$(macro).lef) \
+	  --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
+	  $(foreach macro,$(MACROS),--gds $(SRAM_DIR)/gds/$(macro).gds) \
+	  --out $@ > $(FLOW_LOGS)/gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(FLOW_LOGS)/gds.log
+
+# ============================================================================
+# Clock report
+# ============================================================================
+CLOCK_REPORT_RUN = $(OPENROAD) -no_splash -exit scripts/clock_report.tcl
+CLOCK_ROUTED     = CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final_slow.spef
+
+$(FLOW_DIR)/reports/clock_report.rpt: $(FLOW_DIR)/6_final.odb scripts/clock_report.tcl
+	@echo "layout: clock report"
+	@$(CLOCK_ROUTED) CLOCK_REPORT=$@.tmp $(CLOCK_REPORT_RUN) > $(FLOW_LOGS)/clock_report.log 2>&1 \
+	  || { tail -n 25 $(FLOW_LOGS)/clock_report.log; exit 1; }
+	@mv $@.tmp $@
+	@tail -n 1 $@
+
+# The check must fail on a tree that breaks a limit: here a skew limit of
+# 1 ps, far below any measured skew, and it must name that fault.
+clock-report-bad: $(FLOW_DIR)/6_final.odb scripts/clock_report.tcl
+	@mkdir -p $(FLOW_LOGS)
+	@if $(CLOCK_ROUTED) CLOCK_MAX_SKEW_NS=0.001 CLOCK_REPORT=$(FLOW_DIR)/reports/clock_report_bad.rpt \
+	    $(CLOCK_REPORT_RUN) > $(FLOW_LOGS)/clock_report_bad.log 2>&1; then \
+	  echo "clock_report passed a skew limit of 1 ps"; exit 1; fi
+	@grep -q "^fault: skew" $(FLOW_LOGS)/clock_report_bad.log \
+	  || { echo "clock_report failed without naming the skew"; tail -n 5 $(FLOW_LOGS)/clock_report_bad.log; exit 1; }
+	@echo "clock_report: bad limit failed as expected"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+HANDOFF_DIR     := $(FLOW_DIR)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_FILES   := $(HANDOFF_DIR)/acq.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/acq_$(corner).lib)
+
+$(HANDOFF_DIR)/acq.lef: $(FLOW_DIR)/6_final.odb scripts/write_views.tcl
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
+	@echo "views: lef"
+	@VIEW_KIND=lef $(PNR) $(PNR_FLAGS) scripts/write_views.tcl > $(FLOW_LOGS)/views_lef.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/views_lef.log; exit 1; }
+
+# One session for each corner
+$(HANDOFF_DIR)/acq_ss_100C_1v60.lib: CORNER_ROLE := slow
+$(HANDOFF_DIR)/acq_tt_025C_1v80.lib: CORNER_ROLE := typical
+$(HANDOFF_DIR)/acq_ff_n40C_1v95.lib: CORNER_ROLE := fast
+$(HANDOFF_DIR)/acq_%.lib: $(FLOW_DIR)/6_final.odb scripts/write_views.tcl $(FLOW_SDC_ALL)
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
+	@echo "views: lib $*"
+	@VIEW_KIND=lib VIEW_CORNER=$(CORNER_ROLE) $(PNR) $(PNR_FLAGS) scripts/write_views.tcl \
+	  > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES) $(FLOW_DIR)/6_final.gds
+	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/acq.v
+	cp $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/acq.def
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/acq.gds
+	for corner in slow typical fast; do cp $(FLOW_DIR)/6_final_$$corner.spef $(HANDOFF_DIR)/acq_$$corner.spef; done
+	mkdir -p $(HANDOFF_DIR)/sdc
+	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
+
+.PHONY: cts route_global route finish gds clock-report clock-report-bad
+cts:          $(FLOW_DIR)/6_1_cts.odb
+route_global: $(FLOW_DIR)/6_2_route_global.odb
+route:        $(FLOW_DIR)/6_3_route_detail.odb
+finish:       $(FLOW_DIR)/6_final.odb
+gds:          $(FLOW_DIR)/6_final.gds
+clock-report: $(FLOW_DIR)/reports/clock_report.rpt

@@ -143,3 +143,93 @@ set timing_sdc                constraints/func.sdc
 # Floorplan check
 # ============================================================================
 set check_utilization_points  1.0
+
+# ============================================================================
+# Corners
+# ============================================================================
+# The clock tree and later stages load both corners: setup is repaired at
+# the slow one and hold at the fast one.
+set fast_lib                  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set view_fast_suffix          _ff_n40C_1v95_flow
+set typical_lib               $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+set view_typical_suffix       _tt_025C_1v80_flow
+set rcx_dir                   $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rcx_slow                  $rcx_dir/rules.openrcx.sky130A.max.calibre
+set rcx_fast                  $rcx_dir/rules.openrcx.sky130A.min.calibre
+set rcx_typical               $rcx_dir/rules.openrcx.sky130A.nom.calibre
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# core_clk runs on a trunk of large inverters from its pin to the middle of
+# the band and splits there into taps along the centre line. The tree
+# builder adds the leaves below each tap and each clock gate. At the slow
+# corner clkinv_16 takes about half the delay of clkbuf_16 for one stage.
+set cts_trunk_inverter        sky130_fd_sc_hd__clkinv_16
+set cts_trunk_root_inverter   sky130_fd_sc_hd__clkinv_4
+set cts_trunk_taps            4
+set cts_gates_on_taps         0
+set cts_trunk_repeat_um       1200.0
+set cts_trunk_root_offset_um  8.0
+set cts_gate_pattern          *dlclkp*
+set cts_gate_master           sky130_fd_sc_hd__sdlclkp_4
+set cts_gate_reach_um         600.0
+set cts_gate_move_pattern     {g_lane*}
+set cts_feeder_inverter       sky130_fd_sc_hd__clkinv_2
+set cts_feeder_first_inverter sky130_fd_sc_hd__clkinv_8
+set cts_feeder_delay_ns       0.2
+set cts_balance_rounds        3
+set cts_gate_clone_sinks      250
+set cts_max_skew_ns           0.3
+set cts_report                $report_dir/clock_tree.rpt
+
+set repair_setup_margin_ns    0.0
+set repair_hold_margin_ns     0.15
+
+# ============================================================================
+# Global route
+# ============================================================================
+# Signals stay on met1 to met4; met5 carries only the grid. The lower
+# layers lose the most capacity to pin access and the rails.
+set grt_layer_adjustments {
+  met1  0.45
+  met2  0.35
+  met3  0.1
+  met4  0.1
+}
+set grt_congestion_report     $report_dir/congestion.rpt
+set antenna_diode             sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin      30
+set antenna_iterations        5
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+set route_detail_threads      8
+set route_drc_report          $report_dir/route_drc.rpt
+set route_antenna_report      $report_dir/route_antenna.rpt
+
+# ============================================================================
+# Finish
+# ============================================================================
+set fill_cells {
+  sky130_fd_sc_hd__fill_1
+  sky130_fd_sc_hd__fill_2
+  sky130_fd_sc_hd__fill_4
+  sky130_fd_sc_hd__fill_8
+}
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# Each Liberty view is written in a session with its own corner alone, from
+# constraints without the input drivers, which would otherwise be counted
+# into every arc.
+set handoff_sdc               constraints/func.sdc
+set handoff_dir               $build_dir/handoff
+set handoff_sdc_dir           $build_dir/handoff/sdc_views
+set handoff_corners {
+  slow     ss_100C_1v60
+  typical  tt_025C_1v80
+  fast     ff_n40C_1v95
+}

@@ -383,7 +383,6 @@ module acq_tb;
   // Pure functions called from many places are kept out of line, which
   // keeps the Verilator build of the bench short.
   function automatic logic [31:0] reset_value(input int word);
-    /*verilator no_inline_task*/
     case (word)
       0:       reset_value = 32'h4143_5100 + LANES;
       6:       reset_value = 32'd32;
@@ -395,7 +394,6 @@ module acq_tb;
 
   // Fields of the RW registers; 0 for the others
   function automatic logic [31:0] rw_mask(input int word);
-    /*verilator no_inline_task*/
     case (word)
       1:       rw_mask = 32'h0000_000F;
       4:       rw_mask = 32'hFFFF_FFFF;
@@ -414,12 +412,10 @@ module acq_tb;
   endfunction
 
   function automatic logic mapped(input int word);
-    /*verilator no_inline_task*/
     mapped = (word < REG_WORDS) && (word != 15);
   endfunction
 
   function automatic string reg_name(input logic [11:0] address);
-    /*verilator no_inline_task*/
     case (address[11:2])
       0:       reg_name = "ID";
       1:       reg_name = "CTRL";
@@ -718,7 +714,6 @@ module acq_tb;
   // Search results
   // --------------------------------------------------------------------------
   function automatic int clamp_span(input logic [31:0] raw);
-    /*verilator no_inline_task*/
     int span;
     span = raw[5:0];
     if (span < 1) span = 1;
@@ -1393,7 +1388,6 @@ module acq_tb;
 
   // The data bit is 1 for +1; rotation k turns the constellation by k * 90 degrees
   function automatic logic decision_matches(input logic [11:0] symbol, input logic [1:0] data, input int rotation, input logic qpsk);
-    /*verilator no_inline_task*/
     logic bit_i;
     logic bit_q;
     logic [1:0] turned;
