@@ -177,8 +177,13 @@ set cts_gate_reach_um         600.0
 set cts_gate_move_pattern     {g_lane*}
 set cts_feeder_inverter       sky130_fd_sc_hd__clkinv_2
 set cts_feeder_first_inverter sky130_fd_sc_hd__clkinv_8
-set cts_feeder_delay_ns       0.2
-set cts_balance_rounds        3
+set cts_feed_delay_cell       sky130_fd_sc_hd__clkdlybuf4s15_1
+set cts_feed_delays           2
+set cts_feed_first_ns         0.12
+set cts_feed_spur_ns_per_mm   0.35
+set cts_feed_stage_ns         0.08
+set cts_feed_delay_ns         0.55
+set cts_balance_rounds        4
 set cts_gate_clone_sinks      250
 set cts_max_skew_ns           0.3
 set cts_report                $report_dir/clock_tree.rpt
