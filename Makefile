@@ -104,8 +104,8 @@ model-test:
 # Sign-off
 # ============================================================================
 # The checks that need only the sources. Mutants join them once every run
-# of the testbench passes.
-CI_CHECKS   ?= lock,design,bench
+# of the testbench passes, as they do now.
+CI_CHECKS   ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff signoff-early signoff-design
 signoff: $(VIEW_STAMP) $(NETLIST) $(FINAL_GDS)

@@ -89,10 +89,14 @@ workload      Case ``workload``: BPSK at 2 Msymbol/s, 8 Msample/s continuous,
 track_exact   Case ``track_exact``: QPSK. The bench sends samples 0 to 4095,
               pauses the input until STATUS.SEEDED, then sends the rest.
               Every soft symbol, TRACK_FREQ and TRACK_RATE must equal the
-              model's.
+              model's. TIMING_KT is 2, so the timing step meets both
+              limits of its 13-bit clamp.
 span          Cases ``span32``, ``span5`` and ``span1`` in turn on one
               signal: the metric store after each search, words of unscored
-              bins unchanged, and the peak within the span.
+              bins unchanged, and the peak within the span. Two more
+              searches follow. One has GRID_START and GRID_STEP with low
+              bits set, and the other scores a carrier with METRIC_SHIFT 23,
+              so its largest word is 8 and the peak choice rests on bit 3.
 sum           Case ``sum``: CAPTURES = 3, a GRID_START write and
               COMMAND.SUM_RESTART during a search (the restart is taken at
               the next search), a tie on an all-zero input (lowest address
@@ -102,7 +106,11 @@ core_reset    ``core_rst_n`` pulsed during a search and during tracking, with
               a write and a read in flight (SLVERR), ready low in reset, the
               metric window SLVERR during the clear, a search right after
               the clear against the model, and an access in the first cycle
-              after the release.
+              after the release. A reset in the middle of a lock window of
+              positive carrier terms, followed by zeros, must leave both lock
+              flags low at the end of the next window (a sum of 0 is not
+              above a threshold of 0), and a full bank that meets a reset
+              must not be searched.
 axi_reset     ``axi_aresetn`` pulsed during a search and during tracking: the
               settings, the search result and the lock are kept, and an
               access in the first cycle after the release completes.

@@ -61,9 +61,11 @@ track_exact
     QPSK, Es/N0 15 dB, Doppler 5.71/256 cycles a sample (bin 21.71), the
     same rate, timing 2.7 samples, 12,288 samples at spacing 5. The bench
     sends samples 0 to 4095, waits for STATUS.SEEDED, then sends 4096 to
-    12287. CARRIER_LOCK_THRESHOLD 4,000, HOLDOFF 65,535, SOFT_SHIFT 2, the
-    rest as in workload. The loop does not lock before the seed, so the
-    first peak seeds between samples 4095 and 4096.
+    12287. TIMING_KT 2, CARRIER_LOCK_THRESHOLD 4,000, HOLDOFF 65,535,
+    SOFT_SHIFT 2, the rest as in workload. The loop does not lock before the
+    seed, so the first peak seeds between samples 4095 and 4096. With
+    TIMING_KT 2 the timing step sat(et >>> TIMING_KT, 13) meets both of its
+    limits.
 span
     Noise-free BPSK, Doppler 3.2/64 cycles a sample, grid GRID_START 0,
     GRID_STEP 2^26, spacing 1, TRACK_EN clear, 4,096 samples a step. Step 0
@@ -190,6 +192,7 @@ TRACK_EXACT = {
     "phase": 0.61,
     "spacing": 5,
     "registers": dict(WORKLOAD["registers"], **{
+        "LOOP_GAIN": model.loop_gain(20, 14, 3, 2),
         "CARRIER_LOCK_THRESHOLD": 4000,
         "HOLDOFF": 65535,
         "SOFT_SHIFT": 2,
@@ -329,6 +332,25 @@ def span_case():
         chunk = samples[index * 4096:(index + 1) * 4096]
         case.step(register_writes(dict(registers, GRID_SPAN=span)), chunk, 1, PEAK | METRIC)
         assert case.last_peak()["bin"] == peak_bin
+
+    # Settings with low bits set reach every bit of the lane NCOs
+    longer, _ = stimulus(settings, 4 * model.CAPTURE_SAMPLES)
+    odd = dict(registers, GRID_START=0x012345A5, GRID_STEP=(1 << 26) + 0x12345,
+               GRID_SPAN=32, METRIC_SHIFT=0)
+    case.step(register_writes(odd), longer[3 * 4096:], 1, PEAK | METRIC)
+    assert case.last_peak()["bin"] == 3
+
+    # Small words: the peak choice rests on bit 3 alone
+    small = dict(registers, GRID_START=0x25, GRID_STEP=(1 << 28) + 0x4D, GRID_SPAN=10,
+                 METRIC_SHIFT=23, DETECT_THRESHOLD=7)
+    tone = model.lane_frequencies(small["GRID_START"], small["GRID_STEP"], 8)[7]
+    carrier = model.quantize(model.carrier(model.CAPTURE_SAMPLES, tone / 2.0 ** 32, 0.0, 0.3), 70.0)
+    case.step(register_writes(small), carrier, 1, PEAK | METRIC)
+    words = case.acq.search.store.words
+    running = words[128:128 + 4 * small["GRID_SPAN"]]
+    peak = case.last_peak()
+    assert peak["value"] == 8 and peak["bin"] >= model.LANES and peak["detected"]
+    assert running.max() == 8 and (running[:4 * model.LANES] < 8).all()
     return case
 
 

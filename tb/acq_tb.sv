@@ -1189,6 +1189,8 @@ module acq_tb;
     logic        seen;
     int          symbol_mark;
     int          sent_at_release;
+    int          carrier_changes;
+    int          timing_changes;
 
     watchdog_cycles = 300000;
     load_case("core_reset");
@@ -1318,6 +1320,77 @@ module acq_tb;
     check_reset_values("after a short core reset in tracking", 1'b1);
     wait_clear_done();
     check_status(32'h0, "after the second clear");
+
+    // Lock sums across a core reset. With the loop gains at 0 a constant
+    // in-phase input gives every carrier term a positive value, and the
+    // reset comes at about 150 strobes into a window. After the reset a
+    // stream of zeros gives every term 0, so the first window sums to
+    // exactly 0, which is not above the threshold of 0.
+    driver.fill_constant(8'd100, 8'd0, 1024);
+    write_reg(REG_CTRL, TRACK_EN);
+    symbol_mark = symbols.count;
+    driver.send(0, 600, 5);
+    wait_core_cycles(40);
+    if (symbols.count - symbol_mark > 200 || symbols.count == symbol_mark) begin
+      fail($sformatf("%0d soft symbols from 600 samples, expected part of one window", symbols.count - symbol_mark));
+    end
+    core_reset_pulse(8);
+    wait_clear_done();
+    for (int k = 0; k < REG_WORDS; k++) shadow[k] = reset_value(k);
+
+    driver.fill_constant(8'd0, 8'd0, 4096);
+    write_reg(REG_CTRL, TRACK_EN);
+    symbol_mark     = symbols.count;
+    carrier_changes = symbols.carrier_changes;
+    timing_changes  = symbols.timing_changes;
+    fork
+      driver.send(0, 2200, 5);
+    join_none
+    wait (driver.busy === 1'b1);
+    while (symbols.count < symbol_mark + 259 && driver.busy === 1'b1) begin
+      @(posedge core_clk);
+    end
+    if (symbols.count < symbol_mark + 259) fail($sformatf("%0d soft symbols from zeros, expected a whole window", symbols.count - symbol_mark));
+    if (sym_carrier_lock !== 1'b0 || sym_timing_lock !== 1'b0 || symbols.carrier_changes != carrier_changes || symbols.timing_changes != timing_changes) begin
+      fail($sformatf("lock flags carrier %b timing %b after a window of zeros that followed a core reset, expected both low throughout",
+                     sym_carrier_lock, sym_timing_lock));
+    end
+
+    // The same sums of 0 are above a threshold of -1
+    write_reg(REG_CARRIER_LOCK_THRESHOLD, 32'hFFFF_FFFF);
+    write_reg(REG_TIMING_LOCK_THRESHOLD, 32'hFFFF_FFFF);
+    while (symbols.count < symbol_mark + 515 && driver.busy === 1'b1) begin
+      @(posedge core_clk);
+    end
+    if (sym_carrier_lock !== 1'b1 || sym_timing_lock !== 1'b1) begin
+      fail($sformatf("lock flags carrier %b timing %b after the second window of zeros with a threshold of -1, expected both high",
+                     sym_carrier_lock, sym_timing_lock));
+    end
+    if (symbols.carrier_rise_symbol - symbol_mark < 511 || symbols.carrier_rise_symbol - symbol_mark > 513) begin
+      fail($sformatf("carrier lock rose at symbol %0d after the reset, expected the end of the second window (512)", symbols.carrier_rise_symbol - symbol_mark));
+    end
+    if (symbols.timing_rise_symbol - symbol_mark < 511 || symbols.timing_rise_symbol - symbol_mark > 513) begin
+      fail($sformatf("timing lock rose at symbol %0d after the reset, expected the end of the second window (512)", symbols.timing_rise_symbol - symbol_mark));
+    end
+    stop_samples();
+    write_reg(REG_CTRL, 32'h0);
+    load_case_samples();
+
+    // Both banks are empty after a core reset, even one that meets a full
+    // bank waiting for SEARCH_EN
+    core_reset_pulse(8);
+    wait_clear_done();
+    write_reg(REG_CTRL, CAPTURE_EN);
+    driver.send(0, 4100, 1);
+    wait_core_cycles(100);
+    check_status(32'h0, "with a full bank and SEARCH_EN clear");
+    core_reset_pulse(8);
+    wait_clear_done();
+    write_reg(REG_CTRL, SEARCH_EN);
+    wait_core_cycles(300);
+    check_status(32'h0, "with SEARCH_EN set after a core reset that met a full bank");
+    check_reg(REG_SEARCH_COUNT, 32'h0);
+    write_reg(REG_CTRL, 32'h0);
 
     // Clean reset before step 1, whose model starts from reset
     core_reset_pulse(8);

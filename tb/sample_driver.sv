@@ -53,6 +53,14 @@ module sample_driver #(
     loaded = count;
   endtask
 
+  // One value repeated, for runs that need a known filter output
+  task automatic fill_constant(input logic [7:0] sample_i, input logic [7:0] sample_q, input int count);
+    for (int k = 0; k < DEPTH; k++) begin
+      samples[k] = (k < count) ? {1'b0, sample_i, sample_q} : 17'h10000;
+    end
+    loaded = count;
+  endtask
+
   task automatic drive_point();
     @(negedge ddc_clk);
   endtask
