@@ -103,8 +103,7 @@ model-test:
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The checks that need only the sources. Mutants join them once every run
-# of the testbench passes, as they do now.
+# The checks that need only the sources.
 CI_CHECKS   ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff signoff-early signoff-design

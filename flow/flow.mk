@@ -142,11 +142,12 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/merge_gds.py
 CLOCK_REPORT_RUN = $(OPENROAD) -no_splash -exit scripts/clock_report.tcl
 CLOCK_ROUTED     = CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final_slow.spef
 
+# A failed report is kept under its own name, so that no stale pass stands.
 $(FLOW_DIR)/reports/clock_report.rpt: $(FLOW_DIR)/6_final.odb scripts/clock_report.tcl
 	@echo "layout: clock report"
-	@$(CLOCK_ROUTED) CLOCK_REPORT=$@.tmp $(CLOCK_REPORT_RUN) > $(FLOW_LOGS)/clock_report.log 2>&1 \
-	  || { tail -n 25 $(FLOW_LOGS)/clock_report.log; exit 1; }
-	@mv $@.tmp $@
+	@rm -f $@ $(FLOW_DIR)/reports/clock_report_failed.rpt
+	@$(CLOCK_ROUTED) CLOCK_REPORT=$@ $(CLOCK_REPORT_RUN) > $(FLOW_LOGS)/clock_report.log 2>&1 \
+	  || { tail -n 25 $(FLOW_LOGS)/clock_report.log; mv -f $@ $(FLOW_DIR)/reports/clock_report_failed.rpt; exit 1; }
 	@tail -n 1 $@
 
 # The check must fail on a tree that breaks a limit: here a skew limit of

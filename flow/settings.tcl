@@ -168,26 +168,31 @@ set rcx_typical               $rcx_dir/rules.openrcx.sky130A.nom.calibre
 set cts_trunk_inverter        sky130_fd_sc_hd__clkinv_16
 set cts_trunk_root_inverter   sky130_fd_sc_hd__clkinv_4
 set cts_trunk_taps            4
-set cts_gates_on_taps         0
 set cts_trunk_repeat_um       1200.0
 set cts_trunk_root_offset_um  8.0
-set cts_gate_pattern          *dlclkp*
-set cts_gate_master           sky130_fd_sc_hd__sdlclkp_4
-set cts_gate_reach_um         600.0
-set cts_gate_move_pattern     {g_lane*}
-set cts_feeder_inverter       sky130_fd_sc_hd__clkinv_2
-set cts_feeder_first_inverter sky130_fd_sc_hd__clkinv_8
-set cts_feed_delay_cell       sky130_fd_sc_hd__clkdlybuf4s15_1
-set cts_feed_delays           2
-set cts_feed_first_ns         0.12
-set cts_feed_spur_ns_per_mm   0.35
-set cts_feed_stage_ns         0.08
-set cts_feed_delay_ns         0.55
-set cts_balance_rounds        4
-set cts_gate_clone_sinks      250
 set cts_max_skew_ns           0.3
 set cts_report                $report_dir/clock_tree.rpt
 
+# Clock gates and their copies
+set cts_gate_pattern          *dlclkp*
+set cts_gate_copy_pattern     {g_lane*}
+set cts_gate_clone_sinks      250
+
+# Gate feeds from the trunk, with the delays that the balancing foretells
+# a feed by. Each round measures the feeds it built.
+set cts_gate_reach_um         600.0
+set cts_feeder_first_inverter sky130_fd_sc_hd__clkinv_4
+set cts_feeder_inverter       sky130_fd_sc_hd__clkinv_2
+set cts_feed_delay_cell       sky130_fd_sc_hd__clkdlybuf4s15_1
+set cts_feed_delays           4
+set cts_feed_first_ns         0.12
+set cts_feed_spur_ns_per_mm   0.35
+set cts_feed_stage_ns         0.08
+set cts_feed_delay_ns         0.4
+set cts_balance_rounds        7
+set cts_polish_steps          12
+
+# Repair after the tree
 set repair_setup_margin_ns    0.0
 set repair_hold_margin_ns     0.15
 
