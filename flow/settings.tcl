@@ -190,7 +190,6 @@ set cts_feed_spur_ns_per_mm   0.35
 set cts_feed_stage_ns         0.08
 set cts_feed_delay_ns         0.4
 set cts_balance_rounds        7
-set cts_polish_steps          12
 
 # Repair after the tree
 set repair_setup_margin_ns    0.0
