@@ -72,7 +72,12 @@ proc read_constraints {} {
   }
 }
 
+# The reset pins are asynchronous inputs. As sign-off expects, they have no
+# input delay and are bounded by set_max_delay instead, so check_setup lists
+# them and the first flops of their synchronizers. Those names, and no
+# other, are accepted.
 proc check_constraints {report} {
+  global check_async_ports check_async_endpoints
   tee -variable setup_log -quiet [list check_setup -verbose]
   tee -variable open_log -quiet [list check_setup -unconstrained_endpoints -verbose]
   set file [open $report w]
@@ -80,12 +85,40 @@ proc check_constraints {report} {
   puts $file $setup_log
   puts $file $open_log
   close $file
-  set problems [regexp -all -line {^\S} "$setup_log\n$open_log"]
-  if {$problems > 0} {
+
+  set problems {}
+  set accepted {}
+  set section ""
+  foreach line [split "$setup_log\n$open_log" "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^\S} $line]} {
+      set section $line
+      if {![regexp {input ports missing set_input_delay|unconstrained endpoints} $line]} {
+        lappend problems $line
+      }
+      continue
+    }
+    set name [string trim $line]
+    set expected 0
+    if {[string match "*missing set_input_delay*" $section]} {
+      set expected [expr {$name in $check_async_ports}]
+    } else {
+      foreach pattern $check_async_endpoints {
+        if {[string match $pattern $name]} { set expected 1 }
+      }
+    }
+    if {$expected} {
+      lappend accepted $name
+    } else {
+      lappend problems "$section $name"
+    }
+  }
+
+  if {[llength $problems] > 0} {
     puts "$setup_log\n$open_log"
     error "constraints: check_setup reports problems, see $report"
   }
-  puts "constraints: check_setup clean"
+  puts "constraints: check_setup clean but for [llength $accepted] asynchronous reset entries"
 }
 
 # ============================================================================

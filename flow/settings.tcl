@@ -138,6 +138,8 @@ set place_gate_shift_um       50.0
 # Timing
 # ============================================================================
 set timing_sdc                constraints/func.sdc
+set check_async_ports         {core_rst_n axi_aresetn ddc_rst_n}
+set check_async_endpoints     {u_core_rst.stage1_q*/D u_axi_rst.stage1_q*/D u_ddc_rst.stage1_q*/D}
 
 # ============================================================================
 # Floorplan check

@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/acq.v"
-def   = "build/flow/5_place.def"
+def   = "build/flow/6_final.def"
 gds   = "build/flow/6_final.gds"
 
 # ----------------------------------------------------------------------------
