@@ -88,6 +88,16 @@ stage  = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]",
+          "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]"]
+reason = "the registers are 32-bit words, so the byte offset is ignored, and the interface ignores the protection bits"
+
+# ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
 # Scan ports in functional mode, where scan_en holds them off: 40% of the
