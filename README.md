@@ -13,12 +13,40 @@ The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, the tests in `doc/verification.rst` and the plan
 reviews in `doc/design_review.rst`.
 
+![Routed layout](runs/layout.png)
+
 ## Status
 
-The block is not signed off. The RTL, the reference model, the testbench
-and the layout flow are in place; the routed database and the whole
-sign-off run are in progress, and the open items stand in
-`signoff/pending`.
+The block is **not signed off**. The figures below come from the whole
+sign-off run `signoff run` on the routed database built from commit
+`d7e6025`'s RTL (LANES = 5) with the flow of the following commits, as
+recorded in `runs/2026-12-22_route_first.rst`. Its verdict was SIGNOFF
+FAIL only because its pending list was stale; the real open items are in
+`signoff/pending`: slew on long repair nets and 13 unbuffered ports
+(electrical), the first recorded figures (record), and core_clk skew. The
+ECO revision has not been started, and the RTL is not frozen yet.
+
+| Target | Specification | Measured | Source | Result |
+|---|---|---|---|---|
+| Core clock | 75 MHz at ss_100C_1v60, 5% OCV, 0.4 ns | setup slack +0.483 ns | sign-off slack | met |
+| Hold | fast corner, 50 ps | hold slack +0.118 ns | sign-off slack | met |
+| core_clk insertion | at most 3.5 ns | 3.403 ns | `scripts/clock_report.tcl` | met |
+| core_clk skew | at most 0.6 ns | 0.662 ns | `scripts/clock_report.tcl` | missed |
+| Port budgets, drivers, loads | 10.0 / 5.3 / 13.3 ns, buf_2, 30 fF | as specified | sign-off sdc | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 107 pins over 0.75 ns | sign-off electrical | missed |
+| Signal layers | met1 to met4 | no met5 signal wire | sign-off routing | met |
+| Static IR drop | 3% per rail, 10 mW a macro | 0.07% (estimate) | sign-off ir | met |
+| Utilization | 46% of the free rows | 45.7% | `flow/floorplan.tcl` report | met |
+| Outline | about 3:1 | 3552.6 x 1185.9 um | floorplan report | met |
+| Search passes, 32 bins | at most 8 | 7 | bench workload | met |
+| Search overhead | at most 256 cycles | 152 | bench workload | met |
+| Cells | about 38,000 | 38,923 synthesized | synthesis | met |
+| DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna | met |
+| Testbench, coverage, mutants | 90%, 26 of 30, 14 of 20 | pass, 29 of 30, 17 of 20 | sign-off | met |
+
+The IR figure rests on the SRAMs' stated 10 mW and on a grid fed over all
+its met5 pins, and every SRAM timing figure rests on typical views scaled
+to the corners, so both are estimates.
 
 ## Tools
 
