@@ -15,15 +15,18 @@ if {$trunk_master eq "NULL"} {
 set halo [expr {round($floor_halo_um * $dbu)}]
 set north_bottom {}
 set south_top    {}
+set south_east   {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   if {[$inst getOrient] eq $floor_south_orient} {
     lappend south_top [$box yMax]
+    lappend south_east [$box xMax]
   } else {
     lappend north_bottom [$box yMin]
   }
 }
+set south_east_x [expr {[tcl::mathfunc::max {*}$south_east] / double($dbu)}]
 set band_bottom [expr {[tcl::mathfunc::max {*}$south_top] + $halo}]
 set band_top    [expr {[tcl::mathfunc::min {*}$north_bottom] - $halo}]
 set trunk_y     [expr {($band_bottom + $band_top) / 2}]
@@ -45,13 +48,16 @@ set reach      [expr {$cts_trunk_repeat_um * $dbu}]
 # since only nets of even depth carry the clock upright.
 set trunk_cells {}
 set trunk_depth [dict create]
-proc trunk_stage {name x input {master ""}} {
+proc trunk_stage {name x input {master ""} {y ""}} {
   global block trunk_master trunk_y trunk_cells trunk_depth
   if {$master eq ""} {
     set master $trunk_master
   }
+  if {$y eq ""} {
+    set y $trunk_y
+  }
   set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] $trunk_y
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
   # Nets and cells are named apart, so that a SPEF node reads unambiguously.
@@ -124,6 +130,29 @@ foreach pair $level_nets {
   }
 }
 
+# South-east corner
+# track_loop fills the corner below the band, up to 0.45 mm from the
+# trunk. Its registers get a tap of their own in the corner's middle, so
+# that no leaf tree spans both the corner and the band's east end. The
+# branch leaves the trunk at the last split, ahead of the east tap's load,
+# and three stages spread over its way turn the clock upright again.
+set corner_llx [expr {round(($south_east_x + $floor_halo_um) * $dbu)}]
+set corner_ury [expr {$band_bottom - $halo}]
+set corner_x   [expr {($corner_llx + $core_urx) / 2}]
+set corner_y   [expr {([$core yMin] + $corner_ury) / 2}]
+lassign [lindex $level_nets end] east_x east_net
+set east_driver [lindex [lmap iterm [$east_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+set corner_net [[$east_driver findITerm A] getNet]
+set split_x [expr {([[$east_driver getBBox] xMin] + [[$east_driver getBBox] xMax]) / 2}]
+for {set stage 0} {$stage < 3} {incr stage} {
+  set corner_net [trunk_stage clock_trunk_corner_[expr {$stage + 1}] \
+    [expr {$split_x + ($corner_x - $split_x) * $stage / 3}] $corner_net "" \
+    [expr {$trunk_y + ($corner_y - $trunk_y) * $stage / 3}]]
+}
+if {[dict get $trunk_depth $corner_net] % 2} {
+  error "trunk: corner tap [$corner_net getName] is inverted"
+}
+
 # ============================================================================
 # Sinks onto the taps
 # ============================================================================
@@ -152,106 +181,6 @@ foreach inst $trunk_cells {
   }
 }
 
-# A lane's registers may lie far from its column, so its gate is copied
-# once for each group of about cts_gate_clone_sinks registers, and each
-# copy stands at the middle of its group. The branches then fan out
-# locally. Copies share the gate's enable and test inputs.
-proc register_points {net} {
-  set points {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
-    set box [[$iterm getInst] getBBox]
-    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
-      [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  return $points
-}
-
-# k-means on the register places, started from points spread along x
-proc cluster {points count} {
-  set sorted [lsort -integer -index 1 $points]
-  set centres {}
-  for {set group 0} {$group < $count} {incr group} {
-    set point [lindex $sorted [expr {(2 * $group + 1) * [llength $sorted] / (2 * $count)}]]
-    lappend centres [lrange $point 1 2]
-  }
-  for {set round 0} {$round < 12} {incr round} {
-    set members [lrepeat $count {}]
-    foreach point $points {
-      lassign $point iterm x y
-      set best 0
-      set best_distance {}
-      for {set group 0} {$group < $count} {incr group} {
-        lassign [lindex $centres $group] cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$best_distance eq "" || $distance < $best_distance} {
-          set best $group
-          set best_distance $distance
-        }
-      }
-      lset members $best [concat [lindex $members $best] [list $point]]
-    }
-    set centres {}
-    foreach group $members {
-      if {[llength $group] == 0} {
-        lappend centres {0 0}
-        continue
-      }
-      set xs [lmap point $group {lindex $point 1}]
-      set ys [lmap point $group {lindex $point 2}]
-      lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    }
-  }
-  return [list $centres $members]
-}
-
-set gate_moves {}
-set clone_index 0
-foreach iterm $sinks {
-  set inst [$iterm getInst]
-  set master [$inst getMaster]
-  if {![string match $cts_gate_pattern [$master getName]]} continue
-  if {$cts_gate_clone_sinks == 0 || ![string match $cts_gate_copy_pattern [$inst getName]]} continue
-  set points [register_points [[$inst findITerm GCLK] getNet]]
-  set count [expr {max(1, int(round([llength $points] / double($cts_gate_clone_sinks))))}]
-  lassign [cluster $points $count] centres members
-
-  set inputs {}
-  foreach pin [$inst getITerms] {
-    if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "CLK"} {
-      lappend inputs [[$pin getMTerm] getName] [$pin getNet]
-    }
-  }
-  for {set group 0} {$group < $count} {incr group} {
-    if {[llength [lindex $members $group]] == 0} continue
-    lassign [lindex $centres $group] x y
-    if {$group == 0} {
-      set gate $inst
-    } else {
-      set gate [odb::dbInst_create $block $master clock_gate_copy_$clone_index]
-      foreach {pin net} $inputs {
-        [$gate findITerm $pin] connect $net
-      }
-      [$gate findITerm CLK] connect $root_net
-      set output [odb::dbNet_create $block clock_gate_copy_${clone_index}_net]
-      $output setSigType CLOCK
-      [$gate findITerm GCLK] connect $output
-      foreach point [lindex $members $group] {
-        set pin [lindex $point 0]
-        $pin disconnect
-        $pin connect $output
-      }
-      lappend sinks [$gate findITerm CLK]
-      incr clone_index
-    }
-    $gate setPlacementStatus PLACED
-    $gate setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
-    lappend gate_moves [format "%s with %d registers at %.1f %.1f um" [$gate getName] \
-      [llength [lindex $members $group]] [expr {$x / $dbu}] [expr {$y / $dbu}]]
-  }
-}
-
 set gated_nets {}
 set moved 0
 foreach iterm $sinks {
@@ -262,18 +191,17 @@ foreach iterm $sinks {
   if {[string match $cts_gate_pattern [[$inst getMaster] getName]]} {
     lappend gated_nets [[$inst findITerm GCLK] getNet]
     $iterm connect [nearest $inner $x]
+  } elseif {[$box xMin] >= $corner_llx && [$box yMax] <= $corner_ury} {
+    $iterm connect $corner_net
   } else {
     $iterm connect [nearest $level_nets $x]
   }
   incr moved
 }
 
-set core_tap_nets {}
+set core_tap_nets [list $corner_net]
 foreach pair $level_nets {
   lappend core_tap_nets [lindex $pair 1]
-}
-foreach move $gate_moves {
-  puts "trunk: gate $move"
 }
 puts [format "trunk: %d cells on y %.2f um, %d taps, %d sinks moved, %d gates" \
   [llength $trunk_cells] [expr {double($trunk_y) / $dbu}] [llength $core_tap_nets] $moved [llength $gated_nets]]
@@ -372,13 +300,7 @@ proc balance_gates {round last} {
   }
   set trunk_nets [lmap entry $trunk {lindex $entry 0}]
 
-  set report [open $cts_report [expr {$round == 0 ? "w" : "a"}]]
-  if {$round == 0} {
-    puts $report "# generated by flow/clock_tree.tcl (gate balancing)"
-    foreach move $::gate_moves {
-      puts $report "gate: $move"
-    }
-  }
+  set report [open $cts_report a]
   puts $report [format "round %d: free registers %d, arrival %.3f to %.3f ns, target %.3f ns" \
     $round [llength $free] [tcl::mathfunc::min {*}$free] [tcl::mathfunc::max {*}$free] $target]
   puts $report [format "%-40s %8s %8s %8s %3s %3s  %s" gate branch now aim inv delay net]
@@ -542,4 +464,229 @@ proc feed_gate {inst net stages delays} {
     }
   }
   dict set gate_feed $inst [list $net $stages $delays $feeders]
+}
+
+# ============================================================================
+# Root delays of the other clocks
+# ============================================================================
+# axi_aclk is timed synchronously with core_clk, but its tree is short, so
+# its registers would clock about 1.7 ns before core_clk's and every
+# crossing would need hold buffers. A chain of delay cells at its pin
+# brings its mean arrival to core_clk's. The chain is rebuilt with the
+# delay per cell that the last round measured.
+proc mean_arrival {clock} {
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time]} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    error "trunk: no register of $clock has an arrival"
+  }
+  return [average $times]
+}
+
+# A chain of delay cells between a net's driver and its loads, rebuilt
+# from scratch each time
+set delay_chains [dict create]
+# masters lists the cells from the net's side to the loads' side.
+proc build_chain {name net masters x y} {
+  global block delay_chains
+  if {[dict exists $delay_chains $name]} {
+    set cells [dict get $delay_chains $name]
+    set output [[[lindex $cells end] findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    foreach cell $cells {
+      set chain_net [[$cell findITerm X] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $chain_net
+    }
+    dict unset delay_chains $name
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $::trunk_cells [$iterm getInst]] < 0} {
+      lappend loads $iterm
+    }
+  }
+  set source $net
+  set cells {}
+  set index 0
+  foreach master $masters {
+    incr index
+    set cell [odb::dbInst_create $block $master ${name}_delay_$index]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $source
+    set source [odb::dbNet_create $block ${name}_delay_${index}_net]
+    $source setSigType CLOCK
+    [$cell findITerm X] connect $source
+    lappend cells $cell
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  if {[llength $cells] > 0} {
+    dict set delay_chains $name $cells
+  }
+}
+
+proc build_root_chain {clock count} {
+  global block cts_root_delay_cell
+  set port [$block findBTerm $clock]
+  set box [$port getBBox]
+  set x [expr {max([$box xMin], [[$block getCoreArea] xMin])}]
+  build_chain ${clock}_root [$port getNet] [lrepeat $count [[ord::get_db] findMaster $cts_root_delay_cell]] \
+    $x [$box yMin]
+}
+
+proc balance_root {clock target rounds} {
+  global cts_root_delay_ns cts_report
+  set report [open $cts_report a]
+  set count 0
+  set step $cts_root_delay_ns
+  set bare {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set mean [mean_arrival $clock]
+    if {$bare eq ""} {
+      set bare $mean
+    } elseif {$count > 0} {
+      set step [expr {($mean - $bare) / $count}]
+    }
+    set next [expr {max(0, $count + int(round(($target - $mean) / $step)))}]
+    puts $report [format "root %s round %d: %d delay cells, mean arrival %.3f ns, target %.3f ns, %.3f ns a cell" \
+      $clock $round $count $mean $target $step]
+    if {$next == $count} break
+    set count $next
+    build_root_chain $clock $count
+    estimate_parasitics -placement
+  }
+  close $report
+}
+
+# Chain cells, for the stage to keep
+proc chain_cells {} {
+  set cells {}
+  dict for {name chain} $::delay_chains {
+    set cells [concat $cells $chain]
+  }
+  return $cells
+}
+
+# ============================================================================
+# Tap balancing
+# ============================================================================
+# The leaf trees below the taps differ by the count and spread of their
+# registers, by up to 0.9 ns. Each tap whose registers clock early gets a
+# chain ahead of its tree: delay cells, each driving only the next, and a
+# strong buffer that drives the tree's root net as the trunk did. A chain
+# of n cells then adds about D + (n - 1) d, with D the buffer's delay and
+# d a delay cell's, and each round measures both again: D from taps with
+# one cell, d from taps with more. The target is the latest tap's bare
+# mean arrival and stays put, so that an overshoot is taken back.
+proc tap_mean {net} {
+  set times {}
+  foreach iterm [leaf_pins $net] {
+    if {[string match $::cts_gate_pattern [[[$iterm getInst] getMaster] getName]]} continue
+    lappend times [pin_arrival [sta_pin $iterm]]
+  }
+  return [average $times]
+}
+
+proc tap_chain_masters {count} {
+  global cts_tap_delay_cell cts_tap_driver_cell
+  if {$count == 0} {
+    return {}
+  }
+  set db [ord::get_db]
+  return [concat [lrepeat [expr {$count - 1}] [$db findMaster $cts_tap_delay_cell]] \
+    [list [$db findMaster $cts_tap_driver_cell]]]
+}
+
+proc tap_count {need driver_ns delay_ns max_count} {
+  set best 0
+  set miss [expr {abs($need)}]
+  for {set count 1} {$count <= $max_count} {incr count} {
+    set added [expr {$driver_ns + ($count - 1) * $delay_ns}]
+    if {abs($need - $added) < $miss} {
+      set miss [expr {abs($need - $added)}]
+      set best $count
+    }
+  }
+  return $best
+}
+
+proc balance_taps {rounds} {
+  global core_tap_nets cts_tap_driver_ns cts_tap_delay_ns cts_tap_max_cells cts_report
+  set report [open $cts_report w]
+  puts $report "# generated by flow/clock_tree.tcl (tap, gate and root balancing)"
+  set count [dict create]
+  set bare  [dict create]
+  set driver_ns $cts_tap_driver_ns
+  set delay_ns  $cts_tap_delay_ns
+  foreach net $core_tap_nets {
+    dict set count $net 0
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set means [dict create]
+    foreach net $core_tap_nets {
+      dict set means $net [tap_mean $net]
+    }
+    if {$round == 0} {
+      set target [tcl::mathfunc::max {*}[dict values $means]]
+      dict for {net mean} $means {
+        dict set bare $net $mean
+      }
+    } else {
+      # Measured cell delays, averaged over the taps that show them
+      set drivers {}
+      set delays {}
+      foreach net $core_tap_nets {
+        set now [dict get $count $net]
+        set added [expr {[dict get $means $net] - [dict get $bare $net]}]
+        if {$now == 1} {
+          lappend drivers $added
+        }
+      }
+      if {[llength $drivers] > 0} {
+        set driver_ns [average $drivers]
+      }
+      foreach net $core_tap_nets {
+        set now [dict get $count $net]
+        set added [expr {[dict get $means $net] - [dict get $bare $net]}]
+        if {$now > 1} {
+          lappend delays [expr {($added - $driver_ns) / ($now - 1)}]
+        }
+      }
+      if {[llength $delays] > 0} {
+        set delay_ns [expr {max(0.05, [average $delays])}]
+      }
+    }
+    set changed 0
+    foreach net $core_tap_nets {
+      set mean [dict get $means $net]
+      set now [dict get $count $net]
+      set need [expr {$target - [dict get $bare $net]}]
+      set next [tap_count $need $driver_ns $delay_ns $cts_tap_max_cells]
+      puts $report [format "tap %s round %d: %d cells, mean arrival %.3f ns, target %.3f ns, buffer %.3f ns, delay cell %.3f ns" \
+        [$net getName] $round $now $mean $target $driver_ns $delay_ns]
+      if {$next == $now} continue
+      set changed 1
+      dict set count $net $next
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      set box [$driver getBBox]
+      build_chain [$net getName] $net [tap_chain_masters $next] [$box xMax] [$box yMin]
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+  }
+  close $report
 }

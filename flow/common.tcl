@@ -70,12 +70,22 @@ proc read_constraints {} {
     puts $sdc_log
     error "constraints: $warnings warnings while reading $timing_sdc"
   }
+  free_test_ports
+}
+
+# The test ports lose their case analysis in the flow (settings.tcl).
+proc free_test_ports {} {
+  global flow_free_ports
+  foreach name $flow_free_ports {
+    unset_case_analysis [get_ports $name]
+  }
 }
 
 # The reset pins are asynchronous inputs. As sign-off expects, they have no
 # input delay and are bounded by set_max_delay instead, so check_setup lists
-# them and the first flops of their synchronizers. Those names, and no
-# other, are accepted.
+# them and the first flops of their synchronizers. The test ports, static
+# in each mode, are listed while the flow leaves them free. Those names,
+# and no other, are accepted.
 proc check_constraints {report} {
   global check_async_ports check_async_endpoints
   tee -variable setup_log -quiet [list check_setup -verbose]
@@ -101,9 +111,9 @@ proc check_constraints {report} {
     set name [string trim $line]
     set expected 0
     if {[string match "*missing set_input_delay*" $section]} {
-      set expected [expr {$name in $check_async_ports}]
+      set expected [expr {$name in $check_async_ports || $name in $::flow_free_ports}]
     } else {
-      foreach pattern $check_async_endpoints {
+      foreach pattern [concat $check_async_endpoints $::check_test_endpoints] {
         if {[string match $pattern $name]} { set expected 1 }
       }
     }
@@ -192,4 +202,100 @@ proc legalize {} {
   foreach area $areas {
     [odb::dbBlockage_create $block {*}$area] setSoft
   }
+}
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+# Every port that switches meets one buffer inside the block: an input
+# drives one buffer's input and nothing else, an output is driven by a
+# buffer that drives nothing else. Clock inputs meet their tree's first
+# cell instead, and tied outputs do not switch.
+proc is_buffer_master {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    switch -- [$mterm getIoType] {
+      INPUT  { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && [string match *buf* [$master getName]]}]
+}
+
+proc is_tie_master {master} {
+  return [string match *conb* [$master getName]]
+}
+
+# Ports whose net breaks the rule above, as {port direction} pairs
+proc port_buffer_faults {} {
+  global port_buffer_skip
+  set faults {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    if {$name in $port_buffer_skip} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    set others [expr {[llength [$net getBTerms]] - 1}]
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {[llength $iterms] == 0} continue
+      if {[llength $iterms] != 1 || $others > 0 \
+          || ![is_buffer_master [[[lindex $iterms 0] getInst] getMaster]]} {
+        lappend faults [list $name input]
+      }
+    } else {
+      set driver ""
+      foreach iterm $iterms {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || [is_tie_master [$driver getMaster]]} continue
+      if {[llength $iterms] != 1 || $others > 0 || ![is_buffer_master [$driver getMaster]]} {
+        lappend faults [list $name output]
+      }
+    }
+  }
+  return $faults
+}
+
+# Buffers the ports that buffer_ports left alone (ports under case
+# analysis, outputs shared with logic inside) and fails on any port still
+# without its buffer.
+proc buffer_all_ports {} {
+  global port_buffer_cell
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+  set block [ord::get_db_block]
+  foreach fault [port_buffer_faults] {
+    lassign $fault name direction
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set base [regsub -all {[^A-Za-z0-9_]} $name _]
+    if {$direction eq "input"} {
+      insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+        -buffer_name port_in_$base -net_name port_in_$base
+    } else {
+      # A buffer after the driver, then the logic inside moved behind a
+      # second one, so that the first drives the port alone.
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      set first [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+        -buffer_name port_out_$base -net_name port_out_$base]
+      if {[llength $loads] > 0} {
+        insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads \
+          -buffer_name port_fork_$base -net_name port_fork_$base
+      }
+    }
+    puts "ports: buffer inserted at $name ($direction)"
+  }
+  set faults [port_buffer_faults]
+  if {[llength $faults] > 0} {
+    error "ports: [llength $faults] ports without their own buffer: [lrange $faults 0 9]"
+  }
+  puts "ports: every switching port meets its own buffer"
 }

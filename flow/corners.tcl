@@ -55,6 +55,7 @@ proc read_constraints_after_tree {} {
   set ::clock_tree_built 1
   tee -variable sdc_log -quiet [list read_sdc $timing_sdc]
   set_propagated_clock [all_clocks]
+  free_test_ports
   set problems {}
   foreach line [split $sdc_log \n] {
     if {[regexp {Warning|WARNING|Error|ERROR} $line] && ![regexp {generated clock axi_aclk} $line]} {

@@ -71,13 +71,21 @@ foreach gate $gates {
 read_constraints_after_tree
 estimate_parasitics -placement
 
-# Gate balancing
+# Tap and gate balancing
+balance_taps $cts_balance_rounds
+estimate_parasitics -placement
 for {set round 0} {$round <= $cts_balance_rounds} {incr round} {
   balance_gates $round [expr {$round == $cts_balance_rounds}]
   global_connect
   estimate_parasitics -placement
 }
-set_dont_touch [concat $gates [gate_feeders]]
+
+# Other clocks onto core_clk's mean arrival
+set core_mean [mean_arrival core_clk]
+foreach clock $cts_root_balanced_clocks {
+  balance_root $clock $core_mean $cts_balance_rounds
+}
+set_dont_touch [concat $gates [gate_feeders] [chain_cells]]
 flow_hook cts_balanced
 report_corners 6_1_cts_tree
 report_clock_skew -digits 3 >> $cts_report
@@ -86,7 +94,7 @@ report_clock_latency -clock core_clk >> $cts_report
 # ============================================================================
 # Repair
 # ============================================================================
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin_ns
 repair_timing -hold -hold_margin $repair_hold_margin_ns
 global_connect

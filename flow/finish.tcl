@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
-load_stage 6_3_route_detail
+load_stage 6_4_route_repair
 read_corner_views
 read_constraints_after_tree
 flow_hook finish_read

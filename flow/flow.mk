@@ -37,7 +37,7 @@ $(FLOW_DIR)/1_floorplan.odb: $(FLOW_NETLIST) flow/floorplan.tcl flow/pdn.tcl \
 $(FLOW_DIR)/2_scan_replace.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_replace.tcl $(FLOW_COMMON)
 	$(call run_stage,scan_replace)
 
-$(FLOW_DIR)/3_place_global.odb: $(FLOW_DIR)/2_scan_replace.odb flow/place_global.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/3_place_global.odb: $(FLOW_DIR)/2_scan_replace.odb flow/place_global.tcl flow/regions.tcl $(FLOW_COMMON)
 	$(call run_stage,place_global)
 
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON)
@@ -110,7 +110,10 @@ $(FLOW_DIR)/6_3_route_detail.odb: $(FLOW_DIR)/6_2_route_global.odb flow/route_de
 
 # The SPEF files are written after the database, so their absence fails the
 # stage too.
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_3_route_detail.odb flow/finish.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
+$(FLOW_DIR)/6_4_route_repair.odb: $(FLOW_DIR)/6_3_route_detail.odb flow/route_repair.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
+	$(call run_stage,route_repair)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_4_route_repair.odb flow/finish.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
 	$(call run_stage,finish)
 	@for corner in slow typical fast; do test -s $(FLOW_DIR)/6_final_$$corner.spef \
 	  || { echo "layout: $(FLOW_DIR)/6_final_$$corner.spef not written"; rm -f $@; exit 1; }; done
@@ -193,10 +196,11 @@ handoff: $(HANDOFF_FILES) $(FLOW_DIR)/6_final.gds
 	mkdir -p $(HANDOFF_DIR)/sdc
 	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
 
-.PHONY: cts route_global route finish gds clock-report clock-report-bad
+.PHONY: cts route_global route route_repair finish gds clock-report clock-report-bad
 cts:          $(FLOW_DIR)/6_1_cts.odb
 route_global: $(FLOW_DIR)/6_2_route_global.odb
 route:        $(FLOW_DIR)/6_3_route_detail.odb
+route_repair: $(FLOW_DIR)/6_4_route_repair.odb
 finish:       $(FLOW_DIR)/6_final.odb
 gds:          $(FLOW_DIR)/6_final.gds
 clock-report: $(FLOW_DIR)/reports/clock_report.rpt

@@ -14,8 +14,9 @@ flow_hook place_detail_read
 # conb_1 beside some cells breaks npc.2, so it keeps a site free each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
   -left $place_pad_conb_sites -right $place_pad_conb_sites
+buffer_all_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_connect
 
 # Legal placement

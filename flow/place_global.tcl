@@ -204,8 +204,17 @@ foreach inst [$block getInsts] {
     set lane_count [expr {max($lane_count, $lane + 1)}]
   }
 }
-set first_centre $column_centre(0)
-set last_centre  $column_centre(3)
+# Lane l's gate stands in the middle of its slot, which regions.tcl lays
+# out the same way: equal slots between the west region and the metric
+# macro's halo.
+set metric_west {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] eq $metric_master} {
+    set metric_west [[$macro getBBox] xMin]
+  }
+}
+set lanes_west [expr {[[$block getCoreArea] xMin] + round($region_west_um * $dbu)}]
+set lane_slot  [expr {($metric_west - $halo - $lanes_west) / double(max($lane_count, 1))}]
 
 set gates {}
 foreach inst [$block getInsts] {
@@ -214,8 +223,7 @@ foreach inst [$block getInsts] {
     set offset [expr {$bank eq "a" ? -1 : 1}]
     lappend gates [list $inst [expr {$column_centre($column) + $offset * 12 * $site_width}]]
   } elseif {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.u_gate\.u_cell$} $name -> lane]} {
-    set step [expr {$lane_count > 1 ? ($last_centre - $first_centre) / ($lane_count - 1) : 0}]
-    lappend gates [list $inst [expr {round($first_centre + $lane * $step)}]]
+    lappend gates [list $inst [expr {round($lanes_west + ($lane + 0.5) * $lane_slot)}]]
   } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
     puts "place: clock gate $name belongs to no lane or column, left to the placer"
   }
@@ -230,6 +238,10 @@ puts "place: [llength $gates] clock gates on the band's centre line"
 # ============================================================================
 # Global placement
 # ============================================================================
+# Each unit is held to its region. The placer keeps new cells of no group
+# out of every region, so it leaves the netlist alone, and the regions go
+# once it is done: the repair of the next stage buffers the nets for these
+# places, and its buffers and the clock tree's stand beside their nets.
 set options [list -density $place_density]
 if {$place_timing_driven} {
   lappend options -timing_driven
@@ -237,12 +249,46 @@ if {$place_timing_driven} {
 if {$place_routability_driven} {
   lappend options -routability_driven
 }
-global_placement {*}$options
+source flow/regions.tcl
+global_placement {*}$options -keep_resize_below_overflow 0
+set member_names [dict map {region insts} $members {lmap inst $insts {$inst getName}}]
+
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # Legal places, so that the chains are stitched by the cells' final rows
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
   -left $place_pad_conb_sites -right $place_pad_conb_sites
 legalize
+
+# Share of each unit's cells that stayed in its box
+set report [open $report_dir/regions.rpt a]
+foreach region [lsort [dict keys $boxes]] {
+  lassign [dict get $boxes $region] llx lly urx ury
+  set inside 0
+  set insts {}
+  foreach name [dict get $member_names $region] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend insts $inst
+    }
+  }
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$x >= $llx && $x <= $urx && $y >= $lly && $y <= $ury} {
+      incr inside
+    }
+  }
+  puts $report [format "legal: %-8s %6.2f %% of %d cells inside" $region \
+    [expr {100.0 * $inside / [llength $insts]}] [llength $insts]]
+}
+close $report
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

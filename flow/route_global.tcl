@@ -27,7 +27,7 @@ report_corners 6_2_route_global_first
 
 # Repair on the routed estimates
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin_ns
 repair_timing -hold -hold_margin $repair_hold_margin_ns
 legalize

@@ -39,9 +39,11 @@ set view_slow_suffix          _ss_100C_1v60_flow
 # Of the heights at which the north row's top edge lands on the macro grid,
 # the one whose whole rows give the utilization nearest the target is taken. floorplan.tcl computes it and writes the figures to
 # reports/floorplan_band.rpt. A number here fixes the band once the RTL
-# is frozen; "derive" recomputes it from each netlist.
+# is frozen; "derive" recomputes it from each netlist. The band is fixed
+# at the value that "derive" gave for the frozen RTL: 512,891.90 um2 of
+# cells after scan replacement, 242.90 um derived, 247.26 um on the grid.
 set floor_utilization         0.46
-set floor_band_um             derive
+set floor_band_um             247.26
 set floor_channel_um          20.0
 set floor_margin_um           40.0
 set floor_gap_um              60.0
@@ -134,12 +136,40 @@ set place_pad_conb_sites      1
 set place_dout_shift_um       10.0
 set place_gate_shift_um       50.0
 
+# Unit regions along the band. A cell of a unit is held to its box, and
+# free cells may still use the box, so that clock and repair buffers find
+# room beside their drivers. Nets of more pins than the cone fanout end a
+# unit's input cone, which keeps resets and broadcasts free.
+set region_type               INCLUSIVE
+set region_west_um            250.0
+set region_cone_fanout        40
+set region_max_density        0.70
+
+# Port buffers. The clock inputs meet their trees' first cells instead.
+set port_buffer_cell          sky130_fd_sc_hd__buf_2
+set port_buffer_skip          {core_clk axi_aclk ddc_clk}
+
+# Design repair keeps this share of the slew and capacitance limits in
+# hand before routing, for the extracted wires being heavier than the
+# estimates (percent).
+set repair_slew_margin        20
+set repair_cap_margin         10
+
 # ============================================================================
 # Timing
 # ============================================================================
 set timing_sdc                constraints/func.sdc
+# The flow leaves the test ports free of the functional case analysis, so
+# that it times and repairs the paths of shift mode in the same run: the
+# reset bypasses, the scan enable's tree and the shift paths' hold. The
+# sign-off modes hold them again.
+set flow_free_ports           {test_mode scan_en}
 set check_async_ports         {core_rst_n axi_aresetn ddc_rst_n}
 set check_async_endpoints     {u_core_rst.stage1_q*/D u_axi_rst.stage1_q*/D u_ddc_rst.stage1_q*/D}
+# With the test ports free, the scan enables of the flops and the test
+# enables of the clock gates are endpoints that no clock times: the ports
+# have no input delay, being static in each mode.
+set check_test_endpoints      {*/SCE}
 
 # ============================================================================
 # Floorplan check
@@ -175,10 +205,8 @@ set cts_trunk_root_offset_um  8.0
 set cts_max_skew_ns           0.3
 set cts_report                $report_dir/clock_tree.rpt
 
-# Clock gates and their copies
+# Clock gates, one for each lane and each bank, none copied
 set cts_gate_pattern          *dlclkp*
-set cts_gate_copy_pattern     {g_lane*}
-set cts_gate_clone_sinks      250
 
 # Gate feeds from the trunk, with the delays that the balancing foretells
 # a feed by. Each round measures the feeds it built.
@@ -192,6 +220,21 @@ set cts_feed_spur_ns_per_mm   0.35
 set cts_feed_stage_ns         0.08
 set cts_feed_delay_ns         0.4
 set cts_balance_rounds        7
+
+# Chains ahead of the leaf trees of early taps: delay cells and a strong
+# buffer that drives the tree, with the delays that the first round
+# foretells them by, and the longest chain
+set cts_tap_delay_cell        sky130_fd_sc_hd__clkdlybuf4s15_2
+set cts_tap_delay_ns          0.3
+set cts_tap_driver_cell       sky130_fd_sc_hd__clkbuf_16
+set cts_tap_driver_ns         0.25
+set cts_tap_max_cells         5
+
+# Delay chains at the pins of the other clocks, with the delay that the
+# first round foretells a cell by
+set cts_root_balanced_clocks  {axi_aclk ddc_clk}
+set cts_root_delay_cell       sky130_fd_sc_hd__clkdlybuf4s50_2
+set cts_root_delay_ns         0.5
 
 # Repair after the tree
 set repair_setup_margin_ns    0.0
@@ -219,6 +262,11 @@ set antenna_iterations        5
 set route_detail_threads      8
 set route_drc_report          $report_dir/route_drc.rpt
 set route_antenna_report      $report_dir/route_antenna.rpt
+
+# Repair on the extracted slow-corner wires: rounds, and the share of the
+# slew and capacitance limits kept in hand there (percent)
+set route_repair_rounds       3
+set route_repair_slew_margin  5
 
 # ============================================================================
 # Finish
