@@ -12,6 +12,8 @@ include tools/tools.mk
 CONFIG      := signoff/acq.toml
 SIGNOFF     := signoff
 SIGNOFF_J   := -j $(THREADS)
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES   := $(wildcard constraints/*.sdc)
@@ -108,8 +110,8 @@ CI_CHECKS   ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff signoff-early signoff-design
 signoff: $(VIEW_STAMP) $(NETLIST) $(FINAL_GDS)
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J)
-	$(MAKE) checks-bad checks scan-shift-routed
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) $(SIGNOFF_FLAGS)
+	$(MAKE) checks-bad checks scan-shift-routed clock-report clock-report-bad handoff
 
 signoff-design: $(VIEW_STAMP)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) --only $(CI_CHECKS) --out build/signoff-design

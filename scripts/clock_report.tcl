@@ -147,6 +147,21 @@ proc check_clock {} {
   foreach pair [lrange $nominal end-4 end] {
     lappend lines [format "  %8.3f  %s" {*}$pair]
   }
+  # Spread by unit: the top-level instance that holds the sink
+  set units [dict create]
+  foreach pair $nominal {
+    lassign $pair time name
+    regsub {\..*$} $name {} unit
+    regsub {/.*$} $unit {} unit
+    dict lappend units $unit $time
+  }
+  lappend lines [format "%-28s %6s %8s %8s %8s" "arrival by unit" sinks earliest mean latest]
+  foreach unit [lsort [dict keys $units]] {
+    set times [dict get $units $unit]
+    lappend lines [format "  %-26s %6d %8.3f %8.3f %8.3f" $unit [llength $times] \
+      [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] \
+      [tcl::mathfunc::max {*}$times]]
+  }
   foreach fault $faults {
     lappend lines "fault: $fault"
   }
