@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
-load_stage 6_4_route_repair
+load_stage 6_5_route_antenna
 read_corner_views
 read_constraints_after_tree
 flow_hook finish_read

@@ -13,7 +13,7 @@ FLOW_HOOKS    ?= $(PNR_HOOKS)
 OPENROAD      ?= openroad
 PYTHON        ?= python3
 
-export FLOW_NETLIST FLOW_SDC FLOW_HOOKS
+export FLOW_NETLIST FLOW_SDC FLOW_HOOKS OPENROAD
 
 FLOW_COMMON   := flow/common.tcl flow/settings.tcl $(FLOW_HOOKS)
 FLOW_SDC_ALL  := $(wildcard constraints/*.sdc)
@@ -113,7 +113,12 @@ $(FLOW_DIR)/6_3_route_detail.odb: $(FLOW_DIR)/6_2_route_global.odb flow/route_de
 $(FLOW_DIR)/6_4_route_repair.odb: $(FLOW_DIR)/6_3_route_detail.odb flow/route_repair.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
 	$(call run_stage,route_repair)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_4_route_repair.odb flow/finish.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
+# The antenna check of sign-off runs in the open timer's session.
+$(FLOW_DIR)/6_5_route_antenna.odb: $(FLOW_DIR)/6_4_route_repair.odb flow/route_antenna.tcl \
+    scripts/antenna_check.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
+	$(call run_stage,route_antenna)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_5_route_antenna.odb flow/finish.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
 	$(call run_stage,finish)
 	@for corner in slow typical fast; do test -s $(FLOW_DIR)/6_final_$$corner.spef \
 	  || { echo "layout: $(FLOW_DIR)/6_final_$$corner.spef not written"; rm -f $@; exit 1; }; done
@@ -196,11 +201,12 @@ handoff: $(HANDOFF_FILES) $(FLOW_DIR)/6_final.gds
 	mkdir -p $(HANDOFF_DIR)/sdc
 	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
 
-.PHONY: cts route_global route route_repair finish gds clock-report clock-report-bad
+.PHONY: cts route_global route route_repair route_antenna finish gds clock-report clock-report-bad
 cts:          $(FLOW_DIR)/6_1_cts.odb
 route_global: $(FLOW_DIR)/6_2_route_global.odb
 route:        $(FLOW_DIR)/6_3_route_detail.odb
 route_repair: $(FLOW_DIR)/6_4_route_repair.odb
+route_antenna: $(FLOW_DIR)/6_5_route_antenna.odb
 finish:       $(FLOW_DIR)/6_final.odb
 gds:          $(FLOW_DIR)/6_final.gds
 clock-report: $(FLOW_DIR)/reports/clock_report.rpt

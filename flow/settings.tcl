@@ -255,6 +255,8 @@ set grt_congestion_report     $report_dir/congestion.rpt
 set antenna_diode             sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin      30
 set antenna_iterations        5
+# Rounds of diodes at the pins that the sign-off antenna check flags
+set antenna_fix_rounds        3
 
 # ============================================================================
 # Detailed route
