@@ -76,7 +76,7 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 	  --findings $(EQUIV_DIR)/in/acq_ref.findings -o $(EQUIV_DIR)/in/acq_ref.v $(RTL_FILES)
 	sed -e 's#@CELL_LIB@#$(SYNTH_LIB)#' -e 's#@WALL_S@#$(EQUIV_WALL_S)#' -e 's#@THREADS@#$(THREADS)#' \
 	  $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml 2>&1 | tee eqcheck.out
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml 2>&1 | tee equiv.out
 
 # ============================================================================
 # Layout
