@@ -18,6 +18,7 @@ SYNTH_LIB      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 # ----------------------------------------------------------------------------
 PNR            := laypnr
 PNR_FLAGS      := -no_init -exit -threads $(THREADS)
+PNR_HOOKS      := tools/pnr_hooks.tcl
 
 # ----------------------------------------------------------------------------
 # Simulation
@@ -32,4 +33,4 @@ EQUIV          := eqcheck
 EQUIV_JOB      := tools/equiv.yaml
 EQUIV_WALL_S   := 1800
 
-export SYNTH SYNTH_REF PNR PNR_FLAGS SIM SIM_VERILATE EQUIV THREADS
+export SYNTH SYNTH_REF PNR PNR_FLAGS PNR_HOOKS SIM SIM_VERILATE EQUIV THREADS
