@@ -58,6 +58,31 @@ Three lanes are not allowed. A 32-bin search would take 11 passes (45,056
 cycles), which misses the 32,768-cycle search time and cannot keep up with a
 fill at 8 Msample/s (38,400 cycles).
 
+1.2 RTL freeze
+--------------
+
+The RTL is frozen at commit ``d7e6025`` (LANES set to 5), the last commit
+that changed ``rtl/``. From the freeze on, an RTL change needs a reason from
+a report, a review or a failing test, named in its commit message and listed
+here. No RTL change has been made since the freeze.
+
+At the freeze the standard-cell area after scan replacement was
+512,891.90 um2, with 8,481 flops replaced (floorplan report of the layout
+flow, ``reports/floorplan_band.rpt``). The outline derived from it at 46%
+utilization, as the floorplan defines utilization, is listed in the
+following table. The flow's settings fix the band at this height.
+
+==========================  ==========================
+Figure                      Value
+==========================  ==========================
+Band height                 247.26 um (242.90 um derived, raised to the macro grid)
+Core                        3532.34 x 1164.16 um
+Die                         3552.58 x 1185.92 um
+Die area                    4.213 mm2
+Aspect ratio                3.0 : 1
+Utilization                 45.7%
+==========================  ==========================
+
 2 Numeric formats
 =================
 
