@@ -1,0 +1,58 @@
+..  ===========================================================================
+..  README.rst : table of the layout runs and index of run records
+..  ===========================================================================
+
+=====================
+Runs
+=====================
+
+1 Layout runs
+=============
+
+Each layout run of the frozen RTL (commit ``d7e6025``) is listed in the
+following table, failed ones too. WNS, TNS and hold are the flow's own
+report on the final database (slow corner for setup, fast for hold,
+extracted wires), and the sign-off columns are from ``signoff run`` where
+it was run. Overflow is that of global routing against the capacity less
+the layer adjustments; against the real tracks every run had none. DRC is
+the router's marker count after detailed routing. Area is the standard-cell
+area without fill and taps. A dash marks a figure that was not kept.
+
+=========  ========  =======  ======  =====  ======  =========  =========  ========  ===  ========
+Run        Flow      Stage    WNS     TNS    Hold    Sign-off   Sign-off   Overflow  DRC  Area
+           commit    reached  (ns)    (ns)   (ns)    setup      hold                      (um2)
+=========  ========  =======  ======  =====  ======  =========  =========  ========  ===  ========
+first      08e09bb   GDS      +0.985  0      +0.119  +0.483     +0.118     469       0    602,693
+A          0856700*  GDS      +0.591  0      +0.139  --         --         --        0    --
+B          0856700*  GDS      +0.509  0      +0.113  --         --         --        0    --
+C          0856700*  GDS      +0.820  0      +0.115  -6.366     +0.127     --        0    597,282
+D          0856700   GDS      +0.058  0      +0.140  +0.218     +0.135     5,575     0    595,744
+E          6ecee66   GDS      +0.058  0      +0.140  +0.218     +0.135     5,575     0    595,959
+trial      6ecee66*  GDS      +0.147  0      +0.142  --         --         2,085     0    --
+no hooks   3a1cd75   GDS      +0.174  0      +0.141  --         --         --        0    601,243
+=========  ========  =======  ======  =====  ======  =========  =========  ========  ===  ========
+
+A star marks a run made from that commit's flow with the changes that its
+record describes, before they were committed. Runs A to E and the trial are
+described in the record "clock skew, slew and port buffers". The run
+without hooks is the routed repair's plain round (``tools/README.rst``).
+Run E passed the whole sign-off from a clean checkout.
+
+2 Run records
+=============
+
+The records are listed in the following table, oldest first.
+``signoff.csv`` holds the figures of the last recorded whole sign-off,
+written by ``make signoff SIGNOFF_FLAGS=--record``, and ``layout.png`` is
+the routed layout of run E.
+
+=====================================  ====================================================
+Record                                 Decision
+=====================================  ====================================================
+2026-12-22_synthesis_lanes.rst         LANES = 5 from synthesized counts at 4, 5 and 6 lanes
+2026-12-22_route_first.rst             own core_clk trunk; first routed database, GDS and
+                                       whole sign-off (skew, slew, port buffers missed)
+2026-12-22_clock_electrical.rst        unit regions, tap chains, port buffers, repair on
+                                       extracted wires, free test ports, antenna stage
+2026-12-22_signoff_clean.rst           whole sign-off from a clean checkout: SIGNOFF PASS
+=====================================  ====================================================

@@ -1,0 +1,17 @@
+name,figure,value
+acq,bench_search_cycles,28824
+acq,bench_search_passes,7
+acq,cell_area_um2,595959
+acq,core_area_um2,4.11221e+06
+acq,die_area_um2,4.21308e+06
+acq,excepted_endpoints,11008
+acq,exceptions,12
+acq,hold_slack_ns,0.134812
+acq,max_delays_ns,23.333
+acq,period_ns,13.333
+acq,power_mw,172.844
+acq,search_overhead_cycles,152
+acq,setup_slack_ns,0.218412
+acq,synth_cells,38914
+acq,timed_endpoints,47437
+acq,wire_length_um,3.08908e+06

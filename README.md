@@ -17,36 +17,42 @@ reviews in `doc/design_review.rst`.
 
 ## Status
 
-The block is **not signed off**. The figures below come from the whole
-sign-off run `signoff run` on the routed database built from commit
-`d7e6025`'s RTL (LANES = 5) with the flow of the following commits, as
-recorded in `runs/2026-12-22_route_first.rst`. Its verdict was SIGNOFF
-FAIL only because its pending list was stale; the real open items are in
-`signoff/pending`: slew on long repair nets and 13 unbuffered ports
-(electrical), the first recorded figures (record), and core_clk skew. The
-ECO revision has not been started, and the RTL is not frozen yet.
+The base revision is **signed off**: `make signoff` from a clean checkout
+of commit `6ecee66` gave `SIGNOFF PASS acq: 28 passed` in both modes and at
+the three corners, and the project's own checks passed after it (scan
+flush, four-state outputs, clock report, hand-off views). The figures below
+come from that run, recorded in `runs/2026-12-22_signoff_clean.rst` and
+`runs/signoff.csv`. Later commits up to the one that adds this text change
+no file that the layout reads, except the routed repair's hook, which gives
+the same DEF byte for byte. The RTL is frozen at commit `d7e6025`
+(`doc/specification.rst`, section 1.2). The ECO revision (soft symbols and
+lock flags on the east edge) has not been started.
 
 | Target | Specification | Measured | Source | Result |
 |---|---|---|---|---|
-| Core clock | 75 MHz at ss_100C_1v60, 5% OCV, 0.4 ns | setup slack +0.483 ns | sign-off slack | met |
-| Hold | fast corner, 50 ps | hold slack +0.118 ns | sign-off slack | met |
-| core_clk insertion | at most 3.5 ns | 3.403 ns | `scripts/clock_report.tcl` | met |
-| core_clk skew | at most 0.6 ns | 0.662 ns | `scripts/clock_report.tcl` | missed |
-| Port budgets, drivers, loads | 10.0 / 5.3 / 13.3 ns, buf_2, 30 fF | as specified | sign-off sdc | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 107 pins over 0.75 ns | sign-off electrical | missed |
+| Core clock | 75 MHz at ss_100C_1v60, 5% OCV, 0.4 ns | setup slack +0.218 ns | sign-off slack | met |
+| Hold | fast corner, 50 ps | hold slack +0.135 ns | sign-off slack | met |
+| core_clk insertion | at most 3.5 ns | 3.311 ns | `scripts/clock_report.tcl` | met |
+| core_clk skew | at most 0.6 ns | 0.570 ns | `scripts/clock_report.tcl` | met |
+| Port budgets, drivers, loads | 10.0 / 5.3 / 13.3 ns, buf_2, 30 fF | as specified, port skew 0.239 ns | sign-off sdc, clocks | met |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no pin over | sign-off electrical | met |
 | Signal layers | met1 to met4 | no met5 signal wire | sign-off routing | met |
-| Static IR drop | 3% per rail, 10 mW a macro | 0.07% (estimate) | sign-off ir | met |
-| Utilization | 46% of the free rows | 45.7% | `flow/floorplan.tcl` report | met |
-| Outline | about 3:1 | 3552.6 x 1185.9 um | floorplan report | met |
+| Static IR drop | 3% per rail, 10 mW a macro | 0.066% (estimate) | sign-off ir | met |
+| Utilization | 46% of the free rows, fixed at freeze | 45.7% | floorplan report | met |
+| Outline | about 3:1 | 3552.58 x 1185.92 um (4.213 mm2) | floorplan report | met |
 | Search passes, 32 bins | at most 8 | 7 | bench workload | met |
 | Search overhead | at most 256 cycles | 152 | bench workload | met |
-| Cells | about 38,000 | 38,923 synthesized | synthesis | met |
+| Cells | about 38,000 | 38,914 synthesized | sign-off size | met |
 | DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna | met |
-| Testbench, coverage, mutants | 90%, 26 of 30, 14 of 20 | pass, 29 of 30, 17 of 20 | sign-off | met |
+| Coverage | 90% of lines and branches | 99.33%, 99.18% | sign-off coverage | met |
+| Mutants | 85% of all, 70% of control | 29 of 30, 17 of 20 | sign-off mutants | met |
+| Scan flush | every chain | 8 chains, 8,481 flops | `scripts/scan_shift.sh` | met |
 
-The IR figure rests on the SRAMs' stated 10 mW and on a grid fed over all
-its met5 pins, and every SRAM timing figure rests on typical views scaled
-to the corners, so both are estimates.
+The IR and power figures rest on the SRAMs' stated 10 mW and on a grid fed
+over all its met5 pins, and every SRAM timing figure rests on typical views
+scaled to the corners, so these are estimates. The clock skew margin is
+30 ps. Four mutants survive (20, 94, 103, 104) and are not yet killed by a
+test. Runs and their records are indexed in `runs/README.rst`.
 
 ## Tools
 
@@ -66,7 +72,7 @@ sky130_sram_macros, found through `PDK_ROOT` and `FLOW_HOME`.
 | `make bench` | every testbench run in Verilator and in the project simulator |
 | `make synth` | the synthesized netlist in `build/synth/` |
 | `make place` | the layout through detailed placement in `build/flow/` |
-| `make signoff` | every level from a clean checkout to GDS, and the whole sign-off |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off, the own checks and the hand-off views in `build/flow/handoff/` (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `build/` is a link to a folder under `/var/cache` on the development
 machines, and an ordinary folder elsewhere.
