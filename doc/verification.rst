@@ -116,9 +116,13 @@ axi_reset     ``axi_aresetn`` pulsed during a search and during tracking: the
               access in the first cycle after the release completes.
 ddc_reset     ``ddc_rst_n`` pulsed during a fill, during a search and during
               tracking: CAPTURE_ABORT, SEARCH_DISCARD, a new running sum at
-              the next search, the next capture aligned to a multiple of 4
-              and equal to the model, and a sample in the first cycle after
-              the release.
+              the next search, and the next capture aligned to a multiple of
+              4 and equal to the model. Samples offered at the first two
+              ``ddc_clk`` edges after the release of a 6-cycle and of a
+              24-cycle reset must not be taken (Hanko-ACQ interface
+              specification, section 2). After the 24-cycle reset the link
+              handshake is already done at the release, so only the
+              two-edge release of the internal reset keeps them out.
 overrun       Input at 40 Msample/s with tracking on (OVERRUN set), and a
               fill faster than the search (SKIPPED_CAPTURES counts, no bank
               overwritten: the searched capture equals the model).
@@ -128,6 +132,13 @@ holdoff       Tracking through several captures with CAPTURES = 1: no reseed
 regs          Reset values, read-back of every RW register with byte strobes,
               W1C bits, SLVERR on unmapped addresses and window writes, and a
               read and a write of one register accepted in the same cycle.
+              Four searches of a span of 1, each started by the SEARCH_EN
+              write to a full bank, with PEAK_INFO read back to back
+              throughout and DETECT_THRESHOLD at its reset value: the
+              detected bit must be 0 in every read. Two of the searches pair
+              each read with a write to ID, which moves the read to the
+              other ``core_clk`` cycle of the ``axi_aclk`` period, and two
+              start their reads two ``axi_aclk`` cycles later.
 ============  ================================================================
 
 4 Assertions in the design
@@ -136,3 +147,43 @@ regs          Reset values, read-back of every RW register with byte strobes,
 The tracking loop holds an assertion that the carrier update of a strobe
 reaches the NCO within 7 cycles of the strobe sample being taken, so the
 carrier round trip is measured in every run that tracks.
+
+5 Known weaknesses
+==================
+
+Two mutants of the sign-off's draw change nothing that the specifications
+define at the ports, so the bench has no check that catches them. They are
+listed in the following table and explained below.
+
+=======================  =====================================================
+Place                    Change
+=======================  =====================================================
+rtl/sample_cdc.sv:105    ``!up_history_q[0]`` inverted in ``pointer_clear``
+rtl/search_ctrl.sv:483   ``previous_scored`` inverted in the chain phases
+                         other than 3
+=======================  =====================================================
+
+With the ``sample_cdc`` change, a DDC side that is down clears its write
+pointer at the first edge only, and acknowledges a core reset only once it
+is up again. A core reset during a DDC reset therefore holds the FIFO down
+for a few more ``ddc_clk`` cycles after the DDC release. In a trial run
+outside the bench, in which the core was reset while the DDC side was held
+in reset, 33 instead of 39 of 40 samples offered from the DDC release on
+were taken. The Hanko-ACQ design specification (section 7.3) says only that
+the FIFO moves samples while both sides are up and that a side leaving reset
+waits for the other side's acknowledgement. It gives no bound on when the
+link comes up. The sample-input rule of the Hanko-ACQ interface
+specification (section 2) names the resets alone, but the design holds the
+core side down after every core reset until the handshake ends. In the same
+trial, 9 of 56 samples offered at 40 Msample/s after the release of a
+4-cycle core reset were not taken, which is why the core_reset run checks
+its sample count as an upper bound only. A bound on the link-up time in the
+design specification would turn this mutant into a check.
+
+The ``search_ctrl`` change is equivalent. ``previous_scored`` is read only
+in phase 2 of a chain word, and the mutant inverts it at the ends of phases
+0, 1 and 2, so in phase 2 it holds the written value again. A k-induction
+proof over ``search_ctrl`` alone, of the invariant that the mutant's flag
+equals the original's except in phases 1 and 3, passed. That proof is not
+part of the bench or of the sign-off, whose own proof gives up on the
+mutant within its time limit.

@@ -861,6 +861,39 @@ module acq_tb;
     driver.stop_request = 1'b0;
   endtask
 
+  // Reads PEAK_INFO back to back through a search, with DETECT_THRESHOLD
+  // unchanged, so every read must give the detected bit of a reported peak.
+  // The core takes a read one core_clk cycle later when a write comes with
+  // it, so a paired read goes with an ignored write to ID to sample the
+  // other core_clk cycle of each axi_aclk period. The offset delays the
+  // first read by whole axi_aclk cycles.
+  task automatic watch_peak_detected(input logic detected, input logic paired, input int offset, input int cycles);
+    logic [31:0] info;
+    logic [31:0] status;
+    logic [1:0]  response;
+    int unsigned start;
+    int          reads;
+    start = core_cycle;
+    reads = 0;
+    repeat (offset) @(posedge axi_aclk);
+    while (core_cycle - start < cycles) begin
+      if (paired) begin
+        fork
+          master.write(REG_ID, 32'h0, 4'hF, response);
+          read_reg(REG_PEAK_INFO, info);
+        join
+        if (master.aw_edge != master.ar_edge) fail($sformatf("write of ID accepted at edge %0d, PEAK_INFO read at %0d", master.aw_edge, master.ar_edge));
+      end else begin
+        read_reg(REG_PEAK_INFO, info);
+      end
+      reads = reads + 1;
+      if (info[16] !== detected) fail($sformatf("PEAK_INFO.detected is %b in read %0d of a search, every peak has %b", info[16], reads, detected));
+    end
+    read_status(status);
+    if (!status[PEAK_DONE]) fail($sformatf("no peak within %0d cycles of watching PEAK_INFO (STATUS %h)", cycles, status));
+    $display("%s: PEAK_INFO read %0d times in %0d cycles%s", test_name, reads, cycles, paired ? ", each with a write" : "");
+  endtask
+
   // ==========================================================================
   // regs
   // ==========================================================================
@@ -875,7 +908,7 @@ module acq_tb;
     logic [11:0] unmapped [0:7];
     logic [11:0] window [0:2];
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 120000;
 
     // First access, in the first cycle after the release
     release_edge = master.edge_count;
@@ -1009,7 +1042,7 @@ module acq_tb;
     // waits for SEARCH_EN
     write_reg(REG_GRID_SPAN, 32'd1);
     write_reg(REG_CTRL, CAPTURE_EN);
-    driver.fill_pattern(8192);
+    driver.fill_pattern(17600);
     driver.send(116, 1000, 1);
     write_reg(REG_CTRL, 32'h0);
     driver.send(1116, 100, 1);
@@ -1019,6 +1052,7 @@ module acq_tb;
     check_status(32'h0, "with a full bank and SEARCH_EN clear");
     check_reg(REG_SEARCH_COUNT, 32'h0);
     write_reg(REG_CTRL, CAPTURE_EN | SEARCH_EN);
+    watch_peak_detected(1'b0, 1'b0, 0, 4096 + 600);
     poll_search_count(16'd1, 4096 + 2000, seen);
     check_reg(REG_PEAK_STAMP, 32'd1216);
     read_reg(REG_PEAK_INFO, data);
@@ -1028,6 +1062,20 @@ module acq_tb;
     check_reg(REG_SAMPLE_COUNT, 32'd5312);
     check_status(32'h1 << PEAK_DONE, "after the search of the kept capture");
     write_reg(REG_STATUS, 32'h1 << PEAK_DONE);
+
+    // Three more searches, each started by the SEARCH_EN write. A read
+    // every four or five axi_aclk cycles can miss the few cycles around a
+    // peak report, so the four searches differ in pairing and offset.
+    for (int search = 1; search < 4; search++) begin
+      write_reg(REG_CTRL, CAPTURE_EN);
+      driver.send(1216 + 4096 * search, 4096, 1);
+      wait_core_cycles(100);
+      write_reg(REG_CTRL, CAPTURE_EN | SEARCH_EN);
+      watch_peak_detected(1'b0, search >= 2, 2 * (search % 2), 4096 + 600);
+      poll_search_count(16'(search + 1), 4096 + 2000, seen);
+      check_reg(REG_PEAK_STAMP, 32'(1216 + 4096 * search));
+      write_reg(REG_STATUS, 32'h1 << PEAK_DONE);
+    end
     write_reg(REG_CTRL, 32'h0);
     write_reg(REG_GRID_SPAN, reset_value(6));
 
@@ -1713,6 +1761,13 @@ module acq_tb;
     read_status(status);
     if (!status[CAPTURE_ABORT]) fail($sformatf("CAPTURE_ABORT clear after a DDC reset in a fill (STATUS %h)", status));
     if (status[SEARCH_DISCARD]) fail($sformatf("SEARCH_DISCARD set with no search running (STATUS %h)", status));
+    check_reg(REG_SAMPLE_COUNT, step_meta[4]);
+
+    // After a long reset the link handshake is already done at the
+    // release, so only the two-edge release of the internal reset keeps
+    // the offered samples out
+    ddc_reset_with_offer(24);
+    wait_core_cycles(100);
     check_reg(REG_SAMPLE_COUNT, step_meta[4]);
     write_reg(REG_STATUS, 32'h1 << CAPTURE_ABORT);
     check_status(32'h0, "after clearing CAPTURE_ABORT");
