@@ -36,16 +36,25 @@ set_case_analysis 0 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 
+# Sample input and soft-symbol budgets outside the block. The ECO
+# revision's constraints set tighter ones before sourcing this file.
+if {![info exists sample_input_ns]} {
+  set sample_input_ns 10.0
+}
+if {![info exists symbol_output_ns]} {
+  set symbol_output_ns 5.3
+}
+
 # Sample input
 set ddc_outside [at_mean_arrival ddc_clk]
 set sample_inputs [get_ports {ddc_i* ddc_q* ddc_valid}]
-set_input_delay {*}$ddc_outside -max 10.0 $sample_inputs
+set_input_delay {*}$ddc_outside -max $sample_input_ns $sample_inputs
 set_input_delay {*}$ddc_outside -min 0.0  $sample_inputs
 
 # Soft symbols and lock flags
 set core_outside [at_mean_arrival core_clk]
 set symbol_outputs [get_ports sym_*]
-set_output_delay {*}$core_outside -max 5.3 $symbol_outputs
+set_output_delay {*}$core_outside -max $symbol_output_ns $symbol_outputs
 set_output_delay {*}$core_outside -min 0.0 $symbol_outputs
 
 # AXI4-Lite

@@ -115,7 +115,7 @@ $(FLOW_DIR)/6_4_route_repair.odb: $(FLOW_DIR)/6_3_route_detail.odb flow/route_re
 
 # The antenna check of sign-off runs in the open timer's session.
 $(FLOW_DIR)/6_5_route_antenna.odb: $(FLOW_DIR)/6_4_route_repair.odb flow/route_antenna.tcl \
-    scripts/antenna_check.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
+    flow/antenna.tcl scripts/antenna_check.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
 	$(call run_stage,route_antenna)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_5_route_antenna.odb flow/finish.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
