@@ -10,6 +10,7 @@ SHELL       := /bin/bash
 include tools/tools.mk
 
 CONFIG      := signoff/acq.toml
+ECO_CONFIG  := signoff/acq_eco.toml
 SIGNOFF     := signoff
 SIGNOFF_J   := -j $(THREADS)
 # --record renews runs/signoff.csv from a whole run
@@ -88,6 +89,7 @@ SCAN_NETLIST := build/flow/4_scan.v
 FINAL_GDS    := build/flow/6_final.gds
 
 include flow/flow.mk
+include eco/eco.mk
 
 # Scan flush and unknown-output simulations of the netlists.
 include scripts/checks.mk
@@ -109,9 +111,11 @@ model-test:
 CI_CHECKS   ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff signoff-early signoff-design
-signoff: $(VIEW_STAMP) $(NETLIST) $(FINAL_GDS)
+signoff: $(VIEW_STAMP) $(NETLIST) $(FINAL_GDS) $(ECO_DIR)/6_final.gds
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_J) $(SIGNOFF_FLAGS)
 	$(MAKE) checks-bad checks scan-shift-routed clock-report clock-report-bad handoff
+	$(MAKE) eco-clock clock-compare-bad
 
 signoff-design: $(VIEW_STAMP)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) --only $(CI_CHECKS) --out build/signoff-design
