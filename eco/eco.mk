@@ -59,3 +59,34 @@ clock-compare-bad: scripts/compare_clock.py
 	@grep -q "^fault: insertion" $(ECO_LOGS)/clock_compare_bad.log \
 	  || { echo "compare_clock failed without naming the insertion"; exit 1; }
 	@echo "compare_clock: late tree failed as expected"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+ECO_HANDOFF   := $(ECO_DIR)/handoff
+ECO_VIEW_ENV  := VIEW_BUILD_DIR=$(ECO_DIR) VIEW_SDC=constraints/func_eco.sdc
+
+$(ECO_HANDOFF)/acq.lef: $(ECO_DIR)/6_final.odb scripts/write_views.tcl
+	@mkdir -p $(ECO_HANDOFF) $(ECO_LOGS)
+	@echo "eco views: lef"
+	@$(ECO_VIEW_ENV) VIEW_KIND=lef $(PNR) $(PNR_FLAGS) scripts/write_views.tcl > $(ECO_LOGS)/views_lef.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/views_lef.log; exit 1; }
+
+$(ECO_HANDOFF)/acq_ss_100C_1v60.lib: ECO_CORNER := slow
+$(ECO_HANDOFF)/acq_tt_025C_1v80.lib: ECO_CORNER := typical
+$(ECO_HANDOFF)/acq_ff_n40C_1v95.lib: ECO_CORNER := fast
+$(ECO_HANDOFF)/acq_%.lib: $(ECO_DIR)/6_final.odb scripts/write_views.tcl $(FLOW_SDC_ALL)
+	@mkdir -p $(ECO_HANDOFF) $(ECO_LOGS)
+	@echo "eco views: lib $*"
+	@$(ECO_VIEW_ENV) VIEW_KIND=lib VIEW_CORNER=$(ECO_CORNER) $(PNR) $(PNR_FLAGS) scripts/write_views.tcl \
+	  > $(ECO_LOGS)/views_$*.log 2>&1 || { tail -n 20 $(ECO_LOGS)/views_$*.log; exit 1; }
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_HANDOFF)/acq.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/acq_$(corner).lib) $(ECO_DIR)/6_final.gds
+	cp $(ECO_DIR)/6_final.v $(ECO_HANDOFF)/acq.v
+	cp $(ECO_DIR)/6_final.def $(ECO_HANDOFF)/acq.def
+	cp $(ECO_DIR)/6_final.gds $(ECO_HANDOFF)/acq.gds
+	for corner in slow typical fast; do cp $(ECO_DIR)/6_final_$$corner.spef $(ECO_HANDOFF)/acq_$$corner.spef; done
+	mkdir -p $(ECO_HANDOFF)/sdc
+	cp constraints/*.sdc $(ECO_HANDOFF)/sdc/
+	cp eco/pin_order.txt $(ECO_HANDOFF)/

@@ -6,6 +6,16 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+
+# VIEW_BUILD_DIR and VIEW_SDC take the views of another revision
+if {[info exists ::env(VIEW_BUILD_DIR)]} {
+  set build_dir       $::env(VIEW_BUILD_DIR)
+  set handoff_dir     $build_dir/handoff
+  set handoff_sdc_dir $handoff_dir/sdc_views
+}
+if {[info exists ::env(VIEW_SDC)]} {
+  set handoff_sdc $::env(VIEW_SDC)
+}
 file mkdir $handoff_dir
 set kind $::env(VIEW_KIND)
 
