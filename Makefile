@@ -133,4 +133,4 @@ ci:
 	$(MAKE) scan
 	$(MAKE) equiv EQUIV_NETLIST=$(SCAN_NETLIST)
 	$(MAKE) signoff-early
-	$(MAKE) check-floorplan-bad check-floorplan
+	$(MAKE) check-floorplan-bad check-floorplan clock-compare-bad
