@@ -9,7 +9,7 @@ Run record: whole sign-off from a clean checkout
 1 Purpose
 =========
 
-``make signoff`` was run three times, each in a fresh clone of the
+``make signoff`` was run four times, each in a fresh clone of the
 repository, with eight threads. It synthesizes the frozen RTL, builds the
 layout to GDS, runs ``signoff run signoff/acq.toml`` in both modes and at
 the three corners, and then the project's own checks: scan flush of the
@@ -27,18 +27,23 @@ Commit      Verdict                         Failed or open
 6d77537     SIGNOFF OPEN (27 passed)        electrical (slew, port buffers), record
 7140443     SIGNOFF FAIL (27 passed)        antenna (net35789 at an SRAM pin)
 6ecee66     SIGNOFF PASS (28 passed)        none
+9e556ca     SIGNOFF PASS, base (28 passed)  none
+            SIGNOFF PASS, ECO (29 passed)   none
 ==========  ==============================  =====================================
 
 The first run had the flow of the first whole sign-off and confirmed that
 ``make signoff`` builds every level from an empty ``build/``. The second
 run's one miss and its fix are in the run record "clock skew, slew and
 port buffers". The third run took 26 minutes from the clone to the last
-hand-off view and wrote ``runs/signoff.csv``.
+hand-off view. The fourth run added the ECO revision (run record "ECO
+revision, east symbols") and the bench checks that catch two more mutants,
+and wrote ``runs/signoff.csv`` for both configurations. Its base figures
+equal the third run's but for the mutants.
 
 3 Result
 ========
 
-The figures of the passing run are listed in the following table. Setup
+The base figures of the passing runs are listed in the following table. Setup
 is read at ss_100C_1v60 and hold at ff_n40C_1v95, over both modes.
 
 ==============================  ================================================
@@ -52,7 +57,7 @@ Port skew, core_clk             0.239 ns (at most 0.5)
 Static IR drop                  0.066% VDD, 0.061% VSS (estimate)
 Power, workload test            172.8 mW at tt_025C_1v80 (estimate)
 Coverage                        99.33% of lines, 99.18% of branches
-Mutants                         29 of 30 caught, control 17 of 20
+Mutants                         30 of 30 caught, control 18 of 20 (fourth run)
 Standard-cell area              595,959 um2
 Die                             3552.58 x 1185.92 um (4.213 mm2)
 core_clk insertion, skew        3.311 ns, 0.570 ns (clock report, slow SPEF)
@@ -84,5 +89,5 @@ was not compared, since this run wrote the file. DRC did not look inside
 the SRAM macros or check density. Every SRAM timing and power figure rests
 on the kit's typical view scaled to the corner, and the IR figure on the
 stated 10 mW a macro with the grid fed over all its met5 pins, so these
-are estimates. Three control mutants and one reset mutant survive (20, 94,
-103 and 104).
+are estimates. Two control mutants survive (103 and 104), which the
+verification document explains in its known weaknesses.

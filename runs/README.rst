@@ -30,21 +30,23 @@ D          0856700   GDS      +0.058  0      +0.140  +0.218     +0.135     5,575
 E          6ecee66   GDS      +0.058  0      +0.140  +0.218     +0.135     5,575     0    595,959
 trial      6ecee66*  GDS      +0.147  0      +0.142  --         --         2,085     0    --
 no hooks   3a1cd75   GDS      +0.174  0      +0.141  --         --         --        0    601,243
+ECO        9e556ca   GDS      +0.058  0      +0.140  +0.218     +0.135     --        0    595,959
 =========  ========  =======  ======  =====  ======  =========  =========  ========  ===  ========
 
 A star marks a run made from that commit's flow with the changes that its
 record describes, before they were committed. Runs A to E and the trial are
 described in the record "clock skew, slew and port buffers". The run
 without hooks is the routed repair's plain round (``tools/README.rst``).
-Run E passed the whole sign-off from a clean checkout.
+Run E passed the whole sign-off from a clean checkout. The ECO run is the
+ECO revision on run E's database, routed incrementally.
 
 2 Run records
 =============
 
 The records are listed in the following table, oldest first.
 ``signoff.csv`` holds the figures of the last recorded whole sign-off,
-written by ``make signoff SIGNOFF_FLAGS=--record``, and ``layout.png`` is
-the routed layout of run E.
+written by ``make signoff SIGNOFF_FLAGS=--record`` for both revisions, and
+``layout.png`` is the routed layout of run E.
 
 =====================================  ====================================================
 Record                                 Decision
@@ -55,4 +57,5 @@ Record                                 Decision
 2026-12-22_clock_electrical.rst        unit regions, tap chains, port buffers, repair on
                                        extracted wires, free test ports, antenna stage
 2026-12-22_signoff_clean.rst           whole sign-off from a clean checkout: SIGNOFF PASS
+2026-12-22_eco.rst                     ECO revision: east-edge symbols, 15 instances moved
 =====================================  ====================================================

@@ -17,23 +17,32 @@ reviews in `doc/design_review.rst`.
 
 ## Status
 
-The base revision is **signed off**: `make signoff` from a clean checkout
-of commit `6ecee66` gave `SIGNOFF PASS acq: 28 passed` in both modes and at
-the three corners, and the project's own checks passed after it (scan
-flush, four-state outputs, clock report, hand-off views). The figures below
-come from that run, recorded in `runs/2026-12-22_signoff_clean.rst` and
-`runs/signoff.csv`. Later commits up to the one that adds this text change
-no file that the layout reads, except the routed repair's hook, which gives
-the same DEF byte for byte. The RTL is frozen at commit `d7e6025`
-(`doc/specification.rst`, section 1.2). The ECO revision (soft symbols and
-lock flags on the east edge) has not been started.
+Both revisions are **signed off**. `make signoff` from a clean checkout of
+commit `9e556ca` rebuilt the base and the ECO revision and gave `SIGNOFF
+PASS` for `signoff/acq.toml` and for `signoff/acq_eco.toml`, in both modes
+and at the three corners, and the project's own checks passed after them
+(scan flush, four-state outputs, clock report and its comparison with the
+base, hand-off views). The figures below come from that run, recorded in
+`runs/2026-12-22_signoff_clean.rst`, `runs/2026-12-22_eco.rst` and
+`runs/signoff.csv`. The commits after `9e556ca` change only the hand-off
+view script, CI and documents. The RTL is frozen at commit `d7e6025`
+(`doc/specification.rst`, section 1.2).
+
+The ECO revision moves the soft symbols and lock flags to the east edge
+(`eco/pin_order.txt`) and tightens the sample and symbol budgets to 12.5
+and 7.3 ns. `eco/eco.tcl` makes it on the routed base database: 15
+instances moved, none added, resized or removed, and the clock tree
+unchanged.
 
 | Target | Specification | Measured | Source | Result |
 |---|---|---|---|---|
-| Core clock | 75 MHz at ss_100C_1v60, 5% OCV, 0.4 ns | setup slack +0.218 ns | sign-off slack | met |
-| Hold | fast corner, 50 ps | hold slack +0.135 ns | sign-off slack | met |
+| Core clock | 75 MHz at ss_100C_1v60, 5% OCV, 0.4 ns | setup slack +0.218 ns (base and ECO) | sign-off slack | met |
+| Hold | fast corner, 50 ps | hold slack +0.135 ns (base and ECO) | sign-off slack | met |
 | core_clk insertion | at most 3.5 ns | 3.311 ns | `scripts/clock_report.tcl` | met |
 | core_clk skew | at most 0.6 ns | 0.570 ns | `scripts/clock_report.tcl` | met |
+| ECO clock tree | insertion and skew within 20 ps of the base | +0 ps, +0 ps | `scripts/compare_clock.py` | met |
+| ECO changes | at most 3% of instances | 15 moved (0.03%) | `eco/eco.tcl`, sign-off frozen | met |
+| ECO port budgets | 12.5 ns sample input, 7.3 ns symbols | as specified, symbol slack +3.043 ns | ECO sign-off sdc, slack | met |
 | Port budgets, drivers, loads | 10.0 / 5.3 / 13.3 ns, buf_2, 30 fF | as specified, port skew 0.239 ns | sign-off sdc, clocks | met |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no pin over | sign-off electrical | met |
 | Signal layers | met1 to met4 | no met5 signal wire | sign-off routing | met |
@@ -45,14 +54,16 @@ lock flags on the east edge) has not been started.
 | Cells | about 38,000 | 38,914 synthesized | sign-off size | met |
 | DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna | met |
 | Coverage | 90% of lines and branches | 99.33%, 99.18% | sign-off coverage | met |
-| Mutants | 85% of all, 70% of control | 29 of 30, 17 of 20 | sign-off mutants | met |
+| Mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 | sign-off mutants | met |
 | Scan flush | every chain | 8 chains, 8,481 flops | `scripts/scan_shift.sh` | met |
 
 The IR and power figures rest on the SRAMs' stated 10 mW and on a grid fed
 over all its met5 pins, and every SRAM timing figure rests on typical views
 scaled to the corners, so these are estimates. The clock skew margin is
-30 ps. Four mutants survive (20, 94, 103, 104) and are not yet killed by a
-test. Runs and their records are indexed in `runs/README.rst`.
+30 ps. Two control mutants survive: one is equivalent and the other changes
+only the FIFO's link-up time, which the specification does not bound
+(`doc/verification.rst`, section 5). Runs and their records are indexed in
+`runs/README.rst`.
 
 ## Tools
 
@@ -72,7 +83,9 @@ sky130_sram_macros, found through `PDK_ROOT` and `FLOW_HOME`.
 | `make bench` | every testbench run in Verilator and in the project simulator |
 | `make synth` | the synthesized netlist in `build/synth/` |
 | `make place` | the layout through detailed placement in `build/flow/` |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off, the own checks and the hand-off views in `build/flow/handoff/` (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both revisions from a clean checkout to GDS, both whole sign-offs, the own checks and the base hand-off views in `build/flow/handoff/` (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make eco` | the ECO revision's database in `build/eco/` from the routed base |
+| `make eco-handoff` | the ECO revision's hand-off views in `build/eco/handoff/` |
 
 `build/` is a link to a folder under `/var/cache` on the development
 machines, and an ordinary folder elsewhere.
