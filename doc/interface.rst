@@ -57,8 +57,12 @@ A sample is taken on each rising ``ddc_clk`` edge at which ``ddc_valid`` is
 high, from 0 to 40 Msample/s. No sample is taken while the internal DDC
 reset is asserted, which follows ``ddc_rst_n`` by two ``ddc_clk`` edges at
 both ends, nor while the core is in reset. A sample in the two edges after
-the pin falls can therefore still be taken or be flushed. The tracking loop takes at most 8 Msample/s (section 5.1 of the
-design specification). The input budget is 10 ns of the 25 ns period.
+the pin falls can therefore still be taken or be flushed. After either
+reset, samples are taken again only once the sample FIFO's link is up on
+both sides (Hanko-ACQ design specification, section 7.3), and the time
+that this handshake takes is not bounded here. The tracking loop takes at
+most 8 Msample/s (Hanko-ACQ design specification, section 5.1). The input
+budget is 10 ns of the 25 ns period (12.5 ns in the ECO revision).
 
 3 Soft-symbol output
 ====================
