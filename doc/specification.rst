@@ -273,12 +273,12 @@ search's copy of ``METRIC_SHIFT``.
 The metric store holds the grid of the current capture and the running sum
 across captures, as listed in the following table.
 
-=============  ==========================  ===================================
-Words          Contents                    Written
-=============  ==========================  ===================================
-0 to 127       grid, ``4 * b + f``         ``M[b][f]``, for each scored bin
-128 to 255     running sum, ``128 + 4b+f`` ``R[b][f]``, for each scored bin
-=============  ==========================  ===================================
+=============  ============================  =================================
+Words          Contents                      Written
+=============  ============================  =================================
+0 to 127       grid, ``4 * b + f``           ``M[b][f]``, for each scored bin
+128 to 255     running sum, ``128 + 4b+f``   ``R[b][f]``, for each scored bin
+=============  ============================  =================================
 
 For each scored cell, the running sum is updated as
 
@@ -509,14 +509,14 @@ given in the interface specification.
 The clocks are listed in the following table. Clock names in the SDC equal
 the port names.
 
-==========  ===================  =============================================
-Clock       Frequency            Relation
-==========  ===================  =============================================
-core_clk    75 MHz (13.333 ns)   master
-axi_aclk    37.5 MHz (26.667 ns) ``core_clk`` divided by 2, rising with a
-                                 rising ``core_clk`` edge, within 0.3 ns
-ddc_clk     40 MHz (25.0 ns)     asynchronous to both
-==========  ===================  =============================================
+==========  ======================  ==========================================
+Clock       Frequency               Relation
+==========  ======================  ==========================================
+core_clk    75 MHz (13.333 ns)      master
+axi_aclk    37.5 MHz (26.667 ns)    ``core_clk`` divided by 2, rising with a
+                                    rising ``core_clk`` edge, within 0.3 ns
+ddc_clk     40 MHz (25.0 ns)        asynchronous to both
+==========  ======================  ==========================================
 
 7.2 Resets
 ----------
@@ -643,3 +643,113 @@ delays and constraints are scaled by the standard cells' delay ratio between
 typical and that corner, in the pessimistic direction for each check. Every
 macro timing figure is therefore an estimate. For IR drop each active macro
 is taken as 10 mW.
+
+10 Floorplan
+============
+
+The block is a rectangle of 3552.58 x 1185.92 um (section 1.2) between the
+DDC in the north and the channel decoder in the south. The capture banks
+stand in two rows of four macros, ``bank_a`` along the north edge and
+``bank_b`` mirrored along the south edge, each column 60 um apart and each
+macro's top edge 1.2 um above a multiple of 6.9 um. The metric macro stands at the east end
+of the north row. The logic fills the 247.26 um band between the rows and
+the south-east corner beside ``bank_b[3]``. The cells of each unit are held
+to a region while they are placed, as listed in the following table.
+
+=========  =======================  ==========================================
+Region     x (um)                   Units
+=========  =======================  ==========================================
+west       10 to 260                AXI channel, AXI reset synchronizer
+lane_0..4  260 to 3002, 5 slots     grid lanes in order, their replay stages
+                                    and bank read registers, the core reset
+                                    synchronizer in lane_2
+east       3002 to 3542             register file, search and capture
+                                    control, sample FIFO, DDC reset
+                                    synchronizer
+corner     2982 to 3542, y < 450    tracking loop and soft-symbol outputs
+=========  =======================  ==========================================
+
+The pins are placed by edge, as listed in the following table, in the order
+of ``flow/pin_order_base.txt``. Pins are on met3 on the east and west edges
+and on met2 on the north and south edges.
+
+=====  ===========================================  ==========================
+Edge   Pins                                         Place
+=====  ===========================================  ==========================
+north  ``ddc_i``, ``ddc_q``, ``ddc_valid``          gap between ``bank_a[3]``
+                                                    and the metric macro
+south  ``sym_*``                                    last 200 um at the east end
+west   AXI, clocks, resets, test and scan ports     along the band
+=====  ===========================================  ==========================
+
+Signals are routed on met1 to met4. The grid has met1 rails, met4 straps of
+1.6 um at a 27.14 um pitch and met5 straps of 1.6 um at a 27.2 um pitch,
+and it is fed over its met5 pins by the chip.
+
+11 Clock trees
+==============
+
+``core_clk`` enters at the west pin and runs on a trunk of ``clkinv_16``
+stages, at most 1.2 mm apart, along the band's centre line. The trunk feeds
+east to the middle of the core and splits there twice into four taps, so
+every tap has the same wire and stage count from the pin, and a fifth tap
+branches from the last split into the south-east corner. Leaf trees are
+built below each tap and below each clock gate. A tap whose registers
+clock early gets delay cells and a ``clkbuf_16`` ahead of its leaf tree,
+and each gate takes its clock from the trunk net and the count of
+inverters and delay cells whose measured arrival lies nearest the middle
+of the free registers' spread. ``axi_aclk`` and ``ddc_clk`` get delay
+chains at their pins that bring their registers near the mean arrival of
+``core_clk``, which keeps hold repair across the synchronous AXI crossing
+small.
+
+The limits of ``core_clk`` and the routed figures at ss_100C_1v60 are
+listed in the following table.
+
+======================  ==========  ==========
+Figure                  Limit       Routed
+======================  ==========  ==========
+Insertion delay         3.5 ns      3.311 ns
+Skew, macros included   0.6 ns      0.570 ns
+======================  ==========  ==========
+
+12 ECO revision
+===============
+
+The ECO revision follows a floorplan change of the chip that puts the
+channel decoder at the east end of the strip. Its soft-symbol ports and
+lock flags move to the lowest 200 um of the east edge, on met3, in the
+order of ``eco/pin_order.txt``, and every other pin stays. The sample-input
+budget grows to 12.5 ns and the soft-symbol budget to 7.3 ns. The RTL and
+the clock tree are frozen, and at most 3% of the instances may be added,
+resized or moved.
+
+The revision is made by ``eco/eco.tcl`` on the base's routed database. It
+holds every clock cell and net, moves the pins and their port buffers,
+routes their nets again, repairs on extracted wires and checks antennas
+as sign-off does. Its changes and figures are listed in the following
+table.
+
+==============================  ================================
+Figure                          ECO revision
+==============================  ================================
+Instances moved                 15 (0.03%)
+Instances added, resized,       0
+removed
+core_clk insertion, skew        equal to the base
+Soft-symbol output slack        +3.043 ns at 7.3 ns
+==============================  ================================
+
+13 Integration
+==============
+
+``make signoff`` builds both revisions and their views. The hand-off views
+of the base are in ``build/flow/handoff/`` and those of the ECO revision in
+``build/eco/handoff/`` (``make eco-handoff``): GDS, LEF, Liberty for
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, netlist, DEF, SPEF for each
+corner, the constraints and the edge pin order. The Liberty views are
+written from constraints without the input driving cells, one corner a
+session. Every SRAM figure in them rests on the macros' typical view scaled
+to the corner (section 9), and the power figures on 10 mW for each active
+macro, so both are estimates. The chip feeds VDD and VSS over the met5
+straps.
