@@ -613,7 +613,12 @@ def write_notice(cases_dir, names):
         "generator's docstring gives the file formats, the signals and the",
         "settings of each case.",
         "",
-    ] + ["- ``%s``" % name for name in names]
+    ] + ["- ``%s``" % name for name in names] + [
+        "",
+        "The folders ``floorplan`` and ``eco`` hold hand-written bad cases of the",
+        "project's own checks: a floorplan for ``scripts/check_floorplan.py`` and",
+        "two clock reports for ``scripts/compare_clock.py``.",
+    ]
     write_lines(os.path.join(cases_dir, "README.rst"), lines)
 
 
