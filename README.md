@@ -24,8 +24,9 @@ and at the three corners, and the project's own checks passed after them
 (scan flush, four-state outputs, clock report and its comparison with the
 base, hand-off views). The figures below come from that run, recorded in
 `runs/2026-12-22_signoff_clean.rst`, `runs/2026-12-22_eco.rst` and
-`runs/signoff.csv`. The commits after `9e556ca` change only the hand-off
-view script, CI and documents. The RTL is frozen at commit `d7e6025`
+`runs/signoff.csv`. The commits after `9e556ca` add the ECO revision's
+hand-off views and change only CI, the case generator's README note and
+documents, none of which the layout or the sign-off reads. The RTL is frozen at commit `d7e6025`
 (`doc/specification.rst`, section 1.2).
 
 The ECO revision moves the soft symbols and lock flags to the east edge
