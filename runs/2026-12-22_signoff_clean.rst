@@ -9,7 +9,7 @@ Run record: whole sign-off from a clean checkout
 1 Purpose
 =========
 
-``make signoff`` was run four times, each in a fresh clone of the
+``make signoff`` was run five times, each in a fresh clone of the
 repository, with eight threads. It synthesizes the frozen RTL, builds the
 layout to GDS, runs ``signoff run signoff/acq.toml`` in both modes and at
 the three corners, and then the project's own checks: scan flush of the
@@ -29,6 +29,8 @@ Commit      Verdict                         Failed or open
 6ecee66     SIGNOFF PASS (28 passed)        none
 9e556ca     SIGNOFF PASS, base (28 passed)  none
             SIGNOFF PASS, ECO (29 passed)   none
+4d05da9     SIGNOFF PASS, base (29 passed)  none, record compared
+            SIGNOFF PASS, ECO (30 passed)   none, record compared
 ==========  ==============================  =====================================
 
 The first run had the flow of the first whole sign-off and confirmed that
@@ -38,7 +40,9 @@ port buffers". The third run took 26 minutes from the clone to the last
 hand-off view. The fourth run added the ECO revision (run record "ECO
 revision, east symbols") and the bench checks that catch two more mutants,
 and wrote ``runs/signoff.csv`` for both configurations. Its base figures
-equal the third run's but for the mutants.
+equal the third run's but for the mutants. The fifth run, on the commit
+that documents them, compared both configurations' figures with
+``runs/signoff.csv`` and passed that check too, in 42 minutes.
 
 3 Result
 ========

@@ -18,15 +18,15 @@ reviews in `doc/design_review.rst`.
 ## Status
 
 Both revisions are **signed off**. `make signoff` from a clean checkout of
-commit `9e556ca` rebuilt the base and the ECO revision and gave `SIGNOFF
-PASS` for `signoff/acq.toml` and for `signoff/acq_eco.toml`, in both modes
-and at the three corners, and the project's own checks passed after them
-(scan flush, four-state outputs, clock report and its comparison with the
-base, hand-off views). The figures below come from that run, recorded in
-`runs/2026-12-22_signoff_clean.rst`, `runs/2026-12-22_eco.rst` and
-`runs/signoff.csv`. The commits after `9e556ca` add the ECO revision's
-hand-off views and change only CI, the case generator's README note and
-documents, none of which the layout or the sign-off reads. The RTL is frozen at commit `d7e6025`
+commit `4d05da9` rebuilt the base and the ECO revision and gave `SIGNOFF
+PASS` for `signoff/acq.toml` (29 passed) and for `signoff/acq_eco.toml`
+(30 passed), in both modes and at the three corners, with the recorded
+figures of `runs/signoff.csv` matched, and the project's own checks passed
+after them (scan flush, four-state outputs, clock report and its
+comparison with the base, hand-off views). The figures below come from
+that run and from the recorded run at `9e556ca`, which gave the same
+figures, as described in `runs/2026-12-22_signoff_clean.rst` and
+`runs/2026-12-22_eco.rst`. The RTL is frozen at commit `d7e6025`
 (`doc/specification.rst`, section 1.2).
 
 The ECO revision moves the soft symbols and lock flags to the east edge
