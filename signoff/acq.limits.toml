@@ -88,3 +88,8 @@ max = 8
 figure = "search_overhead_cycles"
 value = "bench_search_cycles - 4096 * bench_search_passes"
 max = 256
+
+[[goal]]
+figure = "die_area_um2"          # the outline fixed at RTL freeze: 46% utilization, about 3:1
+min = 4200000
+max = 4214000
