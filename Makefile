@@ -93,6 +93,7 @@ include eco/eco.mk
 
 # Scan flush and unknown-output simulations of the netlists.
 include scripts/checks.mk
+include formal/formal.mk
 
 # ============================================================================
 # Testbench and model

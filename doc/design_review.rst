@@ -9,13 +9,14 @@ Hanko-ACQ design review
 1 Scope
 =======
 
-The plan of the block was reviewed twice before design work, against the
-requirements alone, by working concrete cases through it. Each finding below
-gives the failing case, its severity, the fix or the reason for none, and the
-test or run that covers it. The design and interface specifications contain
-every fix. Runs named here are the bench runs of the verification plan
-(Hanko-ACQ verification plan, section 3) and the layout runs kept under
-``runs/``.
+The plan of the block was reviewed before design work, against the
+requirements alone, by working concrete cases through it. A second review
+worked further cases through the same plan, and its cases arrived once
+design work had begun. Each finding below gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers
+it. The design and interface specifications contain every fix. Runs named
+here are the bench runs of the verification plan (Hanko-ACQ verification
+plan, section 3) and the layout runs kept under ``runs/``.
 
 2 First review
 ==============

@@ -182,8 +182,21 @@ design specification would turn this mutant into a check.
 
 The ``search_ctrl`` change is equivalent. ``previous_scored`` is read only
 in phase 2 of a chain word, and the mutant inverts it at the ends of phases
-0, 1 and 2, so in phase 2 it holds the written value again. A k-induction
-proof over ``search_ctrl`` alone, of the invariant that the mutant's flag
-equals the original's except in phases 1 and 3, passed. That proof is not
-part of the bench or of the sign-off, whose own proof gives up on the
-mutant within its time limit.
+0, 1 and 2, so in phase 2 it holds the written value again. This is proved
+by ``make prove-mutant-104``, which runs outside CI. The target writes the
+mutated copy from ``rtl/search_ctrl.sv`` at run time and proves by
+k-induction (SymbiYosys with Yices) that every output of the copy equals
+that of ``search_ctrl`` with 5 lanes in every cycle after a reset, with
+every input free. The induction rests on assertions that every other
+register of the two copies is equal, and that the mutant's flag is the
+complement of the original's in phases 1 and 3 of an active chain word and
+equal to it otherwise. On the RTL of commit 9cd3226 the proof passed at
+depth 2 in 11 s, with 73 assertions (26 outputs and 47 registers).
+
+``make prove-mutant-104-bad`` runs the same proof on a copy that inverts the
+flag at the end of phase 1 only, so that phase 2 reads its complement, and
+passes only if that proof fails on an assertion. In the same run it failed
+in the induction step, on the flag assertion. The base case does not reach
+a chain word, which comes about 4,400 cycles after reset, so this failure is
+not a trace from reset. Neither target is part of the bench or of the
+sign-off, whose own proof gives up on mutant 104 within its time limit.
