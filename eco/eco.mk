@@ -33,16 +33,16 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb scripts/merge_gds.py
 # ============================================================================
 # Clock tree against the base
 # ============================================================================
-# Insertion delay and skew of core_clk must match the base within 20 ps.
-CLOCK_COMPARE := $(PYTHON) scripts/compare_clock.py --tolerance-ns 0.020
+# Insertion delay and skew of core_clk must match the base within 20 ps at
+# every corner.
+ECO_CLOCK_LAYOUT_DIR ?= $(ECO_DIR)
+ECO_CLOCK_REPORT_DIR ?= $(ECO_DIR)/reports
+ECO_CLOCK_LOG_DIR    ?= $(ECO_LOGS)
+ECO_CLOCK_REPORTS    := $(foreach corner,$(CLOCK_CORNERS),$(ECO_CLOCK_REPORT_DIR)/clock_report_$(corner).rpt)
+CLOCK_COMPARE        := $(PYTHON) scripts/compare_clock.py --tolerance-ns 0.020
 
-$(ECO_DIR)/reports/clock_report.rpt: $(ECO_DIR)/6_final.odb $(FLOW_DIR)/reports/clock_report.rpt scripts/clock_report.tcl
-	@echo "eco: clock report"
-	@rm -f $@
-	@CLOCK_DEF=$(ECO_DIR)/6_final.def CLOCK_SPEF=$(ECO_DIR)/6_final_slow.spef CLOCK_REPORT=$@ \
-	  $(CLOCK_REPORT_RUN) > $(ECO_LOGS)/clock_report.log 2>&1 \
-	  || { tail -n 25 $(ECO_LOGS)/clock_report.log; mv -f $@ $(ECO_DIR)/reports/clock_report_failed.rpt; exit 1; }
-	@$(CLOCK_COMPARE) --base $(FLOW_DIR)/reports/clock_report.rpt --eco $@
+$(ECO_CLOCK_REPORT_DIR)/clock_report_%.rpt: $(ECO_CLOCK_LAYOUT_DIR)/6_final.odb scripts/clock_report.tcl
+	$(call run_clock_report,$(ECO_CLOCK_LAYOUT_DIR),$(ECO_CLOCK_LOG_DIR))
 
 # The comparison must fail on a report 50 ps later than the base.
 CLOCK_COMPARE_BAD := tests/cases/eco/clock_report_late.rpt
@@ -50,14 +50,18 @@ CLOCK_COMPARE_BAD := tests/cases/eco/clock_report_late.rpt
 .PHONY: eco eco-gds eco-clock clock-compare-bad
 eco:       $(ECO_DIR)/6_final.odb
 eco-gds:   $(ECO_DIR)/6_final.gds
-eco-clock: $(ECO_DIR)/reports/clock_report.rpt
+
+eco-clock: $(CLOCK_REPORTS) $(ECO_CLOCK_REPORTS) scripts/compare_clock.py
+	@$(CLOCK_COMPARE) $(foreach corner,$(CLOCK_CORNERS),\
+	  --base $(CLOCK_REPORT_DIR)/clock_report_$(corner).rpt --eco $(ECO_CLOCK_REPORT_DIR)/clock_report_$(corner).rpt)
+	$(call check_clock_reports,$(ECO_CLOCK_REPORTS))
 
 clock-compare-bad: scripts/compare_clock.py
-	@mkdir -p $(ECO_LOGS)
+	@mkdir -p $(ECO_CLOCK_LOG_DIR)
 	@if $(CLOCK_COMPARE) --base tests/cases/eco/clock_report_base.rpt --eco $(CLOCK_COMPARE_BAD) \
-	    > $(ECO_LOGS)/clock_compare_bad.log 2>&1; then echo "compare_clock passed a tree 50 ps late"; exit 1; fi
-	@grep -q "^fault: insertion" $(ECO_LOGS)/clock_compare_bad.log \
-	  || { echo "compare_clock failed without naming the insertion"; exit 1; }
+	    > $(ECO_CLOCK_LOG_DIR)/clock_compare_bad.log 2>&1; then echo "compare_clock passed a tree 50 ps late"; exit 1; fi
+	@grep -q "^fault: slow insertion delay" $(ECO_CLOCK_LOG_DIR)/clock_compare_bad.log \
+	  || { echo "compare_clock failed without naming the corner and the insertion delay"; exit 1; }
 	@echo "compare_clock: late tree failed as expected"
 
 # ============================================================================
@@ -89,4 +93,4 @@ eco-handoff: $(ECO_HANDOFF)/acq.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HA
 	for corner in slow typical fast; do cp $(ECO_DIR)/6_final_$$corner.spef $(ECO_HANDOFF)/acq_$$corner.spef; done
 	mkdir -p $(ECO_HANDOFF)/sdc
 	cp constraints/*.sdc $(ECO_HANDOFF)/sdc/
-	cp eco/pin_order.txt $(ECO_HANDOFF)/
+	cp flow/pin_order_base.txt eco/pin_order.txt $(ECO_HANDOFF)/

@@ -147,26 +147,47 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/merge_gds.py
 # ============================================================================
 # Clock report
 # ============================================================================
-CLOCK_REPORT_RUN = $(OPENROAD) -no_splash -exit scripts/clock_report.tcl
-CLOCK_ROUTED     = CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final_slow.spef
+CLOCK_CORNERS    := slow typical fast
+CLOCK_LAYOUT_DIR ?= $(FLOW_DIR)
+CLOCK_REPORT_DIR ?= $(FLOW_DIR)/reports
+CLOCK_LOG_DIR    ?= $(FLOW_LOGS)
+CLOCK_REPORTS    := $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORT_DIR)/clock_report_$(corner).rpt)
+CLOCK_REPORT_RUN  = $(OPENROAD) -no_splash -threads 2 -exit scripts/clock_report.tcl
 
-# A failed report is kept under its own name, so that no stale pass stands.
-$(FLOW_DIR)/reports/clock_report.rpt: $(FLOW_DIR)/6_final.odb scripts/clock_report.tcl
-	@echo "layout: clock report"
-	@rm -f $@ $(FLOW_DIR)/reports/clock_report_failed.rpt
-	@$(CLOCK_ROUTED) CLOCK_REPORT=$@ $(CLOCK_REPORT_RUN) > $(FLOW_LOGS)/clock_report.log 2>&1 \
-	  || { tail -n 25 $(FLOW_LOGS)/clock_report.log; mv -f $@ $(FLOW_DIR)/reports/clock_report_failed.rpt; exit 1; }
+# Writes the report of corner $* from the layout in folder $(1), one
+# session for each corner, because a session with several corners loaded
+# mixes their latencies. A broken limit still leaves the report, with its
+# faults and a FAIL line, and only an error leaves none.
+define run_clock_report
+	@mkdir -p $(2)
+	@echo "clock report: $* corner of $(1)"
+	@rm -f $@
+	@status=0; CLOCK_CORNER=$* CLOCK_DEF=$(1)/6_final.def CLOCK_SPEF=$(1)/6_final_$*.spef CLOCK_REPORT=$@ \
+	  $(CLOCK_REPORT_RUN) > $(2)/clock_report_$*.log 2>&1 || status=$$?; \
+	  if [ $$status -gt 1 ] || [ ! -s $@ ]; then tail -n 20 $(2)/clock_report_$*.log; rm -f $@; exit 1; fi
 	@tail -n 1 $@
+endef
+
+# Fails on every report in $(1) that breaks a limit, with its faults
+define check_clock_reports
+	@failed=""; for report in $(1); do grep -q "^clock_report: PASS" $$report || failed="$$failed $$report"; done; \
+	  if [ -n "$$failed" ]; then grep -h "^fault:" $$failed || true; echo "clock_report: limits broken in$$failed"; exit 1; fi
+endef
+
+$(CLOCK_REPORT_DIR)/clock_report_%.rpt: $(CLOCK_LAYOUT_DIR)/6_final.odb scripts/clock_report.tcl
+	$(call run_clock_report,$(CLOCK_LAYOUT_DIR),$(CLOCK_LOG_DIR))
 
 # The check must fail on a tree that breaks a limit: here a skew limit of
-# 1 ps, far below any measured skew, and it must name that fault.
-clock-report-bad: $(FLOW_DIR)/6_final.odb scripts/clock_report.tcl
-	@mkdir -p $(FLOW_LOGS)
-	@if $(CLOCK_ROUTED) CLOCK_MAX_SKEW_NS=0.001 CLOCK_REPORT=$(FLOW_DIR)/reports/clock_report_bad.rpt \
-	    $(CLOCK_REPORT_RUN) > $(FLOW_LOGS)/clock_report_bad.log 2>&1; then \
+# 1 ps at the slow corner, far below any measured skew, and it must name
+# that fault and the corner.
+clock-report-bad: $(CLOCK_LAYOUT_DIR)/6_final.odb scripts/clock_report.tcl
+	@mkdir -p $(CLOCK_LOG_DIR)
+	@if CLOCK_CORNER=slow CLOCK_DEF=$(CLOCK_LAYOUT_DIR)/6_final.def CLOCK_SPEF=$(CLOCK_LAYOUT_DIR)/6_final_slow.spef \
+	    CLOCK_MAX_SKEW_NS=0.001 CLOCK_REPORT=$(CLOCK_REPORT_DIR)/clock_report_bad.rpt \
+	    $(CLOCK_REPORT_RUN) > $(CLOCK_LOG_DIR)/clock_report_bad.log 2>&1; then \
 	  echo "clock_report passed a skew limit of 1 ps"; exit 1; fi
-	@grep -q "^fault: skew" $(FLOW_LOGS)/clock_report_bad.log \
-	  || { echo "clock_report failed without naming the skew"; tail -n 5 $(FLOW_LOGS)/clock_report_bad.log; exit 1; }
+	@grep -q "^fault: skew .* at slow$$" $(CLOCK_LOG_DIR)/clock_report_bad.log \
+	  || { echo "clock_report failed without naming the skew at slow"; tail -n 5 $(CLOCK_LOG_DIR)/clock_report_bad.log; exit 1; }
 	@echo "clock_report: bad limit failed as expected"
 
 # ============================================================================
@@ -209,4 +230,5 @@ route_repair: $(FLOW_DIR)/6_4_route_repair.odb
 route_antenna: $(FLOW_DIR)/6_5_route_antenna.odb
 finish:       $(FLOW_DIR)/6_final.odb
 gds:          $(FLOW_DIR)/6_final.gds
-clock-report: $(FLOW_DIR)/reports/clock_report.rpt
+clock-report: $(CLOCK_REPORTS)
+	$(call check_clock_reports,$(CLOCK_REPORTS))
