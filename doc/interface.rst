@@ -57,12 +57,29 @@ A sample is taken on each rising ``ddc_clk`` edge at which ``ddc_valid`` is
 high, from 0 to 40 Msample/s. No sample is taken while the internal DDC
 reset is asserted, which follows ``ddc_rst_n`` by two ``ddc_clk`` edges at
 both ends, nor while the core is in reset. A sample in the two edges after
-the pin falls can therefore still be taken or be flushed. After either
-reset, samples are taken again only once the sample FIFO's link is up on
-both sides (Hanko-ACQ design specification, section 7.3), and the time
-that this handshake takes is not bounded here. The tracking loop takes at
-most 8 Msample/s (Hanko-ACQ design specification, section 5.1). The input
-budget is 10 ns of the 25 ns period (12.5 ns in the ECO revision).
+the pin falls can therefore still be taken or be flushed. The tracking loop
+takes at most 8 Msample/s (Hanko-ACQ design specification, section 5.1).
+The input budget is 10 ns of the 25 ns period (12.5 ns in the ECO
+revision).
+
+After a reset, samples are taken again once the sample FIFO's link is up on
+both sides (Hanko-ACQ design specification, section 7.3). The first sample
+taken is the one offered at the ``ddc_clk`` edge given in the following
+table, and a sample offered at an earlier edge is not taken. Edges are
+counted from the pin's change, the first edge after it being edge 1. When
+both resets were asserted, samples are taken from the later of the two
+edges.
+
+==============================  ==============================================
+Reset                           First ``ddc_clk`` edge whose sample is taken
+==============================  ==============================================
+``ddc_rst_n``, low at N         edge max(3, 11 - N) after the pin rises,
+``ddc_clk`` edges               which is edge 7 for the shortest reset
+                                (N = 4) and edge 3 for N of 8 or more
+``core_rst_n``                  edge 2 after the 18th ``core_clk`` edge after
+                                the pin rises, or edge 3 where the
+                                synchronizer resolves late
+==============================  ==============================================
 
 3 Soft-symbol output
 ====================

@@ -559,6 +559,35 @@ The DDC side freezes its write pointer for two ``ddc_clk`` cycles after its
 up flag falls before it clears the pointer, so the core sees the link go
 down before any pointer bit changes and never pops a stale entry.
 
+The link-up time follows from the counts of the two sides. The DDC side
+raises its flag at the first ``ddc_clk`` edge after its internal reset
+releases, but not before the ninth edge after that reset asserted, because
+all eight entries of the flag's history must be low. The core acknowledges a
+DDC reset at the seventh ``core_clk`` edge after the DDC flag falls, which
+the DDC side sees by the seventh ``ddc_clk`` edge after its reset asserted,
+so the acknowledgement does not set the time. The core side raises its flag
+at the 16th ``core_clk`` edge after its internal reset releases, when its
+count of 15 has ended. The DDC side acknowledges a core reset at its fifth
+edge after the core flag falls, which the core sees at least four cycles
+before the count ends for any reset of 4 cycles or more (section 7.2). The
+DDC side sees the core flag at the second ``ddc_clk`` edge after it rises,
+or the third where ``sync_2ff`` resolves late, and the sample offered at
+that edge is the first written.
+
+Counted from the pins, the DDC side is up from the 11th ``ddc_clk`` edge
+after ``ddc_rst_n`` falls and the 3rd after it rises. The core side is seen
+up from the 2nd ``ddc_clk`` edge after the 18th ``core_clk`` edge after
+``core_rst_n`` rises. When both sides were reset, the later of the two
+applies. The DDC side acknowledges a core reset while it is itself in reset,
+because its pointer-clear logic has no reset, and the core's acknowledgement
+of a DDC reset comes 11 cycles before its own flag rises. A DDC reset that
+asserts while the core counts drops the DDC side's acknowledgement for three
+``ddc_clk`` edges. This can delay the core side, but not past the DDC side's
+own time. These edges give the sample-input rule (Hanko-ACQ interface
+specification, section 2). After a core reset the first sample is taken 0.25
+to 0.32 us after the pin rises, so 10 to 12 samples offered at 40 Msample/s
+after the rise are lost.
+
 ``ddc_link_up`` is the core side's view. Its fall, with the core up, has
 these effects:
 

@@ -151,34 +151,16 @@ carrier round trip is measured in every run that tracks.
 5 Known weaknesses
 ==================
 
-Two mutants of the sign-off's draw change nothing that the specifications
-define at the ports, so the bench has no check that catches them. They are
+One mutant of the sign-off's draw changes nothing that the specifications
+define at the ports, so the bench has no check that catches it. It is
 listed in the following table and explained below.
 
 =======================  =====================================================
 Place                    Change
 =======================  =====================================================
-rtl/sample_cdc.sv:105    ``!up_history_q[0]`` inverted in ``pointer_clear``
 rtl/search_ctrl.sv:483   ``previous_scored`` inverted in the chain phases
                          other than 3
 =======================  =====================================================
-
-With the ``sample_cdc`` change, a DDC side that is down clears its write
-pointer at the first edge only, and acknowledges a core reset only once it
-is up again. A core reset during a DDC reset therefore holds the FIFO down
-for a few more ``ddc_clk`` cycles after the DDC release. In a trial run
-outside the bench, in which the core was reset while the DDC side was held
-in reset, 33 instead of 39 of 40 samples offered from the DDC release on
-were taken. The Hanko-ACQ design specification (section 7.3) says only that
-the FIFO moves samples while both sides are up and that a side leaving reset
-waits for the other side's acknowledgement. It gives no bound on when the
-link comes up. The sample-input rule of the Hanko-ACQ interface
-specification (section 2) names the resets alone, but the design holds the
-core side down after every core reset until the handshake ends. In the same
-trial, 9 of 56 samples offered at 40 Msample/s after the release of a
-4-cycle core reset were not taken, which is why the core_reset run checks
-its sample count as an upper bound only. A bound on the link-up time in the
-design specification would turn this mutant into a check.
 
 The ``search_ctrl`` change is equivalent. ``previous_scored`` is read only
 in phase 2 of a chain word, and the mutant inverts it at the ends of phases
@@ -200,3 +182,17 @@ in the induction step, on the flag assertion. The base case does not reach
 a chain word, which comes about 4,400 cycles after reset, so this failure is
 not a trace from reset. Neither target is part of the bench or of the
 sign-off, whose own proof gives up on mutant 104 within its time limit.
+
+The ``sample_cdc`` mutant that inverts ``!up_history_q[0]`` in
+``pointer_clear`` (line 105) is caught. A DDC side held in reset then no
+longer acknowledges a core reset, so the link comes up later. The
+core_reset and ddc_reset runs offer a sample at every ``ddc_clk`` edge
+after each reset and check the count taken against the link-up time
+(Hanko-ACQ interface specification, section 2). In the sign-off's mutant
+check (``signoff run --only mutants``) on this bench, ddc_reset caught the
+mutant with the first sample taken at edge 9 after the DDC release instead
+of edge 3. Its build of the mutant fails core_reset too, by one edge (edge
+12 instead of 11 after a core reset released after a DDC reset). The bench
+expects the earlier end of the core's one-edge window, because every
+synchronizer takes its input at the first edge in simulation, so the late
+end of that window is not exercised.

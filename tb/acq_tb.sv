@@ -74,6 +74,12 @@ module acq_tb;
   localparam int SYMBOL_DEPTH = 32768;
   localparam int POLL_CYCLES  = 64;
 
+  // Sample link-up, in edges counted from the reset pins
+  localparam int LINK_DDC_FALL_EDGES  = 11;
+  localparam int LINK_DDC_RISE_EDGES  = 3;
+  localparam int LINK_CORE_RISE_EDGES = 18;
+  localparam int LINK_CORE_SEEN_EDGES = 2;
+
   // --------------------------------------------------------------------------
   // Ports of the design
   // --------------------------------------------------------------------------
@@ -627,6 +633,102 @@ module acq_tb;
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Sample link-up
+  // --------------------------------------------------------------------------
+  // A sample offered at a ddc_clk edge is taken once the DDC side is up, at
+  // the 11th edge after ddc_rst_n fell and the 3rd after it rose, and the
+  // DDC side has seen the core up, from the 2nd ddc_clk edge after the 18th
+  // core_clk edge after core_rst_n rose. Every synchronizer takes its input
+  // at the first edge in simulation, so the bench expects the earlier end
+  // of the one-edge window that the core's synchronizer leaves in silicon.
+  int unsigned ddc_edge;
+  int          ddc_fall_edges;
+  int          ddc_rise_edges;
+  logic        ddc_pin_low;
+  int          core_rise_edges;
+  int          core_seen_edges;
+  logic        link_taking;
+  int unsigned link_first_edge;
+  int unsigned link_last_offer;
+  int unsigned link_taken;
+
+  initial begin
+    ddc_edge        = 0;
+    ddc_fall_edges  = 0;
+    ddc_rise_edges  = 0;
+    ddc_pin_low     = 1'b0;
+    core_rise_edges = 0;
+    core_seen_edges = 0;
+    link_taking     = 1'b0;
+    link_first_edge = 0;
+    link_last_offer = 0;
+    link_taken      = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) core_rise_edges = 0;
+    else if (core_rise_edges < LINK_CORE_RISE_EDGES) core_rise_edges = core_rise_edges + 1;
+  end
+
+  always @(posedge ddc_clk) begin
+    logic taking;
+    ddc_edge = ddc_edge + 1;
+
+    if (ddc_rst_n !== 1'b1) begin
+      if (!ddc_pin_low) begin
+        ddc_fall_edges = 0;
+        ddc_rise_edges = 0;
+      end
+      ddc_pin_low = 1'b1;
+    end else begin
+      ddc_pin_low = 1'b0;
+      if (ddc_rise_edges < LINK_DDC_RISE_EDGES) ddc_rise_edges = ddc_rise_edges + 1;
+    end
+    if (ddc_fall_edges < LINK_DDC_FALL_EDGES) ddc_fall_edges = ddc_fall_edges + 1;
+
+    if (core_rise_edges < LINK_CORE_RISE_EDGES) core_seen_edges = 0;
+    else if (core_seen_edges < LINK_CORE_SEEN_EDGES) core_seen_edges = core_seen_edges + 1;
+
+    taking = (ddc_fall_edges >= LINK_DDC_FALL_EDGES) && (ddc_rise_edges >= LINK_DDC_RISE_EDGES) &&
+             (core_seen_edges >= LINK_CORE_SEEN_EDGES);
+    if (taking && !link_taking) link_first_edge = ddc_edge;
+    link_taking = taking;
+
+    if (ddc_valid === 1'b1) begin
+      link_last_offer = ddc_edge;
+      if (taking) link_taken = link_taken + 1;
+    end
+  end
+
+  // Compares the samples counted since a reset release with those that the
+  // link-up time takes. When a sample is offered at every ddc_clk edge from
+  // the release on, the count also gives the edge of the first one taken.
+  task automatic check_link_up(input string when, input int unsigned release_edge, input int unsigned taken_mark,
+                               input logic [31:0] count_before, input logic every_edge);
+    logic [31:0] count;
+    int          taken;
+    int          expected;
+    int          seen_edge;
+    int          expected_edge;
+    read_reg(REG_SAMPLE_COUNT, count);
+    taken         = count - count_before;
+    expected      = link_taken - taken_mark;
+    seen_edge     = link_last_offer - release_edge - taken + 1;
+    expected_edge = link_first_edge - release_edge;
+    if (every_edge) begin
+      if (taken != expected) begin
+        fail($sformatf("link-up %s: first sample taken at ddc_clk edge %0d after the release, the link-up time gives edge %0d (%0d samples taken, %0d expected)",
+                       when, seen_edge, expected_edge, taken, expected));
+      end else begin
+        $display("%s: link-up %s, first sample taken at ddc_clk edge %0d after the release, %0d samples taken", test_name, when, seen_edge, taken);
+      end
+    end else begin
+      if (taken != expected) fail($sformatf("link-up %s: %0d samples taken, the link-up time gives %0d", when, taken, expected));
+      else $display("%s: link-up %s, %0d samples taken", test_name, when, taken);
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Case files
@@ -1237,6 +1339,8 @@ module acq_tb;
     logic        seen;
     int          symbol_mark;
     int          sent_at_release;
+    int unsigned link_release;
+    int unsigned link_mark;
     int          carrier_changes;
     int          timing_changes;
 
@@ -1343,15 +1447,15 @@ module acq_tb;
     write_reg(REG_STATUS, 32'h1 << LOCK_LOST);
     check_status(32'h0, "after clearing LOCK_LOST");
 
-    // Short reset in mid-track, with samples going on through it. Samples
-    // offered in reset are not taken, so the count after the release is
-    // at most the samples offered since.
+    // Short reset in mid-track, with samples going on through it
     reset_pin_point();
     core_rst_n = 1'b0;
     wait_core_cycles(4);
     reset_pin_point();
     core_rst_n = 1'b1;
-    release_edge = master.edge_count;
+    release_edge    = master.edge_count;
+    link_release    = ddc_edge;
+    link_mark       = link_taken;
     sent_at_release = driver.sent;
     write_reg(REG_GRID_STEP, 32'h0000_0055);
     check_first_access("write after a short core reset", release_edge, master.aw_edge);
@@ -1360,14 +1464,43 @@ module acq_tb;
     wait_core_cycles(400);
     stop_samples();
     wait_core_cycles(20);
-    read_reg(REG_SAMPLE_COUNT, data);
-    $display("core_reset: SAMPLE_COUNT %0d after %0d samples offered since the release", data, driver.sent - sent_at_release);
-    if (data > driver.sent - sent_at_release + 1 || data == 0) begin
-      fail($sformatf("SAMPLE_COUNT %0d after a core reset, with %0d samples offered since the release", data, driver.sent - sent_at_release));
-    end
+    $display("core_reset: %0d samples offered since the release of a short core reset", driver.sent - sent_at_release);
+    check_link_up("after a short core reset in tracking", link_release, link_mark, 32'h0, 1'b0);
     check_reset_values("after a short core reset in tracking", 1'b1);
     wait_clear_done();
     check_status(32'h0, "after the second clear");
+
+    // Core reset with the DDC side up and a sample at every ddc_clk edge
+    fork
+      driver.send(0, 120, 1);
+    join_none
+    wait (driver.sent >= 10);
+    core_reset_pulse(4);
+    link_release = ddc_edge;
+    link_mark    = link_taken;
+    wait (driver.busy === 1'b0);
+    wait_core_cycles(20);
+    check_link_up("after a core reset alone", link_release, link_mark, 32'h0, 1'b1);
+    wait_clear_done();
+
+    // DDC reset inside a core reset, the core released last
+    fork
+      driver.send(0, 120, 1);
+    join_none
+    wait (driver.sent >= 10);
+    reset_pin_point();
+    core_rst_n = 1'b0;
+    ddc_reset_pulse(8);
+    wait_core_cycles(2);
+    reset_pin_point();
+    core_rst_n   = 1'b1;
+    link_release = ddc_edge;
+    link_mark    = link_taken;
+    wait (driver.busy === 1'b0);
+    wait_core_cycles(20);
+    check_link_up("after a DDC reset inside a core reset", link_release, link_mark, 32'h0, 1'b1);
+    wait_clear_done();
+    check_status(32'h0, "after the link-up runs");
 
     // Lock sums across a core reset. With the loop gains at 0 a constant
     // in-phase input gives every carrier term a positive value, and the
@@ -1746,6 +1879,8 @@ module acq_tb;
     logic        seen;
     logic [31:0] status;
     logic [31:0] count;
+    int unsigned link_release;
+    int unsigned link_mark;
 
     watchdog_cycles = 400000;
     load_case("ddc_reset");
@@ -1798,6 +1933,50 @@ module acq_tb;
     for (int step = 3; step < step_count; step++) begin
       run_step(step, 1'b0);
     end
+
+    // Link-up after a DDC reset of the shortest length and a long one, with
+    // a sample at every ddc_clk edge from inside the reset on
+    write_reg(REG_CTRL, 32'h0);
+    ddc_link_up_run(4);
+    ddc_link_up_run(24);
+
+    // Core reset inside a DDC reset, the DDC side released last
+    @(negedge ddc_clk);
+    ddc_rst_n = 1'b0;
+    wait_core_cycles(10);
+    core_reset_pulse(8);
+    wait_core_cycles(40);
+    fork
+      driver.send(0, 60, 1);
+    join_none
+    wait (driver.sent >= 4);
+    @(negedge ddc_clk);
+    ddc_rst_n    = 1'b1;
+    link_release = ddc_edge;
+    link_mark    = link_taken;
+    wait (driver.busy === 1'b0);
+    wait_core_cycles(20);
+    check_link_up("after a core reset inside a DDC reset", link_release, link_mark, 32'h0, 1'b1);
+    wait_clear_done();
+  endtask
+
+  task automatic ddc_link_up_run(input int cycles);
+    logic [31:0] count;
+    int unsigned link_release;
+    int unsigned link_mark;
+    read_reg(REG_SAMPLE_COUNT, count);
+    @(negedge ddc_clk);
+    ddc_rst_n = 1'b0;
+    fork
+      driver.send(0, 60, 1);
+    join_none
+    repeat (cycles) @(negedge ddc_clk);
+    ddc_rst_n    = 1'b1;
+    link_release = ddc_edge;
+    link_mark    = link_taken;
+    wait (driver.busy === 1'b0);
+    wait_core_cycles(20);
+    check_link_up($sformatf("after a DDC reset of %0d cycles", cycles), link_release, link_mark, count, 1'b1);
   endtask
 
   // ==========================================================================
