@@ -95,6 +95,9 @@ include eco/eco.mk
 include scripts/checks.mk
 include formal/formal.mk
 
+# Pin tables of the integration notes
+include scripts/docs.mk
+
 # ============================================================================
 # Testbench and model
 # ============================================================================
@@ -115,7 +118,7 @@ CI_CHECKS   ?= lock,design,bench,coverage,mutants
 signoff: $(VIEW_STAMP) $(NETLIST) $(FINAL_GDS) $(ECO_DIR)/6_final.gds
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_J) $(SIGNOFF_FLAGS)
-	$(MAKE) checks-bad checks scan-shift-routed clock-report clock-report-bad handoff
+	$(MAKE) checks-bad checks scan-shift-routed clock-report clock-report-bad handoff eco-handoff
 	$(MAKE) eco-clock clock-compare-bad
 
 signoff-design: $(VIEW_STAMP)

@@ -772,13 +772,7 @@ Soft-symbol output slack        +3.043 ns at 7.3 ns
 13 Integration
 ==============
 
-``make signoff`` builds both revisions and their views. The hand-off views
-of the base are in ``build/flow/handoff/`` and those of the ECO revision in
-``build/eco/handoff/`` (``make eco-handoff``): GDS, LEF, Liberty for
-ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, netlist, DEF, SPEF for each
-corner, the constraints and the edge pin order. The Liberty views are
-written from constraints without the input driving cells, one corner a
-session. Every SRAM figure in them rests on the macros' typical view scaled
-to the corner (section 9), and the power figures on 10 mW for each active
-macro, so both are estimates. The chip feeds VDD and VSS over the met5
-straps.
+The rules for placing the block on the chip are given in the integration
+notes (Hanko-ACQ integration notes): orientation, keep-out, supply straps
+and IR budget, clocks and resets at the pins, port budgets, edge pin
+orders, test and the hand-off views of both revisions.

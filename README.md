@@ -90,3 +90,21 @@ sky130_sram_macros, found through `PDK_ROOT` and `FLOW_HOME`.
 
 `build/` is a link to a folder under `/var/cache` on the development
 machines, and an ordinary folder elsewhere.
+
+## Hand-off views
+
+`make handoff` writes the base revision's views to `build/flow/handoff/`,
+and `make eco-handoff` writes the ECO revision's to `build/eco/handoff/`.
+`make signoff` runs both. Each folder holds the following views:
+
+- `acq.gds`, the layout
+- `acq.lef`, the abstract
+- `acq_ss_100C_1v60.lib`, `acq_tt_025C_1v80.lib` and `acq_ff_n40C_1v95.lib`, the timing models
+- `acq.v`, the routed netlist
+- `acq_slow.spef`, `acq_typical.spef` and `acq_fast.spef`, the parasitics
+- `sdc/`, the constraints by mode (`func.sdc`, or `func_eco.sdc` in the ECO revision, and `shift.sdc`)
+- `acq.def`, the routed layout
+- `pin_order_base.txt`, and `pin_order.txt` in the ECO revision, the edge pin orders
+
+How each view was checked, and the edge pin tables of both revisions
+(`make pin-tables`), are given in `doc/integration.rst`.
