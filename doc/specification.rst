@@ -670,8 +670,14 @@ edge, and nothing else loads those pins. The kit ships typical Liberty only.
 For the slow and fast corners the flow uses copies of the typical view whose
 delays and constraints are scaled by the standard cells' delay ratio between
 typical and that corner, in the pessimistic direction for each check. Every
-macro timing figure is therefore an estimate. For IR drop each active macro
-is taken as 10 mW.
+macro timing figure is therefore an estimate. The views limit the slew at
+the address and mask pins to 0.04 ns, which is also the end of their
+tables' slew axis. No cell of the kit meets that limit at the slow corner,
+even beside the pin, so those pins are held to the design's 0.75 ns
+instead, and the macro setup and hold at the routed slews are read beyond
+the tables. The figures are given in the integration notes (Hanko-ACQ
+integration notes, section 10). For IR drop each active macro is taken as
+10 mW.
 
 10 Floorplan
 ============

@@ -1,0 +1,276 @@
+..  ===========================================================================
+..  sram_assumptions.rst : SRAM timing and power assumptions
+..  ===========================================================================
+
+The block holds eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros in its
+capture banks and one ``sky130_sram_1kbyte_1rw1r_32x256_8`` as the metric
+store, both from the PDK's ``sky130_sram_macros``. The PDK ships one Liberty
+view of each, at tt_025C_1v80, and no other corner. Every SRAM timing and
+power figure of the block is therefore an estimate, in this section, in
+sign-off and in the hand-off views. Unless a table says otherwise, the
+layout figures come from the routed base at commit ``9cd3226``.
+
+10.1 Corner views
+-----------------
+
+``scripts/make_macro_views.py`` (``make views``) writes the macro views that
+the flow and sign-off read. The slow and fast views are copies of the
+typical view with every delay and output slew multiplied by a delay ratio.
+The ratio is the summed delay of eight common cells at the corner over
+their summed typical delay, each arc read at the middle of its typical
+table. Setup, hold, pulse width and period are scaled by the same
+ratio in whichever direction makes them larger. The ratios printed by the
+script are listed in the following table.
+
+========  ============  ===========
+Corner    Liberty       Delay ratio
+========  ============  ===========
+slow      ss_100C_1v60  1.8146
+typical   tt_025C_1v80  1.0000
+fast      ff_n40C_1v95  0.6644
+========  ============  ===========
+
+The constraints derate the macros' own delays by 10%, early and late,
+against 5% for the standard cells, because their corner views are scaled
+and not characterized. The flow reads copies of the views that lack the
+slew limit of section 10.4 and are otherwise the same.
+
+10.2 Timing at the pins
+-----------------------
+
+The macros give read data after the falling edge of their clock. The
+figures at the pins, read from the views that
+``scripts/make_macro_views.py`` writes, are listed in the following table
+as estimates, before the 10% derate. The clock-to-data time is given at 6.9 fF of load, with its
+range over the table's loads of 1.7 to 27.6 fF in parentheses. Setup and
+hold are the same for every input of port 0 (``addr0``, ``wmask0``,
+``din0``, ``csb0``, ``web0``) and the same at every slew.
+
+======  ========  ========================  ==========  =========
+Macro   Corner    Clock to data (ns)        Setup (ns)  Hold (ns)
+======  ========  ========================  ==========  =========
+bank    slow      0.748 (0.695 to 0.960)    0.187       -0.031
+bank    typical   0.412 (0.383 to 0.529)    0.103       -0.056
+bank    fast      0.274 (0.254 to 0.351)    0.155       -0.037
+metric  slow      0.668 (0.615 to 0.878)    0.187       -0.031
+metric  typical   0.368 (0.339 to 0.484)    0.103       -0.056
+metric  fast      0.244 (0.225 to 0.322)    0.155       -0.037
+======  ========  ========================  ==========  =========
+
+The minimum period of the bank macro scales to 3.549 ns at the slow
+corner, well inside the 13.333 ns clock.
+
+10.3 Half-cycle read
+--------------------
+
+Each read is captured by a register beside the macro's output pins on the
+rising edge that follows the launching falling edge, half a period
+(6.667 ns) later. The worst read path at the slow corner, from
+``g_bank[2].bank_b.u_sram`` to ``g_bank[2].bank_b.dout_q[27]``, is built up
+in the following table (estimate, from the read path report of
+``scripts/sram_pin_slew.tcl``).
+
+===========================================  =========
+Step                                         Time (ns)
+===========================================  =========
+Falling edge of ``core_clk``                 6.667
+Clock pin and tree to ``clk0``               +3.044
+Clock to ``dout0[27]``, 10% derate included  +0.843
+Data arrival                                 10.554
+Rising edge of ``core_clk``                  13.333
+Clock pin and tree to the register           +2.702
+Uncertainty                                  -0.400
+Clock reconvergence pessimism                +0.251
+Setup of ``sky130_fd_sc_hd__sedfxtp_1``      -0.884
+Data required                                15.002
+Slack                                        +4.447
+===========================================  =========
+
+The worst slack at each macro, an estimate, is listed in the following
+table. It is setup at the slow corner and hold at the fast corner, through
+the read data (``dout0``) and into the switching inputs (``addr0``,
+``din0``, ``csb0``, ``web0``).
+
+===========================  ==========  ===========  =========  ==========
+Macro                        Read setup  Write setup  Read hold  Write hold
+                             slow (ns)   slow (ns)    fast (ns)  fast (ns)
+===========================  ==========  ===========  =========  ==========
+``g_bank[0].bank_a.u_sram``   +4.566      +5.469       +6.939     +0.940
+``g_bank[0].bank_b.u_sram``   +4.502      +5.579       +6.922     +0.978
+``g_bank[1].bank_a.u_sram``   +4.592      +6.576       +6.925     +0.727
+``g_bank[1].bank_b.u_sram``   +4.486      +6.821       +6.921     +0.745
+``g_bank[2].bank_a.u_sram``   +4.465      +7.255       +6.930     +0.725
+``g_bank[2].bank_b.u_sram``   +4.447      +8.116       +6.943     +0.696
+``g_bank[3].bank_a.u_sram``   +4.569      +8.921       +6.937     +0.520
+``g_bank[3].bank_b.u_sram``   +4.517      +9.116       +6.891     +0.393
+``u_metric.u_sram``           +4.758      +10.476      +6.802     +0.219
+===========================  ==========  ===========  =========  ==========
+
+These figures come from ``scripts/sram_pin_slew.tcl`` (section 10.4), one
+corner a session, with ``constraints/func.sdc`` and the flow's extracted
+parasitics of that corner. They are not taken from a sign-off report,
+which extracts its own parasitics. The read data could arrive 4.4 ns later
+at the slow corner before the half-cycle read failed, five times the
+macro's derated clock-to-data time, so an error of the scaled view is
+unlikely to break it. The smallest margin is the hold into the metric
+macro's data pins at the fast corner, which rests on the scaled hold of
+-0.037 ns.
+
+10.4 Slew at the address and mask pins
+--------------------------------------
+
+The views limit the slew at ``addr0``, ``wmask0`` and ``addr1`` to
+0.04 ns, which is also the last point of the slew axis in every setup,
+hold and clock-to-data table. Sign-off excepts ``addr0`` and ``addr1``
+from the views' limit (``timing.macro_pin`` in ``signoff/acq_common.toml``) and holds them
+to the design's 0.75 ns instead. The routed slew and the best slew
+of the PDK's drivers are reported by the following commands, the first
+in ``openroad`` from the project's root.
+
+::
+
+    for corner in slow typical fast; do
+      SLEW_CORNER=$corner openroad -no_splash -exit scripts/sram_pin_slew.tcl
+    done
+    python3 scripts/sram_pin_slew.py --reports build/sram_slew
+
+The Tcl script reads the routed DEF, the corner's SPEF and views and
+``constraints/func.sdc``, and writes the slew, load and driver of every
+input of the nine macros. The Python script checks that every macro, pin
+and corner is present and reads the transition tables of the PDK's
+single-input drivers (``buf``, ``bufbuf``, ``bufinv``, ``clkbuf``,
+``inv``, ``clkinv``) at the corner. The routed slew of each pin group is
+listed in the following table.
+
+==========  =========  =========  ======  =======  ======
+Group       Use        Pins over  Worst   Worst    Worst
+                       0.04 ns    slow    typical  fast
+                                  (ns)    (ns)     (ns)
+==========  =========  =========  ======  =======  ======
+``addr0``   switching  80 of 80   0.676   0.403    0.286
+``wmask0``  tied high  0 of 36    0.002   0.002    0.001
+``addr1``   tied low   9 of 80    0.109   0.081    0.058
+==========  =========  =========  ======  =======  ======
+
+The pin counts are the same at every corner. The worst pin,
+``g_bank[1].bank_a.u_sram/addr0[2]``, is driven by a ``buf_1`` over
+0.027, 0.026 and 0.024 pF at the slow, typical and fast corners. The best
+driver at that load, and the best beside the pin with no wire (6.9 fF),
+are listed in the following table, from ``scripts/sram_pin_slew.py``. Each
+is read from the cells' Liberty tables at the median input slew of the
+present address drivers.
+
+========  ========  ===================  ===================  ==========
+Corner    Input     Best at the worst    Best beside the pin  Most load
+          slew      pin's load (ns)      (ns)                 within
+          (ns)                                                0.04 ns,
+                                                              pin
+                                                              included
+========  ========  ===================  ===================  ==========
+slow      0.319     0.076 (bufinv_16)    0.045 (buf_12)       none
+typical   0.196     0.048 (buf_12)       0.028 (buf_12)       18.2 fF
+fast      0.135     0.035 (buf_12)       0.021 (buf_12)       31.2 fF
+========  ========  ===================  ===================  ==========
+
+No cell meets the limit at the slow corner, not even ``buf_12`` beside the
+pin with an ideal 0.01 ns input, which gives 0.042 ns. At the typical and
+fast corners a ``buf_12`` beside the pin meets it with up to 11 fF and
+24 fF of wire. Because the exception is needed at the slow corner in any
+case, no driver is placed for it. The tied mask pins already meet the
+limit and are not excepted. The nine port-1 address pins that miss it have tie cells with 70 to
+80 fF of wire, and a tie cell beside each pin would leave only ``addr0`` in
+the exception.
+
+These slews are in the cells' 20% to 80% measure, in which the timer
+reports them, while the views state their slew from 10% to 90%. For a
+linear edge the 10% to 90% figure is 4/3 of the other, so the limit is
+0.030 ns in the cells' measure. By that reading a ``buf_12`` beside the
+pin meets it at the typical and fast corners only up to 8.4 fF and
+18.1 fF of total load, which leaves 1.5 fF and 11.2 fF of wire.
+
+Every switching input and clock pin lies beyond the tables' 0.04 ns slew
+axis, as listed in the following table.
+
+==========================  ==========  ==========  ==========
+Pins beyond 0.04 ns         slow        typical     fast
+==========================  ==========  ==========  ==========
+``addr0``                   80 of 80    80 of 80    80 of 80
+``din0``                    288 of 288  288 of 288  288 of 288
+``csb0`` and ``web0``       18 of 18    18 of 18    18 of 18
+``addr1``, tied             9 of 80     9 of 80     9 of 80
+``clk0``                    9 of 9      9 of 9      9 of 9
+Worst ``clk0`` slew (ns)    0.134       0.078       0.060
+==========================  ==========  ==========  ==========
+
+Every setup and hold check of a switching input and every clock-to-data
+arc is therefore read beyond its table. The tables hold one value at every
+slew, so the timer's extrapolation returns that value, but the views give
+no evidence of the macro's behaviour at these slews. The macro timing of
+sections 10.2 and 10.3 is an estimate for this reason too.
+
+10.5 Power
+----------
+
+The design specification (section 9) takes 10 mW for each active macro.
+Sign-off adds 10 mW to each of the nine instances in its power and IR
+checks (``signoff/acq.limits.toml``), whatever their activity, which
+covers both banks and the metric store working at once. A macro counts as
+active here while its clock runs, because the views give the same
+clock-pin energy whether the macro is selected or not. The macros active
+in each phase are listed in the following table.
+
+=====================  ==================  ===========================  ========
+Phase                  Clocked macros      Accesses                     Power,
+                                                                        estimate
+=====================  ==================  ===========================  ========
+Filling, search idle   fill bank (4),      one fill macro, a write      50 mW
+                       metric              every second sample
+Search with a fill     both banks (8),     one replay macro, a read     90 mW
+                       metric              every second cycle, one
+                                           fill macro, and the metric
+                                           store's result chain and
+                                           clear
+Tracking alone         metric              none                         10 mW
+=====================  ==================  ===========================  ========
+
+The capture banks are gated by bank (``rtl/capture_ctrl.sv``). The fill
+bank's four macros run while a capture can fill them, and the replay
+bank's four from ``search_take`` to ``search_release``. Within a bank one
+column is written or read at a time, chosen by the sample index. The
+metric macro has no clock gate and makes at most ``12 * LANES`` accesses
+a pass, 60 at ``LANES = 5``, besides its clear and the window reads. The
+tracking loop runs on the live sample stream and reads no macro. With
+``CTRL.CAPTURE_EN`` and ``CTRL.SEARCH_EN`` set while tracking, the search
+row applies.
+
+The sign-off's power on the workload test is 172.8 mW at tt_025C_1v80
+(``runs/signoff.csv``, whole sign-off of run E), itself an estimate. The
+90 mW that it adds for the nine macros is 52% of that figure. The recorded
+figures do not split the power by instance. The views also give each clock
+pin an energy of 13.8 pJ an edge on the bank macro and 9.6 pJ on the
+metric macro, which comes to 4.1 mW and 2.9 mW for a macro whose two clock
+pins run at 75 MHz. Whether sign-off counts that energy besides the 10 mW
+was not checked.
+
+10.6 Characterized views
+------------------------
+
+Once characterized slow and fast views of the macros exist, the following
+must be redone in this order:
+
+1. ``scripts/make_macro_views.py``, changed to copy the characterized
+   views in place of the scaled ones while it keeps the antenna LEF and
+   the flow's copies.
+2. The 10% macro derate in ``constraints/common.sdc``, which can return to
+   the cells' 5%, because sign-off asks 10% only of instances that have a
+   typical view alone.
+3. The layout of both revisions from the clock tree on, because the timing
+   repair after the tree and on the extracted wires reads the macro views.
+4. ``scripts/sram_pin_slew.tcl`` and ``scripts/sram_pin_slew.py``, then the
+   reason of the macro-pin exception and its comment in the constraints.
+   If the new views set a slew limit that the cells meet, the exception is
+   dropped.
+5. The whole sign-off of both revisions.
+6. The hand-off Liberty views of both revisions (``make handoff``,
+   ``make eco-handoff``), whose SRAM arcs come from the macro views.
+7. The figures of this section and of the design specification, section 9.
