@@ -161,8 +161,8 @@ Offset  Name                      Type  Reset         Fields
 0x060   TRACK_FREQ                RO    0             ``[31:0]``, omega
 0x064   TRACK_RATE                RO    0             ``[31:0]``, alpha
 0x068   SEARCH_COUNT              RO    0             ``[15:0]``, wrapping
-0x400   METRIC[0..255]            RO    --            metric store word
-..0x7FC
+0x400   METRIC[0..255]            RO    --            metric store word,
+                                                      0x400 to 0x7FC
 ======  ========================  ====  ============  =========================
 
 The bits of STATUS are listed in the following table. Sticky bits are set by

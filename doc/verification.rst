@@ -110,19 +110,24 @@ core_reset    ``core_rst_n`` pulsed during a search and during tracking, with
               positive carrier terms, followed by zeros, must leave both lock
               flags low at the end of the next window (a sum of 0 is not
               above a threshold of 0), and a full bank that meets a reset
-              must not be searched.
+              must not be searched. With a sample offered at every
+              ``ddc_clk`` edge, the first sample taken after a core reset
+              alone, and after a DDC reset inside a core reset, must come
+              exactly at the edge that the link-up time gives (Hanko-ACQ
+              interface specification, section 2).
 axi_reset     ``axi_aresetn`` pulsed during a search and during tracking: the
               settings, the search result and the lock are kept, and an
               access in the first cycle after the release completes.
 ddc_reset     ``ddc_rst_n`` pulsed during a fill, during a search and during
               tracking: CAPTURE_ABORT, SEARCH_DISCARD, a new running sum at
               the next search, and the next capture aligned to a multiple of
-              4 and equal to the model. Samples offered at the first two
-              ``ddc_clk`` edges after the release of a 6-cycle and of a
-              24-cycle reset must not be taken (Hanko-ACQ interface
-              specification, section 2). After the 24-cycle reset the link
-              handshake is already done at the release, so only the
-              two-edge release of the internal reset keeps them out.
+              4 and equal to the model. A sample offered at the first edge
+              after the release of a 6-cycle reset must not be taken. With
+              a sample offered at every
+              ``ddc_clk`` edge, the first sample taken after DDC resets of
+              4 and 24 cycles, and after a core reset inside a DDC reset,
+              must come exactly at the edge that the link-up time gives
+              (Hanko-ACQ interface specification, section 2).
 overrun       Input at 40 Msample/s with tracking on (OVERRUN set), and a
               fill faster than the search (SKIPPED_CAPTURES counts, no bank
               overwritten: the searched capture equals the model).
