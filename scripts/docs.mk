@@ -37,3 +37,42 @@ pin-table-bad: scripts/pin_table.py
 	  echo "pin_table bad case: $$output"; \
 	done
 	@echo "pin_table: bad cases failed as expected"
+
+# ============================================================================
+# SRAM pin slew
+# ============================================================================
+# One session for each corner, then the tables of the integration notes
+SRAM_SLEW_DIR := build/sram_slew
+
+.PHONY: sram-slew sram-slew-bad
+sram-slew: $(FLOW_DIR)/6_final.odb scripts/sram_pin_slew.tcl scripts/sram_pin_slew.py
+	@mkdir -p $(SRAM_SLEW_DIR)
+	@for corner in slow typical fast; do \
+	  SLEW_CORNER=$$corner SLEW_REPORT=$(SRAM_SLEW_DIR)/$$corner.rpt \
+	    $(OPENROAD) -no_splash -exit -threads 2 scripts/sram_pin_slew.tcl > $(SRAM_SLEW_DIR)/$$corner.log 2>&1 \
+	    || { tail -n 20 $(SRAM_SLEW_DIR)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/sram_pin_slew.py --reports $(SRAM_SLEW_DIR)
+
+# A report set with one macro's pins and two corners missing must fail on
+# each of the three faults.
+sram-slew-bad: scripts/sram_pin_slew.py
+	@if output=$$(python3 scripts/sram_pin_slew.py --reports tests/cases/sram_slew_bad 2>&1); then \
+	  echo "sram_pin_slew passed the bad case"; exit 1; fi; \
+	while read -r line; do \
+	  grep -qF "$${line:0:60}" <<< "$$output" || { echo "$$output"; echo "missing: $$line"; exit 1; }; \
+	done < tests/cases/sram_slew_bad/expected_faults.txt
+	@echo "sram_pin_slew: bad case failed as expected"
+
+# ============================================================================
+# Congestion picture
+# ============================================================================
+# Global-route overflow of the last routing pass over the macros and the
+# unit regions, for runs/congestion.png
+$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/6_2_route_global.odb scripts/draw_congestion.py
+	python3 scripts/draw_congestion.py --def $(FLOW_DIR)/6_2_route_global.def \
+	  $(foreach macro,$(MACROS),--lef $(VIEW_DIR)/$(macro).lef) \
+	  --regions $(FLOW_DIR)/reports/regions.rpt --congestion $(FLOW_DIR)/reports/congestion.rpt --out $@
+
+.PHONY: congestion-picture
+congestion-picture: $(FLOW_DIR)/congestion.png
