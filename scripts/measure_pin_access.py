@@ -45,6 +45,7 @@ def main():
     in_components = False
     via_layers = {}
     nets_read = 0
+    wires_read = 0
     with open(args.def_path) as handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -73,6 +74,7 @@ def main():
                 if not match:
                     continue
                 layer = match.group(1)
+                wires_read += 1
                 points = []
                 last_x = last_y = None
                 for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", match.group(2)):
@@ -95,8 +97,8 @@ def main():
                 cell1 = (int(x1 // gcell), int(y1 // gcell))
                 if cell0 == cell1:
                     local[layer][cell0] += abs(x1 - x0) + abs(y1 - y0)
-    if not units or nets_read == 0:
-        fail(f"{args.def_path} has no UNITS or no NETS")
+    if not units or nets_read == 0 or wires_read == 0:
+        fail(f"{args.def_path} has no UNITS, no NETS or no routed wire")
 
     def counted(key):
         if pins[key] < args.min_cells:
