@@ -91,7 +91,8 @@ proc region_of {name} {
   foreach {pattern region width} $region_patterns {
     if {[regexp -- $pattern $name -> index]} {
       if {$region eq "column"} {
-        return [dict get $::column_region $index]
+        set column [expr {($index / $width) % [dict size $::column_region]}]
+        return [dict get $::column_region $column]
       }
       if {$index ne ""} {
         set index [expr {$index / $width}]
@@ -116,6 +117,10 @@ set middle_lane lane_[expr {$lane_count / 2}]
 # are flat vectors, eight bits a lane for the samples.
 set region_patterns {
   {^g_lane\\?\[(\d+)\\?\]\.u_lane\.}                    lane_@  1
+  {^u_search_ctrl\.lane_freq\\?\[(\d+)\\?\]}              lane_@  32
+  {^u_search_ctrl\.lane_en\\?\[(\d+)\\?\]}                lane_@  1
+  {^u_capture_ctrl\.ram_addr\\?\[(\d+)\\?\]}              column  9
+  {^u_capture_ctrl\.ram_(?:csb|web|gate_en)\\?\[(\d+)\\?\]}  column  1
   {^u_replay_bus\.lane_(?:valid|first|last)\\?\[(\d+)\\?\]}  lane_@  1
   {^u_replay_bus\.lane_(?:i|q)\\?\[(\d+)\\?\]}             lane_@  8
   {^g_bank\\?\[(\d+)\\?\]\.}                          column  1
@@ -190,10 +195,17 @@ proc is_sequential {inst} {
   return 0
 }
 
+# The replay bus's first stage takes one sample from every bank's read
+# word. Its select tree stays out of the cones, so that the tree's cells
+# join their banks' columns by their neighbours below, and one sample, not
+# all eight words, runs along the band to the first lane.
+set cone_skip {^u_replay_bus\.lane_(?:i|q)\\?\[[0-7]\\?\]}
+
 set reached [dict create]
 dict for {region insts} $members {
   set queue {}
   foreach inst $insts {
+    if {[regexp -- $cone_skip [$inst getName]]} continue
     lappend queue $inst
   }
   set seen [dict create]
@@ -242,20 +254,30 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} continue
   lappend free $inst
 }
-for {set round 0} {$round < 4 && [llength $free] > 0} {incr round} {
+# Wide nets such as a select line vote only where a cell has no other
+# neighbour, so that they do not pull a whole select tree to one unit.
+proc neighbour_votes {inst max_pins} {
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {$max_pins > 0 && [$net getITermCount] > $max_pins} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {[dict exists $::member_of $neighbour]} {
+        dict incr votes [dict get $::member_of $neighbour]
+      }
+    }
+  }
+  return $votes
+}
+for {set round 0} {$round < 8 && [llength $free] > 0} {incr round} {
   set left {}
   set joined {}
   foreach inst $free {
-    set votes [dict create]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {[dict exists $member_of $neighbour]} {
-          dict incr votes [dict get $member_of $neighbour]
-        }
-      }
+    set votes [neighbour_votes $inst $region_cone_fanout]
+    if {[dict size $votes] == 0} {
+      set votes [neighbour_votes $inst 0]
     }
     if {[dict size $votes] == 0} {
       lappend left $inst

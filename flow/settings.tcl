@@ -203,6 +203,11 @@ set cts_trunk_taps            4
 set cts_trunk_repeat_um       1200.0
 set cts_trunk_root_offset_um  8.0
 set cts_max_skew_ns           0.3
+# Leaf trees of clock inverters alone. With buffers as well, the tree
+# builder's choice of cell per level moved a gated branch between 0.75 and
+# 1.25 ns, which no feed could balance.
+set cts_tree_cells            {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4
+                               sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set cts_report                $report_dir/clock_tree.rpt
 
 # Clock gates, one for each lane and each bank, none copied
@@ -238,13 +243,17 @@ set cts_root_delay_ns         0.5
 
 # Repair after the tree
 set repair_setup_margin_ns    0.0
-set repair_hold_margin_ns     0.15
+set repair_hold_margin_ns     0.18
 
 # ============================================================================
 # Global route
 # ============================================================================
-# Signals stay on met1 to met4; met5 carries only the grid. The lower
-# layers lose the most capacity to pin access and the rails.
+# Signals stay on met1 to met4; met5 carries only the grid. The track
+# count already leaves out the rails. Wires within one gcell and via pads
+# take 0.29, 0.28, 0.14 and 0.10 of the free tracks in 90% of the band's
+# gcells (scripts/measure_pin_access.py). Routed with those shares, the
+# block lost 0.27 ns of setup slack for 16% less overflow, so the
+# adjustments below stay.
 set grt_layer_adjustments {
   met1  0.45
   met2  0.35
@@ -268,7 +277,7 @@ set route_antenna_report      $report_dir/route_antenna.rpt
 # Repair on the extracted slow-corner wires: rounds, and the share of the
 # slew and capacitance limits kept in hand there (percent)
 set route_repair_rounds       3
-set route_repair_slew_margin  5
+set route_repair_slew_margin  10
 
 # ============================================================================
 # Finish
