@@ -24,12 +24,12 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/sky130_sram_2kbyte_1
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.030 [all_outputs]
 
-# The SRAM views limit address and mask slew to 0.04 ns. On the routed base
-# at 9cd3226 the worst address pin has 0.676, 0.403 and 0.286 ns at the
-# slow, typical and fast corners, where the kit's best driver would give
-# 0.076, 0.048 and 0.035 ns at the same load, and no cell meets the limit at
-# the slow corner even with no wire. Those pins are held to this design
-# limit instead, half of the cells' own 1.5 ns.
+# The SRAM views limit address and mask slew to 0.04 ns. On run K the
+# worst address pin has 0.515, 0.326 and 0.237 ns at the slow, typical and
+# fast corners, where the kit's best driver would give 0.078, 0.049 and
+# 0.036 ns at the same load, and no cell meets the limit at the slow
+# corner even with no wire. Those pins are held to this design limit
+# instead, half of the cells' own 1.5 ns.
 set_max_transition 0.75 [current_design]
 
 # ----------------------------------------------------------------------------

@@ -211,20 +211,18 @@ registers near the mean arrival of ``core_clk``. The ``core_clk`` tree
 spans the whole 3.5 mm strip from the west pin. Its insertion delay and
 skew, which the chip's clock plan must allow for, are listed by corner in
 the following table. Each figure is taken from the project's clock report
-named in its row, on the routed layout with extracted wires. The limits
-apply at ss_100C_1v60.
+named in its row, on the routed layout of run K (run record "routing
+overflow and clock-skew margin") with extracted wires. The limits apply at
+every corner. SRAM clock pins are timed on scaled typical views, so their
+arrivals at the slow and fast corners are estimates.
 
 ================  =========  ==========  =========  ============================================
 Corner            Insertion  Skew        Earliest   Source
                   (ns)       (ns)        sink (ns)
 ================  =========  ==========  =========  ============================================
-ss_100C_1v60      3.311      0.570       2.742      ``build/flow/reports/clock_report.rpt`` of
-                                                    run E, to be taken from
-                                                    ``build/flow/reports/clock_report_slow.rpt``
-tt_025C_1v80      not yet    not yet     not yet    ``build/flow/reports/clock_report_typical.rpt``
-                  measured   measured    measured
-ff_n40C_1v95      not yet    not yet     not yet    ``build/flow/reports/clock_report_fast.rpt``
-                  measured   measured    measured
+ss_100C_1v60      3.277      0.346       2.931      ``build/flow/reports/clock_report_slow.rpt``
+tt_025C_1v80      1.844      0.276       1.568      ``build/flow/reports/clock_report_typical.rpt``
+ff_n40C_1v95      1.240      0.209       1.031      ``build/flow/reports/clock_report_fast.rpt``
 Limit             3.5        0.6                    design specification, section 6
 ================  =========  ==========  =========  ============================================
 

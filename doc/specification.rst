@@ -696,13 +696,25 @@ Region     x (um)                   Units
 =========  =======================  ==========================================
 west       10 to 260                AXI channel, AXI reset synchronizer
 lane_0..4  260 to 3002, 5 slots     grid lanes in order, their replay stages
-                                    and bank read registers, the core reset
-                                    synchronizer in lane_2
+                                    and frequency words (``lane_freq``,
+                                    ``lane_en``), bank read registers and
+                                    each bank's address and enable
+                                    registers, the core reset synchronizer
+                                    in lane_2
 east       3002 to 3542             register file, search and capture
                                     control, sample FIFO, DDC reset
                                     synchronizer
 corner     2982 to 3542, y < 450    tracking loop and soft-symbol outputs
 =========  =======================  ==========================================
+
+A register of search or capture control that serves one lane or one bank
+stands with that lane or bank, so that one shared word crosses the band
+instead of a copy for each destination. The replay bus's select tree, which
+takes one sample from the eight read words, is not held to lane_0 with its
+first stage, and its cells join the region that most of their narrow nets
+lead to. Logic that several units share joins its neighbours' region in
+the same way, and wide nets such as select lines count only where a cell
+has no other neighbour.
 
 The pins are placed by edge, as listed in the following table, in the order
 of ``flow/pin_order_base.txt``. Pins are on met3 on the east and west edges
@@ -729,7 +741,9 @@ stages, at most 1.2 mm apart, along the band's centre line. The trunk feeds
 east to the middle of the core and splits there twice into four taps, so
 every tap has the same wire and stage count from the pin, and a fifth tap
 branches from the last split into the south-east corner. Leaf trees are
-built below each tap and below each clock gate. A tap whose registers
+built below each tap and below each clock gate, of clock inverters alone,
+because a tree with buffers in some levels took up to 0.5 ns longer than
+an inverter tree for the same sinks. A tap whose registers
 clock early gets delay cells and a ``clkbuf_16`` ahead of its leaf tree,
 and each gate takes its clock from the trunk net and the count of
 inverters and delay cells whose measured arrival lies nearest the middle
@@ -738,15 +752,17 @@ chains at their pins that bring their registers near the mean arrival of
 ``core_clk``, which keeps hold repair across the synchronous AXI crossing
 small.
 
-The limits of ``core_clk`` and the routed figures at ss_100C_1v60 are
-listed in the following table.
+The limits of ``core_clk`` hold at every corner. The routed figures of
+run K (``make clock-report``, one corner a session with its extracted
+wires, SRAM clock pins on scaled typical views and counted in the skew)
+are listed in the following table.
 
-======================  ==========  ==========
-Figure                  Limit       Routed
-======================  ==========  ==========
-Insertion delay         3.5 ns      3.311 ns
-Skew, macros included   0.6 ns      0.570 ns
-======================  ==========  ==========
+======================  ======  ============  ============  ============
+Figure                  Limit   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+======================  ======  ============  ============  ============
+Insertion delay (ns)    3.5     3.277         1.844         1.240
+Skew (ns)               0.6     0.346         0.276         0.209
+======================  ======  ============  ============  ============
 
 12 ECO revision
 ===============

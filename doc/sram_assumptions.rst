@@ -8,7 +8,8 @@ store, both from the PDK's ``sky130_sram_macros``. The PDK ships one Liberty
 view of each, at tt_025C_1v80, and no other corner. Every SRAM timing and
 power figure of the block is therefore an estimate, in this section, in
 sign-off and in the hand-off views. Unless a table says otherwise, the
-layout figures come from the routed base at commit ``9cd3226``.
+layout figures come from run K, the routed base at commit ``4cafd5c``
+(``make sram-slew``).
 
 10.1 Corner views
 -----------------
@@ -66,7 +67,7 @@ corner, well inside the 13.333 ns clock.
 Each read is captured by a register beside the macro's output pins on the
 rising edge that follows the launching falling edge, half a period
 (6.667 ns) later. The worst read path at the slow corner, from
-``g_bank[2].bank_b.u_sram`` to ``g_bank[2].bank_b.dout_q[27]``, is built up
+``g_bank[1].bank_b.u_sram`` to ``g_bank[1].bank_b.dout_q[19]``, is built up
 in the following table (estimate, from the read path report of
 ``scripts/sram_pin_slew.tcl``).
 
@@ -74,16 +75,16 @@ in the following table (estimate, from the read path report of
 Step                                         Time (ns)
 ===========================================  =========
 Falling edge of ``core_clk``                 6.667
-Clock pin and tree to ``clk0``               +3.044
-Clock to ``dout0[27]``, 10% derate included  +0.843
-Data arrival                                 10.554
+Clock pin and tree to ``clk0``               +3.198
+Clock to ``dout0[19]``, 10% derate included  +0.872
+Data arrival                                 10.737
 Rising edge of ``core_clk``                  13.333
-Clock pin and tree to the register           +2.702
+Clock pin and tree to the register           +2.933
 Uncertainty                                  -0.400
-Clock reconvergence pessimism                +0.251
-Setup of ``sky130_fd_sc_hd__sedfxtp_1``      -0.884
-Data required                                15.002
-Slack                                        +4.447
+Clock reconvergence pessimism                +0.278
+Setup of ``sky130_fd_sc_hd__sedfxtp_1``      -0.872
+Data required                                15.272
+Slack                                        +4.536
 ===========================================  =========
 
 The worst slack at each macro, an estimate, is listed in the following
@@ -95,26 +96,28 @@ the read data (``dout0``) and into the switching inputs (``addr0``,
 Macro                        Read setup  Write setup  Read hold  Write hold
                              slow (ns)   slow (ns)    fast (ns)  fast (ns)
 ===========================  ==========  ===========  =========  ==========
-``g_bank[0].bank_a.u_sram``   +4.566      +5.469       +6.939     +0.940
-``g_bank[0].bank_b.u_sram``   +4.502      +5.579       +6.922     +0.978
-``g_bank[1].bank_a.u_sram``   +4.592      +6.576       +6.925     +0.727
-``g_bank[1].bank_b.u_sram``   +4.486      +6.821       +6.921     +0.745
-``g_bank[2].bank_a.u_sram``   +4.465      +7.255       +6.930     +0.725
-``g_bank[2].bank_b.u_sram``   +4.447      +8.116       +6.943     +0.696
-``g_bank[3].bank_a.u_sram``   +4.569      +8.921       +6.937     +0.520
-``g_bank[3].bank_b.u_sram``   +4.517      +9.116       +6.891     +0.393
-``u_metric.u_sram``           +4.758      +10.476      +6.802     +0.219
+``g_bank[0].bank_a.u_sram``   +4.573      +2.660       +6.918     +0.331
+``g_bank[0].bank_b.u_sram``   +4.587      +2.959       +6.921     +0.361
+``g_bank[1].bank_a.u_sram``   +4.583      +4.166       +6.906     +0.257
+``g_bank[1].bank_b.u_sram``   +4.536      +4.710       +6.912     +0.180
+``g_bank[2].bank_a.u_sram``   +4.572      +6.823       +6.909     +0.260
+``g_bank[2].bank_b.u_sram``   +4.540      +7.463       +6.927     +0.271
+``g_bank[3].bank_a.u_sram``   +4.613      +9.669       +6.901     +0.308
+``g_bank[3].bank_b.u_sram``   +4.602      +9.985       +6.903     +0.272
+``u_metric.u_sram``           +4.743      +11.205      +6.799     +0.216
 ===========================  ==========  ===========  =========  ==========
 
 These figures come from ``scripts/sram_pin_slew.tcl`` (section 10.4), one
 corner a session, with ``constraints/func.sdc`` and the flow's extracted
 parasitics of that corner. They are not taken from a sign-off report,
-which extracts its own parasitics. The read data could arrive 4.4 ns later
+which extracts its own parasitics. The read data could arrive 4.5 ns later
 at the slow corner before the half-cycle read failed, five times the
 macro's derated clock-to-data time, so an error of the scaled view is
-unlikely to break it. The smallest margin is the hold into the metric
-macro's data pins at the fast corner, which rests on the scaled hold of
--0.037 ns.
+unlikely to break it. The smallest margin is the hold into
+``g_bank[1].bank_b``'s inputs at the fast corner, which rests on the scaled
+hold of -0.037 ns. The write setup into ``g_bank[0]`` (+2.660 ns) is the
+least of the setup figures, on the write data (``ram_din`` to ``din0``),
+which runs from capture control in the east region across the whole band.
 
 10.4 Slew at the address and mask pins
 --------------------------------------
@@ -147,14 +150,14 @@ Group       Use        Pins over  Worst   Worst    Worst
                        0.04 ns    slow    typical  fast
                                   (ns)    (ns)     (ns)
 ==========  =========  =========  ======  =======  ======
-``addr0``   switching  80 of 80   0.676   0.403    0.286
-``wmask0``  tied high  0 of 36    0.002   0.002    0.001
-``addr1``   tied low   9 of 80    0.109   0.081    0.058
+``addr0``   switching  80 of 80   0.515   0.326    0.237
+``wmask0``  tied high  0 of 36    0.002   0.001    0.001
+``addr1``   tied low   6 of 80    0.103   0.076    0.056
 ==========  =========  =========  ======  =======  ======
 
 The pin counts are the same at every corner. The worst pin,
-``g_bank[1].bank_a.u_sram/addr0[2]``, is driven by a ``buf_1`` over
-0.027, 0.026 and 0.024 pF at the slow, typical and fast corners. The best
+``g_bank[3].bank_a.u_sram/addr0[8]``, is driven by an ``inv_1`` over
+0.031, 0.029 and 0.028 pF at the slow, typical and fast corners. The best
 driver at that load, and the best beside the pin with no wire (6.9 fF),
 are listed in the following table, from ``scripts/sram_pin_slew.py``. Each
 is read from the cells' Liberty tables at the median input slew of the
@@ -167,26 +170,26 @@ Corner    Input     Best at the worst    Best beside the pin  Most load
                                                               pin
                                                               included
 ========  ========  ===================  ===================  ==========
-slow      0.319     0.076 (bufinv_16)    0.045 (buf_12)       none
-typical   0.196     0.048 (buf_12)       0.028 (buf_12)       18.2 fF
-fast      0.135     0.035 (buf_12)       0.021 (buf_12)       31.2 fF
+slow      0.254     0.078 (clkinv_16)    0.044 (buf_12)       none
+typical   0.147     0.049 (clkinv_16)    0.027 (buf_12)       19.1 fF
+fast      0.101     0.036 (clkinv_16)    0.020 (buf_12)       37.2 fF
 ========  ========  ===================  ===================  ==========
 
 No cell meets the limit at the slow corner, not even ``buf_12`` beside the
 pin with an ideal 0.01 ns input, which gives 0.042 ns. At the typical and
-fast corners a ``buf_12`` beside the pin meets it with up to 11 fF and
-24 fF of wire. Because the exception is needed at the slow corner in any
+fast corners a driver beside the pin meets it with up to 12 fF and 30 fF
+of wire. Because the exception is needed at the slow corner in any
 case, no driver is placed for it. The tied mask pins already meet the
-limit and are not excepted. The nine port-1 address pins that miss it have tie cells with 70 to
-80 fF of wire, and a tie cell beside each pin would leave only ``addr0`` in
-the exception.
+limit and are not excepted. The six port-1 address pins that miss it have
+tie cells with up to 100 fF of wire, and a tie cell beside each pin would
+leave only ``addr0`` in the exception.
 
 These slews are in the cells' 20% to 80% measure, in which the timer
 reports them, while the views state their slew from 10% to 90%. For a
 linear edge the 10% to 90% figure is 4/3 of the other, so the limit is
 0.030 ns in the cells' measure. By that reading a ``buf_12`` beside the
-pin meets it at the typical and fast corners only up to 8.4 fF and
-18.1 fF of total load, which leaves 1.5 fF and 11.2 fF of wire.
+pin meets it at the typical and fast corners only up to 9.4 fF and
+19.1 fF of total load, which leaves 2.5 fF and 12.2 fF of wire.
 
 Every switching input and clock pin lies beyond the tables' 0.04 ns slew
 axis, as listed in the following table.
@@ -197,9 +200,9 @@ Pins beyond 0.04 ns         slow        typical     fast
 ``addr0``                   80 of 80    80 of 80    80 of 80
 ``din0``                    288 of 288  288 of 288  288 of 288
 ``csb0`` and ``web0``       18 of 18    18 of 18    18 of 18
-``addr1``, tied             9 of 80     9 of 80     9 of 80
+``addr1``, tied             6 of 80     6 of 80     6 of 80
 ``clk0``                    9 of 9      9 of 9      9 of 9
-Worst ``clk0`` slew (ns)    0.134       0.078       0.060
+Worst ``clk0`` slew (ns)    0.236       0.140       0.096
 ==========================  ==========  ==========  ==========
 
 Every setup and hold check of a switching input and every clock-to-data

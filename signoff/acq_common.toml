@@ -101,16 +101,17 @@ modes     = ["func"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# Figures from scripts/sram_pin_slew.tcl and sram_pin_slew.py on the routed
-# base at 9cd3226. Every address pin of port 0 is over the limit at every
-# corner. The mask pins are tied off and meet the limit at every corner
-# (0.002 ns at worst), so they are not listed. Port 1's address pins are
-# tied off by cells up to 80 fF of wire away and reach 0.109 ns. A driver beside the pin meets the limit at
-# the typical and fast corners with up to 11 fF and 24 fF of wire.
+# Figures from make sram-slew on run K (commit 4cafd5c). Every address pin
+# of port 0 is over the limit at every corner. The mask pins are tied off
+# and meet the limit at every corner (0.002 ns at worst), so they are not
+# listed. Port 1's address pins are tied off by cells up to 100 fF of wire
+# away, and 6 of them reach up to 0.103 ns. A driver beside the pin meets
+# the limit at the typical and fast corners with up to 12 fF and 30 fF of
+# wire.
 [[timing.macro_pin]]
 name   = ["g_bank*.bank_*.u_sram/addr0*", "g_bank*.bank_*.u_sram/addr1*",
           "u_metric.u_sram/addr0*", "u_metric.u_sram/addr1*"]
-reason = "the SRAM views limit these pins to 0.04 ns of slew. On the routed base at 9cd3226 the worst address pin has 0.676, 0.403 and 0.286 ns at the slow, typical and fast corners, on 0.027, 0.026 and 0.024 pF. At those loads the kit's best driver gives 0.076, 0.048 and 0.035 ns, and at the slow corner no cell meets 0.04 ns even beside the pin with no wire (buf_12 gives 0.045 ns)"
+reason = "the SRAM views limit these pins to 0.04 ns of slew. On run K the worst address pin has 0.515, 0.326 and 0.237 ns at the slow, typical and fast corners, on 0.031, 0.029 and 0.028 pF. At those loads the kit's best driver gives 0.078, 0.049 and 0.036 ns, and at the slow corner no cell meets 0.04 ns even beside the pin with no wire (buf_12 gives 0.044 ns)"
 
 # ----------------------------------------------------------------------------
 # Power
