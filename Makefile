@@ -137,4 +137,4 @@ ci:
 	$(MAKE) scan
 	$(MAKE) equiv EQUIV_NETLIST=$(SCAN_NETLIST)
 	$(MAKE) signoff-early
-	$(MAKE) check-floorplan-bad check-floorplan clock-compare-bad
+	$(MAKE) check-floorplan-bad check-floorplan clock-compare-bad pin-table-bad sram-slew-bad
