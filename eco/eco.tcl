@@ -162,7 +162,37 @@ foreach name $moved_pins {
   }
 }
 
-# Only the moved buffers are legalized
+# A buffer that now drives a moved port buffer from far away breaks the
+# slew limit on the longer wire, so it takes a stronger size.
+set upsize_master [[ord::get_db] findMaster $eco_upsize_cell]
+foreach buffer [lrange $port_buffers 0 end] {
+  set input_net ""
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+  }
+  if {$input_net eq "" || $input_net eq "NULL"} continue
+  foreach iterm [$input_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set source [$iterm getInst]
+    if {![is_buffer_master [$source getMaster]] || [$source isDoNotTouch]} continue
+    set from [$source getBBox]
+    set to   [$buffer getBBox]
+    set distance [expr {(abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])) / double($dbu)}]
+    if {$distance < $eco_upsize_um} continue
+    if {[[$source getMaster] getWidth] >= [$upsize_master getWidth]} continue
+    puts [format "eco: %s (%s) drives %s over %.0f um, resized to %s" [$source getName] \
+      [[$source getMaster] getName] [$buffer getName] $distance $eco_upsize_cell]
+    $source swapMaster $upsize_master
+    lappend port_buffers $source
+    foreach other [$source getITerms] {
+      if {[$other getNet] ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
+        lappend touched_nets [$other getNet]
+      }
+    }
+  }
+}
+
+# Only the moved and resized buffers are legalized
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $port_buffers $inst] < 0} {

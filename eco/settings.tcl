@@ -22,6 +22,11 @@ set eco_pin_depth_um          0.8
 set eco_pin_width_um          0.3
 set eco_buffer_inset_um       12.0
 
+# A buffer that drives a moved port buffer from this far or farther takes
+# the stronger size below
+set eco_upsize_um             400.0
+set eco_upsize_cell           sky130_fd_sc_hd__buf_6
+
 # ============================================================================
 # Limits
 # ============================================================================
