@@ -778,17 +778,20 @@ resized or moved.
 The revision is made by ``eco/eco.tcl`` on the base's routed database. It
 holds every clock cell and net, moves the pins and their port buffers,
 routes their nets again, repairs on extracted wires and checks antennas
-as sign-off does. Its changes and figures are listed in the following
-table.
+as sign-off does. A buffer that drives a moved port buffer from 400 um or
+more away takes a ``buf_6``, because the longer wire broke the slew limit
+on run K. The changes and figures of the revision on run K are listed in
+the following table.
 
 ==============================  ================================
 Figure                          ECO revision
 ==============================  ================================
-Instances moved                 15 (0.03%)
-Instances added, resized,       0
-removed
-core_clk insertion, skew        equal to the base
-Soft-symbol output slack        +3.043 ns at 7.3 ns
+Instances moved                 15
+Instances resized               12
+Instances added, removed        0
+Share of 50,392 instances       0.05%
+core_clk insertion, skew        equal to the base at every corner
+Soft-symbol output slack        +3.285 ns at 7.3 ns
 ==============================  ================================
 
 13 Integration
