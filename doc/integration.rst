@@ -148,9 +148,9 @@ Left for the chip's grid             1.93% (34.8 mV)    1.96% (35.3 mV)
 The chip's share runs from its supply pads to the east and west ends of
 the block's straps.
 
-The sign-off figure comes from the whole sign-off of run E from a clean
-checkout (run record "whole sign-off from a clean checkout"). It rests on
-10 mW for each of the nine SRAM macros, on 172.8 mW for the block on the
+The sign-off figure comes from the whole sign-off of run K from a clean
+checkout (run record "release 1.0"). It rests on
+10 mW for each of the nine SRAM macros, on 172.6 mW for the block on the
 workload at tt_025C_1v80, and on a grid fed over all its met5 pins, which
 are the whole straps. The drop along the straps is therefore not part of
 it. The chip can feed the straps only at their ends, because met5 is the
@@ -159,8 +159,8 @@ counted as well.
 
 The drop along the straps is derived by hand and was not checked by any
 run. A strap of 3532.34 um by 1.6 um is 2,208 squares, or 62.9 ohm at the
-technology LEF's 0.0285 ohm a square. The block draws 96.0 mA on each rail
-(172.8 mW at 1.80 V), so each ``VDD`` strap carries 2.29 mA and each
+technology LEF's 0.0285 ohm a square. The block draws 95.9 mA on each rail
+(172.6 mW at 1.80 V), so each ``VDD`` strap carries 2.29 mA and each
 ``VSS`` strap 2.23 mA. With the current drawn evenly along a strap fed at
 both ends, the drop in its middle is the current times the resistance over
 8, which gives 18.0 mV on ``VDD`` and 17.6 mV on ``VSS``. Fed at one end
@@ -360,7 +360,7 @@ edges and the supply straps are the same in both revisions.
 The block has full scan with mux-D scan flops in eight chains, each of one
 clock domain, so no chain needs a lockup latch. The chains are listed in
 the following table, with the lengths of the layout's scan report (8,481
-flops, as in run E).
+flops, as in run K).
 
 =====  ==========  =====  ============  =============
 Chain  Clock       Flops  Input         Output

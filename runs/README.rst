@@ -26,15 +26,29 @@ first      08e09bb   GDS      +0.985  0      +0.119  +0.483     +0.118     469  
 A          0856700*  GDS      +0.591  0      +0.139  --         --         --        0    --
 B          0856700*  GDS      +0.509  0      +0.113  --         --         --        0    --
 C          0856700*  GDS      +0.820  0      +0.115  -6.366     +0.127     --        0    597,282
-D          0856700   GDS      +0.058  0      +0.140  +0.218     +0.135     5,575     0    595,744
-E          6ecee66   GDS      +0.058  0      +0.140  +0.218     +0.135     5,575     0    595,959
+D          0856700   GDS      +0.058  0      +0.140  +0.218     +0.135     6,152     0    595,744
+E          6ecee66   GDS      +0.058  0      +0.140  +0.218     +0.135     6,152     0    595,959
 trial      6ecee66*  GDS      +0.147  0      +0.142  --         --         2,085     0    --
 no hooks   3a1cd75   GDS      +0.174  0      +0.141  --         --         --        0    601,243
 ECO        9e556ca   GDS      +0.058  0      +0.140  +0.218     +0.135     --        0    595,959
+P1 to A3   9cd3226*  route    --      --     --      --         --         2,906 to  --   --
+                                                                           13,383
+F          9cd3226*  GDS      +0.026  0      +0.122  +0.522     +0.128     4,729     0    --
+G          9cd3226*  GDS      --      --     --      --         --         --        --   --
+I1         9cd3226*  GDS      +0.384  0      +0.121  --         --         --        --   --
+H          9cd3226*  GDS      +0.389  0      +0.122  +0.535     +0.129     3,912     0    --
+J          9cd3226*  GDS      +0.054  0      +0.153  +0.154     +0.145     3,372     0    --
+K          4cafd5c   GDS      +0.076  0      +0.152  +0.420     +0.140     4,008     0    599,284
+R3         4cafd5c*  GDS      --      --     --      --         --         4,291     --   --
 =========  ========  =======  ======  =====  ======  =========  =========  ========  ===  ========
 
 A star marks a run made from that commit's flow with the changes that its
-record describes, before they were committed. Runs A to E and the trial are
+record describes, before they were committed. The overflow is that of the
+last global-route pass, after the repair (run E's first pass was 5,575
+tracks, the figure that earlier records give). Runs P1 to R3 are described
+in the record "routing overflow and clock-skew margin", where the sign-off
+columns of runs F, H and J come from the slack check alone. Run K is the
+layout of record. Runs A to E and the trial are
 described in the record "clock skew, slew and port buffers". The run
 without hooks is the routed repair's plain round (``tools/README.rst``).
 Run E passed the whole sign-off from a clean checkout. The ECO run is the
@@ -46,7 +60,10 @@ ECO revision on run E's database, routed incrementally.
 The records are listed in the following table, oldest first.
 ``signoff.csv`` holds the figures of the last recorded whole sign-off,
 written by ``make signoff SIGNOFF_FLAGS=--record`` for both revisions, and
-``layout.png`` is the routed layout of run E.
+``layout.png`` is the routed layout of run K. ``congestion.png`` and
+``congestion_run_e.png`` draw the gcell edges over the adjusted capacity
+after global routing of runs K and E, over the macros (blue) and the unit
+regions (green), from yellow (one track over) to red (eight or more).
 
 =====================================  ====================================================
 Record                                 Decision
@@ -58,4 +75,7 @@ Record                                 Decision
                                        extracted wires, free test ports, antenna stage
 2026-12-22_signoff_clean.rst           whole sign-off from a clean checkout: SIGNOFF PASS
 2026-12-22_eco.rst                     ECO revision: east-edge symbols, 15 instances moved
+                                       (12 drivers also resized on run K)
+2026-12-22_closure.rst                 inverter leaf trees and per-destination registers
+                                       (run K); overflow and measured adjustments
 =====================================  ====================================================

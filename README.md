@@ -10,61 +10,81 @@ flags to the channel decoder. It is one flat hardened level, `acq`, in
 sky130hd at 75 MHz, controlled over AXI4-Lite.
 
 The design is described in `doc/specification.rst`, its ports and registers
-in `doc/interface.rst`, the tests in `doc/verification.rst` and the plan
-reviews in `doc/design_review.rst`.
+in `doc/interface.rst`, its placement on the chip, views and SRAM
+assumptions in `doc/integration.rst`, the tests in `doc/verification.rst`
+and the plan reviews in `doc/design_review.rst`.
 
-![Routed layout](runs/layout.png)
+![Routed layout of run K](runs/layout.png)
 
 ## Status
 
-Both revisions are **signed off**. `make signoff` from a clean checkout of
-commit `4d05da9` rebuilt the base and the ECO revision and gave `SIGNOFF
-PASS` for `signoff/acq.toml` (29 passed) and for `signoff/acq_eco.toml`
-(30 passed), in both modes and at the three corners, with the recorded
-figures of `runs/signoff.csv` matched, and the project's own checks passed
-after them (scan flush, four-state outputs, clock report and its
-comparison with the base, hand-off views). The figures below come from
-that run and from the recorded run at `9e556ca`, which gave the same
-figures, as described in `runs/2026-12-22_signoff_clean.rst` and
-`runs/2026-12-22_eco.rst`. The RTL is frozen at commit `d7e6025`
-(`doc/specification.rst`, section 1.2).
+Both revisions are **signed off** on run K. `make signoff` from a clean
+checkout rebuilt the base and the ECO revision and gave `SIGNOFF PASS` for
+`signoff/acq.toml` and for `signoff/acq_eco.toml`, in both modes and at the
+three corners, with the die-area goal of the specification's limits in,
+and the project's own checks passed after them (scan flush, four-state
+outputs, clock report at every corner and its comparison with the ECO
+tree, hand-off views of both revisions). `runs/signoff.csv` holds its
+figures. The figures below come from that run, and the layout decisions that led
+to run K are in `runs/2026-12-22_closure.rst`. The RTL is frozen at commit
+`d7e6025` (`doc/specification.rst`, section 1.2).
 
 The ECO revision moves the soft symbols and lock flags to the east edge
 (`eco/pin_order.txt`) and tightens the sample and symbol budgets to 12.5
 and 7.3 ns. `eco/eco.tcl` makes it on the routed base database: 15
-instances moved, none added, resized or removed, and the clock tree
+instances moved and 12 resized, none added or removed, and the clock tree
 unchanged.
 
 | Target | Specification | Measured | Source | Result |
 |---|---|---|---|---|
-| Core clock | 75 MHz at ss_100C_1v60, 5% OCV, 0.4 ns | setup slack +0.218 ns (base and ECO) | sign-off slack | met |
-| Hold | fast corner, 50 ps | hold slack +0.135 ns (base and ECO) | sign-off slack | met |
-| core_clk insertion | at most 3.5 ns | 3.311 ns | `scripts/clock_report.tcl` | met |
-| core_clk skew | at most 0.6 ns | 0.570 ns | `scripts/clock_report.tcl` | met |
-| ECO clock tree | insertion and skew within 20 ps of the base | +0 ps, +0 ps | `scripts/compare_clock.py` | met |
-| ECO changes | at most 3% of instances | 15 moved (0.03%) | `eco/eco.tcl`, sign-off frozen | met |
-| ECO port budgets | 12.5 ns sample input, 7.3 ns symbols | as specified, symbol slack +3.043 ns | ECO sign-off sdc, slack | met |
-| Port budgets, drivers, loads | 10.0 / 5.3 / 13.3 ns, buf_2, 30 fF | as specified, port skew 0.239 ns | sign-off sdc, clocks | met |
+| Core clock | 75 MHz at ss_100C_1v60, 5% OCV, 0.4 ns | setup slack +0.420 ns (base and ECO) | sign-off slack | met |
+| Hold | fast corner, 50 ps | hold slack +0.140 ns (base and ECO) | sign-off slack | met |
+| core_clk insertion | at most 3.5 ns at every corner | 3.277, 1.844, 1.240 ns (slow, typical, fast) | `make clock-report` | met |
+| core_clk skew | at most 0.6 ns at every corner | 0.346, 0.276, 0.209 ns (254 ps of margin at slow) | `make clock-report` | met |
+| ECO clock tree | insertion and skew within 20 ps of the base | +0 ps at every corner | `make eco-clock` | met |
+| ECO changes | at most 3% of instances | 15 moved, 12 resized (0.05%) | `eco/eco.tcl`, sign-off frozen | met |
+| ECO port budgets | 12.5 ns sample input, 7.3 ns symbols | as specified, symbol slack +3.285 ns | ECO sign-off sdc, slack | met |
+| Port budgets, drivers, loads | 10.0 / 5.3 / 13.3 ns, buf_2, 30 fF | as specified, port skew 0.252 ns | sign-off sdc, clocks | met |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no pin over | sign-off electrical | met |
 | Signal layers | met1 to met4 | no met5 signal wire | sign-off routing | met |
+| Global-route overflow | none at justified adjustments | 4,008 tracks over the adjusted capacity, none over the real one | flow log | open |
 | Static IR drop | 3% per rail, 10 mW a macro | 0.066% (estimate) | sign-off ir | met |
+| Power | workload at tt_025C_1v80 | 172.6 mW, 120.6 mW of it in the macros (estimate) | sign-off power | reported |
 | Utilization | 46% of the free rows, fixed at freeze | 45.7% | floorplan report | met |
-| Outline | about 3:1 | 3552.58 x 1185.92 um (4.213 mm2) | floorplan report | met |
+| Outline | about 3:1, die area 4,200,000 to 4,214,000 um2 | 3552.58 x 1185.92 um (4,213,076 um2) | sign-off goals | met |
 | Search passes, 32 bins | at most 8 | 7 | bench workload | met |
 | Search overhead | at most 256 cycles | 152 | bench workload | met |
-| Cells | about 38,000 | 38,914 synthesized | sign-off size | met |
+| Cells | about 38,000 | 38,914 synthesized, cell area 599,284 um2 | sign-off size | met |
 | DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna | met |
 | Coverage | 90% of lines and branches | 99.33%, 99.18% | sign-off coverage | met |
-| Mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 | sign-off mutants | met |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | sign-off mutants | met |
+| Sample FIFO link-up | exact first-sample edge after each reset | checked in core_reset and ddc_reset | bench | met |
 | Scan flush | every chain | 8 chains, 8,481 flops | `scripts/scan_shift.sh` | met |
 
-The IR and power figures rest on the SRAMs' stated 10 mW and on a grid fed
-over all its met5 pins, and every SRAM timing figure rests on typical views
-scaled to the corners, so these are estimates. The clock skew margin is
-30 ps. Two control mutants survive: one is equivalent and the other changes
-only the FIFO's link-up time, which the specification does not bound
-(`doc/verification.rst`, section 5). Runs and their records are indexed in
-`runs/README.rst`.
+Open items, stated plainly:
+
+- Global routing of run K ends 4,008 tracks over the capacity that the
+  layer adjustments leave (6,152 in run E), with free tracks on every edge
+  and no marker after detailed routing. The aim of no overflow was missed
+  by every attempt; the adjustments measured from pin access gave 3,372
+  tracks but cost 0.27 ns of setup slack and were not taken
+  (`runs/2026-12-22_closure.rst`).
+- The SRAM address pins stay excepted from the views' 0.04 ns slew limit,
+  which no kit cell meets at the slow corner even beside the pin. A driver
+  beside the pin would meet it at the typical and fast corners, but the
+  exception would still be needed, so none was placed. Six tied port-1
+  address pins miss the limit through long tie wires.
+- The IR and power figures rest on the SRAMs' stated 10 mW and on a grid
+  fed over all its met5 straps, and every SRAM timing figure rests on
+  typical views scaled to the corners, so these are estimates. Fed only at
+  the straps' ends, as a chip's grid on met5 can, the block's own drop is
+  about 1% by a hand estimate that no run checked
+  (`doc/integration.rst`, section 3.2).
+- Mutant 104 survives the sign-off's draw. It is proved equivalent by
+  `make prove-mutant-104` (outside CI), whose bad case fails only in the
+  induction step (`doc/verification.rst`, section 5).
+
+Runs and their records are indexed in `runs/README.rst`.
 
 ## Tools
 
@@ -84,7 +104,9 @@ sky130_sram_macros, found through `PDK_ROOT` and `FLOW_HOME`.
 | `make bench` | every testbench run in Verilator and in the project simulator |
 | `make synth` | the synthesized netlist in `build/synth/` |
 | `make place` | the layout through detailed placement in `build/flow/` |
-| `make signoff` | both revisions from a clean checkout to GDS, both whole sign-offs, the own checks and the base hand-off views in `build/flow/handoff/` (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both revisions from a clean checkout to GDS, both whole sign-offs, the own checks and the hand-off views of both revisions (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make clock-report` | core_clk insertion and skew at the three corners in `build/flow/reports/` |
+| `make prove-mutant-104` | the equivalence proof of the surviving mutant, outside CI |
 | `make eco` | the ECO revision's database in `build/eco/` from the routed base |
 | `make eco-handoff` | the ECO revision's hand-off views in `build/eco/handoff/` |
 
