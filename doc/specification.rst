@@ -786,10 +786,11 @@ the following table.
 ==============================  ================================
 Figure                          ECO revision
 ==============================  ================================
-Instances moved                 15
-Instances resized               12
+Port buffers moved              15
+Drivers resized                 12, 7 of them moved
 Instances added, removed        0
-Share of 50,392 instances       0.05%
+Share of 50,392 instances       0.07% (34 of the sign-off's
+                                count)
 core_clk insertion, skew        equal to the base at every corner
 Soft-symbol output slack        +3.285 ns at 7.3 ns
 ==============================  ================================

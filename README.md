@@ -32,8 +32,8 @@ to run K are in `runs/2026-12-22_closure.rst`. The RTL is frozen at commit
 The ECO revision moves the soft symbols and lock flags to the east edge
 (`eco/pin_order.txt`) and tightens the sample and symbol budgets to 12.5
 and 7.3 ns. `eco/eco.tcl` makes it on the routed base database: 15
-instances moved and 12 resized, none added or removed, and the clock tree
-unchanged.
+port buffers moved and the 12 buffers that drive them from afar resized,
+none added or removed, and the clock tree unchanged.
 
 | Target | Specification | Measured | Source | Result |
 |---|---|---|---|---|
@@ -42,7 +42,7 @@ unchanged.
 | core_clk insertion | at most 3.5 ns at every corner | 3.277, 1.844, 1.240 ns (slow, typical, fast) | `make clock-report` | met |
 | core_clk skew | at most 0.6 ns at every corner | 0.346, 0.276, 0.209 ns (254 ps of margin at slow) | `make clock-report` | met |
 | ECO clock tree | insertion and skew within 20 ps of the base | +0 ps at every corner | `make eco-clock` | met |
-| ECO changes | at most 3% of instances | 15 moved, 12 resized (0.05%) | `eco/eco.tcl`, sign-off frozen | met |
+| ECO changes | at most 3% of instances | 22 moved, 12 resized (0.07%) | sign-off frozen | met |
 | ECO port budgets | 12.5 ns sample input, 7.3 ns symbols | as specified, symbol slack +3.285 ns | ECO sign-off sdc, slack | met |
 | Port budgets, drivers, loads | 10.0 / 5.3 / 13.3 ns, buf_2, 30 fF | as specified, port skew 0.252 ns | sign-off sdc, clocks | met |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no pin over | sign-off electrical | met |
