@@ -246,8 +246,7 @@ Router DRC markers              0           0           0
 Run K is taken: every margin of run E is equal or better. Run J's setup
 slack is below run E's, so the measured adjustments were not taken. The
 figures of run K at every corner, and the whole sign-off of both
-revisions, are in the record of the clean-checkout sign-off that follows
-this one.
+revisions, are in the run record "whole sign-off and release 1.0".
 
 5 Not checked
 =============

@@ -78,4 +78,6 @@ Record                                 Decision
                                        (12 drivers also resized on run K)
 2026-12-22_closure.rst                 inverter leaf trees and per-destination registers
                                        (run K); overflow and measured adjustments
+2026-12-22_release_1_0.rst             whole sign-off of run K from clean checkouts,
+                                       record and release bars: SIGNOFF PASS
 =====================================  ====================================================

@@ -1,5 +1,30 @@
 # Hanko-ACQ
 
+## Release 1.0
+
+Release 1.0 is commit `67ed7d6`. `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of that commit gave `SIGNOFF PASS` for both
+revisions under the release bars, with every figure within 2% of
+`runs/signoff.csv`, which the record run of commit `ee3b04e` wrote; the
+figures below come from those two runs
+(`runs/2026-12-22_release_1_0.rst`). Later commits change only records
+and notes.
+
+The release contains the frozen RTL with its specification, interface
+specification, integration notes and verification plan, the testbench,
+reference model and the proof of mutant 104, the scripts that build both
+revisions from an empty `build/` and write their hand-off views, and the
+sign-off configurations with their recorded figures.
+
+It does not contain characterized corner views of the SRAM macros (every
+macro timing and power figure is an estimate on scaled typical views), an
+IR check with the chip's feed at the straps' ends (the sign-off feeds every
+met5 strap), a layout free of global-route overflow (4,008 tracks over the
+adjusted capacity, none over the real one), or drivers that meet the SRAM
+views' 0.04 ns address slew limit at the slow corner.
+
+## Design
+
 Hanko-ACQ is the Doppler and timing acquisition and tracking block of one
 telemetry receive channel. It captures 4,096-sample blocks of 8-bit I/Q
 baseband from the DDC into two banks of four SRAM macros, scores each block
