@@ -43,14 +43,16 @@ and the plan reviews in `doc/design_review.rst`.
 
 ## Status
 
-Both revisions are **signed off** on run K. `make signoff` from a clean
-checkout rebuilt the base and the ECO revision and gave `SIGNOFF PASS` for
+Both revisions are **signed off** on run K. `make signoff` from clean
+checkouts of commits `ee3b04e` (with `--record`) and `67ed7d6` (with
+`--release`) rebuilt the base and the ECO revision and gave `SIGNOFF PASS` for
 `signoff/acq.toml` and for `signoff/acq_eco.toml`, in both modes and at the
 three corners, with the die-area goal of the specification's limits in,
 and the project's own checks passed after them (scan flush, four-state
 outputs, clock report at every corner and its comparison with the ECO
-tree, hand-off views of both revisions). `runs/signoff.csv` holds its
-figures. The figures below come from that run, and the layout decisions that led
+tree, hand-off views of both revisions). `runs/signoff.csv` holds the
+figures of the first, and the second matched them. The figures below come
+from those runs, and the layout decisions that led
 to run K are in `runs/2026-12-22_closure.rst`. The RTL is frozen at commit
 `d7e6025` (`doc/specification.rst`, section 1.2).
 
