@@ -733,6 +733,89 @@ Signals are routed on met1 to met4. The grid has met1 rails, met4 straps of
 1.6 um at a 27.14 um pitch and met5 straps of 1.6 um at a 27.2 um pitch,
 and it is fed over its met5 pins by the chip.
 
+10.1 Spare cells
+----------------
+
+The base contains islands of spare cells, so that a late functional change
+can be made in the metal layers alone while the cell layers stay as they
+are. Each island holds the cells listed in the following table. The flops
+are mux-D scan flops of the kinds that the units use, and the gates cover
+the increment, compare, set and clear, and read-select logic of a small
+change. A flop with an asynchronous set is made from an ``sdfrtp`` with an
+inverter at its input and its output.
+
+==================  =====  ==============================================
+Cell                Count  Use
+==================  =====  ==============================================
+``sdfrtp_1``        3      flop with asynchronous clear, as most registers
+``sdfxtp_1``        1      flop without reset, as pipeline registers
+``sedfxtp_1``       1      flop with data enable, as setting registers
+``nand2_1``         2      carry and decode terms
+``nor2_1``          2      carry and decode terms
+``a21oi_1``         1      set and clear of a status bit (AOI)
+``o21ai_1``         1      set and clear of a status bit (OAI)
+``mux2_1``          2      read path, hold or load select
+``xor2_1``          2      increment and compare
+``inv_1``           2      polarity
+``buf_2``           2      repeaters
+``conb_1``          1      the island's own tie cell
+==================  =====  ==============================================
+
+The count is sized from a typical late change in one unit: an 8-bit
+counter with a compare and a new status bit with its read path. It takes
+nine flops with a clear, about 13 gates for the increment, 7 to 15 for the
+compare against a constant or a register field, one or two for the status
+bit and one for the read path, so about 35 cells, or two to three islands.
+The control units (register file, search and capture control, tracking
+loop and lock detectors, AXI channel) stand in the west, east and corner
+regions, which get the most islands. A change in a grid lane is repeated in
+every lane, so each lane has two islands of its own (10 flops and 28
+gates), which hold the counter with a compare against a constant. The lanes
+are the most crowded part of global routing. With three islands in each
+lane the first global route ended 542 tracks over the same flow without
+spares (run L against run L0), and with two it ended 398 tracks under it
+(run M). The islands of each region stand at the centres of an
+even grid over its box, as listed in the following table. A region of one
+row alternates its islands between a quarter and three quarters of its
+height, away from the clock trunk on the band's centre line.
+
+=========  =======  ==========================================
+Region     Islands  Grid
+=========  =======  ==========================================
+west       3        3 columns, 1 row
+east       8        4 columns, 2 rows
+corner     8        4 columns, 2 rows
+lane_0..4  2 each   2 columns, 1 row
+=========  =======  ==========================================
+
+The spares are added by ``flow/spares.tcl`` after global placement and
+before the chains are stitched. Every input is tied by the island's own
+tie cell, data and select inputs low and clears high, and every gate
+output is left open. The gates, tie cells and tie nets are dont_touch,
+so repair leaves them alone. The flops are not, because the tree builder
+stops on a dont_touch sink, so repair may give one a stronger drive, which
+leaves it a spare of its kind. They take ``core_clk`` at their clock pin and
+``scan_en`` at their scan enable, so the tree builder gives them a leaf of
+the nearest tap, and they are stitched by location into the six
+``core_clk`` chains, which the scan shift check then covers. A new flop of
+a change must join an existing clock leaf and chain, and a metal-only
+change cannot restitch a chain, so a change uses a spare flop by moving its
+``D`` from the tie net to the new logic and leaves its scan connections as
+they are.
+
+The spares by kind and region in the routed base are listed in the
+following table, written by ``scripts/spare_list.py`` (``make
+spare-list``) from the final DEF, which also checks every island's cells,
+ties, clock leaf and chain. The same script writes the list of every spare
+with its master, place and region to ``doc/generated/spares.csv``.
+
+.. include:: generated/spares_by_region.rst
+
+The spares add 580 cells, 7,039 um2 of cell area and 145 flops to the
+base, 1.1% of its instances. The utilization of section 1.2 rises from
+45.7% without them to 46.3% with them, both as the floorplan check
+measures it in run M.
+
 11 Clock trees
 ==============
 

@@ -37,10 +37,14 @@ $(FLOW_DIR)/1_floorplan.odb: $(FLOW_NETLIST) flow/floorplan.tcl flow/pdn.tcl \
 $(FLOW_DIR)/2_scan_replace.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_replace.tcl $(FLOW_COMMON)
 	$(call run_stage,scan_replace)
 
-$(FLOW_DIR)/3_place_global.odb: $(FLOW_DIR)/2_scan_replace.odb flow/place_global.tcl flow/regions.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/3_place_global.odb: $(FLOW_DIR)/2_scan_replace.odb flow/place_global.tcl flow/regions.tcl \
+    flow/region_boxes.tcl $(FLOW_COMMON)
 	$(call run_stage,place_global)
 
-$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/3_spares.odb: $(FLOW_DIR)/3_place_global.odb flow/spares.tcl flow/region_boxes.tcl $(FLOW_COMMON)
+	$(call run_stage,spares)
+
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_spares.odb flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call run_stage,scan_stitch)
 
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb flow/place_detail.tcl $(FLOW_COMMON)
@@ -53,9 +57,10 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/5_place.odb scripts/draw_layout.tcl
 	  || { tail -n 20 $(FLOW_LOGS)/picture.log; exit 1; }
 	@test -s $@ || { echo "layout: no picture written"; exit 1; }
 
-.PHONY: floorplan place_global scan place picture
+.PHONY: floorplan place_global spares scan place picture
 floorplan:    $(FLOW_DIR)/2_scan_replace.odb
 place_global: $(FLOW_DIR)/3_place_global.odb
+spares:       $(FLOW_DIR)/3_spares.odb
 scan:         $(FLOW_DIR)/4_scan.odb
 place:        $(FLOW_DIR)/5_place.odb
 picture:      $(FLOW_DIR)/layout.png

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
-load_stage 3_place_global
+load_stage 3_spares
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

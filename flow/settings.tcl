@@ -156,6 +156,43 @@ set repair_slew_margin        20
 set repair_cap_margin         10
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# One island's cells. The flops are scan flops of the kinds the units use,
+# and the tie cell is the island's own.
+set spare_island {
+  sky130_fd_sc_hd__sdfrtp_1   3
+  sky130_fd_sc_hd__sdfxtp_1   1
+  sky130_fd_sc_hd__sedfxtp_1  1
+  sky130_fd_sc_hd__nand2_1    2
+  sky130_fd_sc_hd__nor2_1     2
+  sky130_fd_sc_hd__a21oi_1    1
+  sky130_fd_sc_hd__o21ai_1    1
+  sky130_fd_sc_hd__mux2_1     2
+  sky130_fd_sc_hd__xor2_1     2
+  sky130_fd_sc_hd__inv_1      2
+  sky130_fd_sc_hd__buf_2      2
+}
+set spare_tie                 sky130_fd_sc_hd__conb_1
+set spare_clock_port          core_clk
+
+# Islands of each region, as columns and rows of an even grid over its box.
+# A region of one row alternates its islands between a quarter and three
+# quarters of its height, off the clock trunk on the centre line.
+set spare_grid {
+  west    3 1
+  east    4 2
+  corner  4 2
+  lane_0  2 1
+  lane_1  2 1
+  lane_2  2 1
+  lane_3  2 1
+  lane_4  2 1
+}
+set spare_row_um              20.0
+set spare_report              $report_dir/spares.rpt
+
+# ============================================================================
 # Timing
 # ============================================================================
 set timing_sdc                constraints/func.sdc

@@ -224,6 +224,7 @@ proc check_clock {} {
     }
     regsub {\..*$} $name {} unit
     regsub {/.*$} $unit {} unit
+    regsub {^spare_.*$} $unit {spare cells} unit
     dict lappend units $unit $time
   }
 

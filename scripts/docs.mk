@@ -1,5 +1,5 @@
 # ============================================================================
-# docs.mk : generated pin tables of the integration notes
+# docs.mk : generated tables of the documents
 # ============================================================================
 
 PYTHON         ?= python3
@@ -76,3 +76,32 @@ $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/6_2_route_global.odb scripts/draw_conges
 
 .PHONY: congestion-picture
 congestion-picture: $(FLOW_DIR)/congestion.png
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# The list and the table by kind and region of the specification, after a
+# check of every island's kit, ties, clock and chain
+SPARE_LIST    := $(PYTHON) scripts/spare_list.py
+SPARE_RUN     ?= the layout in $(FLOW_DIR)
+SPARE_BAD_DIR := build/checks/spares_bad
+
+.PHONY: spare-list spare-list-bad
+spare-list: scripts/spare_list.py
+	$(SPARE_LIST) --def $(FLOW_DIR)/6_final.def --chains $(FLOW_DIR)/reports/scan_chains.rpt \
+	  --run "$(SPARE_RUN)" --list $(PIN_TABLE_DIR)/spares.csv --table $(PIN_TABLE_DIR)/spares_by_region.rst
+
+# The placed DEF before the clock tree, with one gate taken out of an
+# island: the island's kit and every spare flop's clock must be named.
+spare-list-bad: scripts/spare_list.py
+	@mkdir -p $(SPARE_BAD_DIR)
+	@sed '/^ *- spare_west_0_nand2_1_0 /d' $(FLOW_DIR)/4_scan.def > $(SPARE_BAD_DIR)/bad.def
+	@if $(SPARE_LIST) --def $(SPARE_BAD_DIR)/bad.def --chains $(FLOW_DIR)/reports/scan_chains.rpt \
+	    --run "bad case" > $(SPARE_BAD_DIR)/bad.log 2>&1; then \
+	  echo "spare_list passed the bad case"; exit 1; fi
+	@grep -q "^FAULT spare_west_0: kit differs, missing {'sky130_fd_sc_hd__nand2_1': 1}" $(SPARE_BAD_DIR)/bad.log \
+	  || { tail -n 5 $(SPARE_BAD_DIR)/bad.log; echo "spare_list missed the missing gate"; exit 1; }
+	@flops=$$(grep -c "/CLK: on core_clk, not on a leaf of the clock tree" $(SPARE_BAD_DIR)/bad.log); \
+	  test "$$flops" -gt 0 || { tail -n 5 $(SPARE_BAD_DIR)/bad.log; echo "spare_list missed the unclocked flops"; exit 1; }; \
+	  echo "spare_list bad case: missing gate and $$flops flops on the clock port named"
+	@echo "spare_list: bad case failed as expected"
