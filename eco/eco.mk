@@ -70,10 +70,11 @@ clock-compare-bad: scripts/compare_clock.py
 ECO_HANDOFF   := $(ECO_DIR)/handoff
 ECO_VIEW_ENV  := VIEW_BUILD_DIR=$(ECO_DIR) VIEW_SDC=constraints/func_eco.sdc
 
-$(ECO_HANDOFF)/acq.lef: $(ECO_DIR)/6_final.odb scripts/write_views.tcl
+$(ECO_HANDOFF)/acq.lef: $(ECO_DIR)/6_final.odb scripts/write_abstract.tcl
 	@mkdir -p $(ECO_HANDOFF) $(ECO_LOGS)
 	@echo "eco views: lef"
-	@$(ECO_VIEW_ENV) VIEW_KIND=lef $(PNR) $(PNR_FLAGS) scripts/write_views.tcl > $(ECO_LOGS)/views_lef.log 2>&1 \
+	@ABSTRACT_LAYOUT_DIR=$(ECO_DIR) ABSTRACT_LEF=$@ $(PNR) $(PNR_FLAGS) scripts/write_abstract.tcl \
+	  > $(ECO_LOGS)/views_lef.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/views_lef.log; exit 1; }
 
 $(ECO_HANDOFF)/acq_ss_100C_1v60.lib: ECO_CORNER := slow

@@ -202,10 +202,11 @@ HANDOFF_DIR     := $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_FILES   := $(HANDOFF_DIR)/acq.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/acq_$(corner).lib)
 
-$(HANDOFF_DIR)/acq.lef: $(FLOW_DIR)/6_final.odb scripts/write_views.tcl
+$(HANDOFF_DIR)/acq.lef: $(FLOW_DIR)/6_final.odb scripts/write_abstract.tcl
 	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
 	@echo "views: lef"
-	@VIEW_KIND=lef $(PNR) $(PNR_FLAGS) scripts/write_views.tcl > $(FLOW_LOGS)/views_lef.log 2>&1 \
+	@ABSTRACT_LAYOUT_DIR=$(FLOW_DIR) ABSTRACT_LEF=$@ $(PNR) $(PNR_FLAGS) scripts/write_abstract.tcl \
+	  > $(FLOW_LOGS)/views_lef.log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/views_lef.log; exit 1; }
 
 # One session for each corner

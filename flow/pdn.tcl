@@ -13,14 +13,16 @@ global_connect
 set_voltage_domain -name CORE -power $pdn_power_net -ground $pdn_ground_net
 
 # Core grid
-# The met5 straps are the block's supply pins. The met4 straps stop at the
-# macros, whose obstructions cover met1 to met3 and whose own rings are met4.
+# The met5 straps are the block's supply pins. They run out to the east and
+# west edges of the die, so that the chip's straps abut them there. The met4
+# straps stop at the macros, whose obstructions cover met1 to met3 and whose
+# own rings are met4.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width $pdn_rail_width_um -followpins
 add_pdn_stripe -grid core -layer met4 -width $pdn_met4_width_um \
   -pitch $pdn_met4_pitch_um -offset $pdn_met4_offset_um
 add_pdn_stripe -grid core -layer met5 -width $pdn_met5_width_um \
-  -pitch $pdn_met5_pitch_um -offset $pdn_met5_offset_um
+  -pitch $pdn_met5_pitch_um -offset $pdn_met5_offset_um -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

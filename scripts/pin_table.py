@@ -217,6 +217,13 @@ def edge_of(pin, box, die):
 def strap_summary(pin, units):
     """Layer, count, width, pitch, centres and extent of a supply pin's straps."""
     boxes = placed_shapes(pin)
+    # A strap that reaches the die edge comes with a square at each end,
+    # inside the strap, which is not a strap of its own.
+    boxes = [(layer, box) for layer, box in boxes
+             if not any(other_layer == layer and other != box
+                        and other[0] <= box[0] and other[1] <= box[1]
+                        and other[2] >= box[2] and other[3] >= box[3]
+                        for other_layer, other in boxes)]
     layers = sorted({layer for layer, _ in boxes})
     horizontal = all(box[2] - box[0] >= box[3] - box[1] for _, box in boxes)
     if horizontal:
