@@ -29,6 +29,12 @@ if {$kind ne "lib"} {
 }
 
 # Corner views
+# VIEW_LIB_DIR writes the Liberty views and their constraints elsewhere
+if {[info exists ::env(VIEW_LIB_DIR)]} {
+  set handoff_dir     $::env(VIEW_LIB_DIR)
+  set handoff_sdc_dir $handoff_dir/sdc_views
+  file mkdir $handoff_dir
+}
 set corner $::env(VIEW_CORNER)
 array set corner_name $handoff_corners
 if {![info exists corner_name($corner)]} {
@@ -63,6 +69,11 @@ if {$dropped == 0} {
   error "write_views: no set_driving_cell line found in [file dirname $handoff_sdc]"
 }
 set timing_sdc $handoff_sdc_dir/[file tail $handoff_sdc]
+
+# The views model functional mode, so test_mode and scan_en keep the SDC's
+# case analysis. The flow frees them, and views written that way carried
+# the shift paths, such as each reset pin's bypass to every register clear.
+set flow_free_ports {}
 read_constraints_after_tree
 
 read_spef $build_dir/6_final_$corner.spef
