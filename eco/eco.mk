@@ -92,6 +92,5 @@ eco-handoff: $(ECO_HANDOFF)/acq.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HA
 	cp $(ECO_DIR)/6_final.def $(ECO_HANDOFF)/acq.def
 	cp $(ECO_DIR)/6_final.gds $(ECO_HANDOFF)/acq.gds
 	for corner in slow typical fast; do cp $(ECO_DIR)/6_final_$$corner.spef $(ECO_HANDOFF)/acq_$$corner.spef; done
-	mkdir -p $(ECO_HANDOFF)/sdc
-	cp constraints/*.sdc $(ECO_HANDOFF)/sdc/
 	cp flow/pin_order_base.txt eco/pin_order.txt $(ECO_HANDOFF)/
+	$(MAKE) eco-handoff-sdc

@@ -225,9 +225,8 @@ handoff: $(HANDOFF_FILES) $(FLOW_DIR)/6_final.gds
 	cp $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/acq.def
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/acq.gds
 	for corner in slow typical fast; do cp $(FLOW_DIR)/6_final_$$corner.spef $(HANDOFF_DIR)/acq_$$corner.spef; done
-	mkdir -p $(HANDOFF_DIR)/sdc
-	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
 	cp flow/pin_order_base.txt $(HANDOFF_DIR)/
+	$(MAKE) handoff-sdc
 
 .PHONY: cts route_global route route_repair route_antenna finish gds clock-report clock-report-bad
 cts:          $(FLOW_DIR)/6_1_cts.odb

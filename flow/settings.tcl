@@ -334,7 +334,7 @@ set fill_cells {
 # into every arc.
 set handoff_sdc               constraints/func.sdc
 set handoff_dir               $build_dir/handoff
-set handoff_sdc_dir           $build_dir/handoff/sdc_views
+set handoff_sdc_dir           $build_dir/views_sdc
 set handoff_corners {
   slow     ss_100C_1v60
   typical  tt_025C_1v80

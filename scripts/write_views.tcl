@@ -11,7 +11,7 @@ source flow/corners.tcl
 if {[info exists ::env(VIEW_BUILD_DIR)]} {
   set build_dir       $::env(VIEW_BUILD_DIR)
   set handoff_dir     $build_dir/handoff
-  set handoff_sdc_dir $handoff_dir/sdc_views
+  set handoff_sdc_dir $build_dir/views_sdc
 }
 if {[info exists ::env(VIEW_SDC)]} {
   set handoff_sdc $::env(VIEW_SDC)
@@ -32,7 +32,7 @@ if {$kind ne "lib"} {
 # VIEW_LIB_DIR writes the Liberty views and their constraints elsewhere
 if {[info exists ::env(VIEW_LIB_DIR)]} {
   set handoff_dir     $::env(VIEW_LIB_DIR)
-  set handoff_sdc_dir $handoff_dir/sdc_views
+  set handoff_sdc_dir $build_dir/views_sdc
   file mkdir $handoff_dir
 }
 set corner $::env(VIEW_CORNER)
