@@ -98,6 +98,9 @@ include formal/formal.mk
 # Pin tables of the integration notes
 include scripts/docs.mk
 
+# Hand-off checks
+include scripts/handoff.mk scripts/abstract.mk scripts/ir.mk scripts/liberty.mk
+
 # ============================================================================
 # Testbench and model
 # ============================================================================
@@ -120,6 +123,13 @@ signoff: $(VIEW_STAMP) $(NETLIST) $(FINAL_GDS) $(ECO_DIR)/6_final.gds
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_J) $(SIGNOFF_FLAGS)
 	$(MAKE) checks-bad checks scan-shift-routed clock-report clock-report-bad handoff eco-handoff
 	$(MAKE) eco-clock clock-compare-bad
+	$(MAKE) spare-list-bad spare-list
+	$(MAKE) handoff-timing-bad handoff-timing eco-handoff-timing
+	$(MAKE) abstract-check-bad abstract-check eco-abstract-check
+	$(MAKE) liberty-check-bad liberty-check eco-liberty-check
+	$(MAKE) ir-feed-bad ir-feed
+	$(MAKE) ir-feed IR_LAYOUT=$(ECO_DIR) IR_POWER=build/signoff/acq_eco/power/instances.tsv \
+	  IR_CONFIG=$(ECO_CONFIG) IR_OUT=build/ir_eco
 
 signoff-design: $(VIEW_STAMP)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) --only $(CI_CHECKS) --out build/signoff-design
@@ -138,3 +148,4 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(SCAN_NETLIST)
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan-bad check-floorplan clock-compare-bad pin-table-bad sram-slew-bad
+	$(MAKE) spare-list-bad abstract-check-bad handoff-timing-bad
