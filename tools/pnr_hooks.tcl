@@ -9,11 +9,11 @@
 # each one again, and undoes a round that loses. Hold stays with the
 # repair before routing, since this extraction uses the slow rules alone.
 proc repair_routed {} {
-  global route_repair_rounds route_repair_slew_margin repair_setup_margin_ns
+  global route_repair_rounds route_repair_slew_margin route_repair_setup_margin_ns
   global rcx_slow route_signal_layers
   lassign [split $route_signal_layers -] bottom_layer top_layer
   repair_routed_timing -rounds $route_repair_rounds -skip_hold \
-    -setup_margin $repair_setup_margin_ns \
+    -setup_margin $route_repair_setup_margin_ns \
     -extract_args [list -ext_model_file $rcx_slow] \
     -design_args [list -slew_margin $route_repair_slew_margin -cap_margin $route_repair_slew_margin] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
