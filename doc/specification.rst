@@ -827,7 +827,8 @@ branches from the last split into the south-east corner. Leaf trees are
 built below each tap and below each clock gate, of clock inverters alone,
 because a tree with buffers in some levels took up to 0.5 ns longer than
 an inverter tree for the same sinks. A tap whose registers
-clock early gets delay cells and a ``clkbuf_16`` ahead of its leaf tree,
+clock early gets ``clkbuf_2`` delay cells and a ``clkinv_4`` and
+``clkinv_16`` pair ahead of its leaf tree,
 and each gate takes its clock from the trunk net and the count of
 inverters and delay cells whose measured arrival lies nearest the middle
 of the free registers' spread. ``axi_aclk`` and ``ddc_clk`` get delay

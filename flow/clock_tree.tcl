@@ -496,7 +496,12 @@ proc build_chain {name net masters x y} {
   global block delay_chains
   if {[dict exists $delay_chains $name]} {
     set cells [dict get $delay_chains $name]
-    set output [[[lindex $cells end] findITerm X] getNet]
+    set last [lindex $cells end]
+    set output [$last findITerm X]
+    if {$output eq "NULL"} {
+      set output [$last findITerm Y]
+    }
+    set output [$output getNet]
     foreach iterm [$output getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm disconnect
@@ -504,7 +509,11 @@ proc build_chain {name net masters x y} {
       }
     }
     foreach cell $cells {
-      set chain_net [[$cell findITerm X] getNet]
+      set chain_output [$cell findITerm X]
+      if {$chain_output eq "NULL"} {
+        set chain_output [$cell findITerm Y]
+      }
+      set chain_net [$chain_output getNet]
       odb::dbInst_destroy $cell
       odb::dbNet_destroy $chain_net
     }
@@ -527,7 +536,11 @@ proc build_chain {name net masters x y} {
     [$cell findITerm A] connect $source
     set source [odb::dbNet_create $block ${name}_delay_${index}_net]
     $source setSigType CLOCK
-    [$cell findITerm X] connect $source
+    set output [$cell findITerm X]
+    if {$output eq "NULL"} {
+      set output [$cell findITerm Y]
+    }
+    $output connect $source
     lappend cells $cell
   }
   foreach iterm $loads {
@@ -587,10 +600,10 @@ proc chain_cells {} {
 # The leaf trees below the taps differ by the count and spread of their
 # registers, by up to 0.9 ns. Each tap whose registers clock early gets a
 # chain ahead of its tree: delay cells, each driving only the next, and a
-# strong buffer that drives the tree's root net as the trunk did. A chain
-# of n cells then adds about D + (n - 1) d, with D the buffer's delay and
-# d a delay cell's, and each round measures both again: D from taps with
-# one cell, d from taps with more. The target is the latest tap's bare
+# strong inverter pair that drives the tree's root net as the trunk did. A
+# chain of n - 1 delay cells then adds about D + (n - 1) d, with D the
+# pair's delay and d a delay cell's, and each round measures both again: D
+# from taps with the pair alone, d from taps with more. The target is the latest tap's bare
 # mean arrival and stays put, so that an overshoot is taken back.
 proc tap_mean {net} {
   set times {}
@@ -602,13 +615,13 @@ proc tap_mean {net} {
 }
 
 proc tap_chain_masters {count} {
-  global cts_tap_delay_cell cts_tap_driver_cell
+  global cts_tap_delay_cell cts_tap_driver_cells
   if {$count == 0} {
     return {}
   }
   set db [ord::get_db]
   return [concat [lrepeat [expr {$count - 1}] [$db findMaster $cts_tap_delay_cell]] \
-    [list [$db findMaster $cts_tap_driver_cell]]]
+    [lmap master $cts_tap_driver_cells {$db findMaster $master}]]
 }
 
 proc tap_count {need driver_ns delay_ns max_count} {

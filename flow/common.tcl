@@ -307,7 +307,7 @@ proc buffer_all_ports {} {
 # sourced above, may give a proc of the same name that takes its place.
 if {[info procs repair_routed] eq ""} {
   proc repair_routed {} {
-    global rcx_slow route_repair_slew_margin repair_setup_margin_ns route_signal_layers
+    global rcx_slow route_repair_slew_margin route_repair_setup_margin_ns route_signal_layers
     set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -323,7 +323,7 @@ if {[info procs repair_routed] eq ""} {
     extract_parasitics -ext_model_file $rcx_slow
     global_route -start_incremental
     repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_slew_margin
-    repair_timing -setup -setup_margin $repair_setup_margin_ns
+    repair_timing -setup -setup_margin $route_repair_setup_margin_ns
     legalize
 
     # Nets of new, resized, moved and removed cells lose their wires

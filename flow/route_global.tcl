@@ -33,6 +33,31 @@ repair_timing -hold -hold_margin $repair_hold_margin_ns
 legalize
 global_route -end_incremental -congestion_report_file $grt_congestion_report
 
+# Second route from scratch
+# The incremental route after repair keeps the old nets in place and can
+# end far over the first route, or far under it. Both are routed, and the
+# one with less overflow is kept.
+proc overflow_of {report} {
+  set total 0
+  set file [open $report]
+  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $file]] {
+    incr total $tracks
+  }
+  close $file
+  return $total
+}
+set incremental_overflow [overflow_of $grt_congestion_report]
+write_guides $build_dir/6_2_incremental.guide
+file copy -force $grt_congestion_report $grt_congestion_report.incremental
+global_route -congestion_report_file $grt_congestion_report -verbose
+set full_overflow [overflow_of $grt_congestion_report]
+if {$full_overflow > $incremental_overflow} {
+  read_guides $build_dir/6_2_incremental.guide
+  file copy -force $grt_congestion_report.incremental $grt_congestion_report
+}
+puts [format "route_global: %d tracks over after the incremental route, %d after the second, kept %s" \
+  $incremental_overflow $full_overflow [expr {$full_overflow > $incremental_overflow ? "the incremental one" : "the second"}]]
+
 # Antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 global_connect

@@ -263,14 +263,17 @@ set cts_feed_stage_ns         0.08
 set cts_feed_delay_ns         0.4
 set cts_balance_rounds        7
 
-# Chains ahead of the leaf trees of early taps: delay cells and a strong
-# buffer that drives the tree, with the delays that the first round
-# foretells them by, and the longest chain
-set cts_tap_delay_cell        sky130_fd_sc_hd__clkdlybuf4s15_2
-set cts_tap_delay_ns          0.3
-set cts_tap_driver_cell       sky130_fd_sc_hd__clkbuf_16
-set cts_tap_driver_ns         0.25
-set cts_tap_max_cells         5
+# Chains ahead of the leaf trees of early taps: delay cells and an
+# inverter pair that drives the tree, with the delays that the first round
+# foretells them by, and the longest chain. The pair adds about 0.21 ns and
+# a clkbuf_2 0.19 ns at the slow corner. A clkbuf_16 driver (0.28 ns) and
+# clkdlybuf4s15_2 delay cells (0.45 ns) left taps up to 0.11 ns past their
+# target once the spares had moved the taps' own arrivals.
+set cts_tap_delay_cell        sky130_fd_sc_hd__clkbuf_2
+set cts_tap_delay_ns          0.18
+set cts_tap_driver_cells      {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16}
+set cts_tap_driver_ns         0.15
+set cts_tap_max_cells         7
 
 # Delay chains at the pins of the other clocks, with the delay that the
 # first round foretells a cell by
@@ -278,9 +281,10 @@ set cts_root_balanced_clocks  {axi_aclk ddc_clk}
 set cts_root_delay_cell       sky130_fd_sc_hd__clkdlybuf4s50_2
 set cts_root_delay_ns         0.5
 
-# Repair after the tree
-set repair_setup_margin_ns    0.0
-set repair_hold_margin_ns     0.18
+# Repair after the tree. Without a setup margin the in-lane filter paths
+# ended at +0.20 ns in sign-off, so repair keeps 0.45 ns in hand.
+set repair_setup_margin_ns    0.45
+set repair_hold_margin_ns     0.20
 
 # ============================================================================
 # Global route
@@ -315,6 +319,9 @@ set route_antenna_report      $report_dir/route_antenna.rpt
 # slew and capacitance limits kept in hand there (percent)
 set route_repair_rounds       3
 set route_repair_slew_margin  10
+# The flow's extraction reads the shift-mode reset bypass about 65 ps better
+# than sign-off's, so the routed repair keeps more setup margin in hand.
+set route_repair_setup_margin_ns 0.55
 
 # ============================================================================
 # Finish
