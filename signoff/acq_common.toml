@@ -118,3 +118,96 @@ reason = "the SRAM views limit these pins to 0.04 ns of slew. On run K the worst
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+# The chip feeds each met5 strap at its east and west ends alone, where its
+# own straps abut the block's at the outline, so the grid is fed there: a
+# point 0.8 um inside the outline at both ends of every strap, the points
+# that scripts/ir_feed.py writes to power_sources.toml for this grid.
+sources.VDD = [
+  ["met5", 0.800, 1153.280], ["met5", 3551.780, 1153.280],
+  ["met5", 0.800, 1126.080], ["met5", 3551.780, 1126.080],
+  ["met5", 0.800, 1098.880], ["met5", 3551.780, 1098.880],
+  ["met5", 0.800, 1071.680], ["met5", 3551.780, 1071.680],
+  ["met5", 0.800, 1044.480], ["met5", 3551.780, 1044.480],
+  ["met5", 0.800, 1017.280], ["met5", 3551.780, 1017.280],
+  ["met5", 0.800, 990.080], ["met5", 3551.780, 990.080],
+  ["met5", 0.800, 962.880], ["met5", 3551.780, 962.880],
+  ["met5", 0.800, 935.680], ["met5", 3551.780, 935.680],
+  ["met5", 0.800, 908.480], ["met5", 3551.780, 908.480],
+  ["met5", 0.800, 881.280], ["met5", 3551.780, 881.280],
+  ["met5", 0.800, 854.080], ["met5", 3551.780, 854.080],
+  ["met5", 0.800, 826.880], ["met5", 3551.780, 826.880],
+  ["met5", 0.800, 799.680], ["met5", 3551.780, 799.680],
+  ["met5", 0.800, 772.480], ["met5", 3551.780, 772.480],
+  ["met5", 0.800, 745.280], ["met5", 3551.780, 745.280],
+  ["met5", 0.800, 718.080], ["met5", 3551.780, 718.080],
+  ["met5", 0.800, 690.880], ["met5", 3551.780, 690.880],
+  ["met5", 0.800, 663.680], ["met5", 3551.780, 663.680],
+  ["met5", 0.800, 636.480], ["met5", 3551.780, 636.480],
+  ["met5", 0.800, 609.280], ["met5", 3551.780, 609.280],
+  ["met5", 0.800, 582.080], ["met5", 3551.780, 582.080],
+  ["met5", 0.800, 554.880], ["met5", 3551.780, 554.880],
+  ["met5", 0.800, 527.680], ["met5", 3551.780, 527.680],
+  ["met5", 0.800, 500.480], ["met5", 3551.780, 500.480],
+  ["met5", 0.800, 473.280], ["met5", 3551.780, 473.280],
+  ["met5", 0.800, 446.080], ["met5", 3551.780, 446.080],
+  ["met5", 0.800, 418.880], ["met5", 3551.780, 418.880],
+  ["met5", 0.800, 391.680], ["met5", 3551.780, 391.680],
+  ["met5", 0.800, 364.480], ["met5", 3551.780, 364.480],
+  ["met5", 0.800, 337.280], ["met5", 3551.780, 337.280],
+  ["met5", 0.800, 310.080], ["met5", 3551.780, 310.080],
+  ["met5", 0.800, 282.880], ["met5", 3551.780, 282.880],
+  ["met5", 0.800, 255.680], ["met5", 3551.780, 255.680],
+  ["met5", 0.800, 228.480], ["met5", 3551.780, 228.480],
+  ["met5", 0.800, 201.280], ["met5", 3551.780, 201.280],
+  ["met5", 0.800, 174.080], ["met5", 3551.780, 174.080],
+  ["met5", 0.800, 146.880], ["met5", 3551.780, 146.880],
+  ["met5", 0.800, 119.680], ["met5", 3551.780, 119.680],
+  ["met5", 0.800, 92.480], ["met5", 3551.780, 92.480],
+  ["met5", 0.800, 65.280], ["met5", 3551.780, 65.280],
+  ["met5", 0.800, 38.080], ["met5", 3551.780, 38.080]
+]
+sources.VSS = [
+  ["met5", 0.800, 1166.880], ["met5", 3551.780, 1166.880],
+  ["met5", 0.800, 1139.680], ["met5", 3551.780, 1139.680],
+  ["met5", 0.800, 1112.480], ["met5", 3551.780, 1112.480],
+  ["met5", 0.800, 1085.280], ["met5", 3551.780, 1085.280],
+  ["met5", 0.800, 1058.080], ["met5", 3551.780, 1058.080],
+  ["met5", 0.800, 1030.880], ["met5", 3551.780, 1030.880],
+  ["met5", 0.800, 1003.680], ["met5", 3551.780, 1003.680],
+  ["met5", 0.800, 976.480], ["met5", 3551.780, 976.480],
+  ["met5", 0.800, 949.280], ["met5", 3551.780, 949.280],
+  ["met5", 0.800, 922.080], ["met5", 3551.780, 922.080],
+  ["met5", 0.800, 894.880], ["met5", 3551.780, 894.880],
+  ["met5", 0.800, 867.680], ["met5", 3551.780, 867.680],
+  ["met5", 0.800, 840.480], ["met5", 3551.780, 840.480],
+  ["met5", 0.800, 813.280], ["met5", 3551.780, 813.280],
+  ["met5", 0.800, 786.080], ["met5", 3551.780, 786.080],
+  ["met5", 0.800, 758.880], ["met5", 3551.780, 758.880],
+  ["met5", 0.800, 731.680], ["met5", 3551.780, 731.680],
+  ["met5", 0.800, 704.480], ["met5", 3551.780, 704.480],
+  ["met5", 0.800, 677.280], ["met5", 3551.780, 677.280],
+  ["met5", 0.800, 650.080], ["met5", 3551.780, 650.080],
+  ["met5", 0.800, 622.880], ["met5", 3551.780, 622.880],
+  ["met5", 0.800, 595.680], ["met5", 3551.780, 595.680],
+  ["met5", 0.800, 568.480], ["met5", 3551.780, 568.480],
+  ["met5", 0.800, 541.280], ["met5", 3551.780, 541.280],
+  ["met5", 0.800, 514.080], ["met5", 3551.780, 514.080],
+  ["met5", 0.800, 486.880], ["met5", 3551.780, 486.880],
+  ["met5", 0.800, 459.680], ["met5", 3551.780, 459.680],
+  ["met5", 0.800, 432.480], ["met5", 3551.780, 432.480],
+  ["met5", 0.800, 405.280], ["met5", 3551.780, 405.280],
+  ["met5", 0.800, 378.080], ["met5", 3551.780, 378.080],
+  ["met5", 0.800, 350.880], ["met5", 3551.780, 350.880],
+  ["met5", 0.800, 323.680], ["met5", 3551.780, 323.680],
+  ["met5", 0.800, 296.480], ["met5", 3551.780, 296.480],
+  ["met5", 0.800, 269.280], ["met5", 3551.780, 269.280],
+  ["met5", 0.800, 242.080], ["met5", 3551.780, 242.080],
+  ["met5", 0.800, 214.880], ["met5", 3551.780, 214.880],
+  ["met5", 0.800, 187.680], ["met5", 3551.780, 187.680],
+  ["met5", 0.800, 160.480], ["met5", 3551.780, 160.480],
+  ["met5", 0.800, 133.280], ["met5", 3551.780, 133.280],
+  ["met5", 0.800, 106.080], ["met5", 3551.780, 106.080],
+  ["met5", 0.800, 78.880], ["met5", 3551.780, 78.880],
+  ["met5", 0.800, 51.680], ["met5", 3551.780, 51.680],
+  ["met5", 0.800, 24.480], ["met5", 3551.780, 24.480]
+]
