@@ -70,17 +70,17 @@ a decoder that lies west of that instance.
 
 MY keeps every pin on the chip's tracks and every met5 strap at its height,
 because it mirrors x alone and the outline is exactly 7,723 met2 pitches
-wide. The abstract declares no LEF symmetry, so a tool that takes the
-allowed orientations from the LEF may offer R0 alone. An MY instance is
-then given its orientation (FN in DEF) and fixed by the chip's floorplan
-script. Sign-off checked the block in R0 only.
+wide. The abstract declares ``SYMMETRY Y``, so a placer that takes the
+allowed orientations from the LEF offers R0 and MY (N and FN in DEF) and
+no other. Sign-off checked the block in R0 only.
 
 2.2 Origin, keep-out and pin access
 -----------------------------------
 
-The abstract obstructs every layer from li1 to met5 over the whole outline,
-so the chip routes nothing across the block and reaches each signal pin
-from outside, on the pin's own layer. The pins lie on the block's routing
+The abstract obstructs every layer from li1 to met4 over the whole outline
+and leaves met5 to the supply straps (section 3.1), so the chip routes no
+signal across the block and reaches each signal pin from outside, on the
+pin's own layer. The pins lie on the block's routing
 tracks, which start from its origin with the platform's offsets (met2 at
 0.23 um plus multiples of 0.46 um in x, met3 at 0.34 um plus multiples of
 0.68 um in y). The origin must therefore be placed on a multiple of 0.46 um
@@ -108,7 +108,7 @@ takes its supply on met5 alone.
 ---------------
 
 The supply pins ``VDD`` and ``VSS`` are the block's met5 straps. They run
-east to west across the core, from x = 10.12 um to x = 3542.46 um, and
+east to west across the whole outline, from x = 0 to x = 3552.58 um, and
 connect to the met4 straps below them and to the macros' met4 rings. The
 strap geometry that the chip's grid must meet is listed in the following
 table, in the block's coordinates with the block placed R0 (flow settings
@@ -123,51 +123,72 @@ VDD      42      1.6         27.2        38.08 + 27.2 k, k = 0..41   met5
 
 ``VDD`` and ``VSS`` alternate 13.6 um apart. The chip's met5 straps must
 have the same width, pitch and net order, in line with the block's, and
-meet every strap of both nets at its east and west ends. The 10.12 um
-margin between each strap end and the outline holds no met5 of the block,
-although the abstract obstructs it. The grid tool must be allowed to carry
-the chip's straps across it.
+abut every strap of both nets at the east and west edges of the outline.
+
+In the abstract each strap is a pin shape from edge to edge, listed with
+the two 1.6 um squares that the grid tool adds inside it at its ends. The
+straps are all the met5 that the block contains, so the abstract has no
+met5 obstruction and nothing stands between a pin and the outline. The
+met5 between the straps is therefore open to the chip. A chip wire there
+would pass over the block's met4 signal wiring, whose coupling to it was
+not part of the block's sign-off, so chip signals must be kept off met5
+over the block. Layers li1 to met4 are obstructed over the whole outline.
+
+The figures of this section come from run R and its ECO revision. Their
+abstracts passed ``make abstract-check`` and ``make eco-abstract-check``
+(section 9), with 85 straps, 170 pins and 423 pin shapes compared in each
+revision.
 
 3.2 Static IR drop
 ------------------
 
 The specification allows 3% static drop on each rail, shared between the
 block and the chip, since their drops add. At tt_025C_1v80, where sign-off
-measures it, 3% is 54 mV. The shares are listed in the following table.
-Every figure is an estimate.
+measures it, 3% is 54 mV. The block may take at most half of it, 1.5%
+(27 mV), and the chip keeps the rest. The chip's share runs from its
+supply pads to the east and west ends of the block's straps.
+
+The chip can feed the straps only at their east and west ends, because
+met5 is the top metal and the straps of both nets alternate across the
+whole outline. The drop in
+the block was therefore computed by the power-grid analysis of the layout
+tool with each rail fed at both ends of every met5 strap and nowhere else
+(``make ir-feed``). The shares are listed in the following table. Every
+figure is an estimate, because the SRAM power is that of their typical
+Liberty plus 10 mW for each macro.
 
 ===================================  =================  =================
 Drop                                 VDD                VSS
 ===================================  =================  =================
 Limit                                3% (54.0 mV)       3% (54.0 mV)
-Block, straps to cells (sign-off)    0.066% (1.2 mV)    0.061% (1.1 mV)
-Block, along the straps (derived)    1.00% (18.0 mV)    0.98% (17.6 mV)
-Left for the chip's grid             1.93% (34.8 mV)    1.96% (35.3 mV)
+Block, at most                       1.5% (27.0 mV)     1.5% (27.0 mV)
+Block, fed at the strap ends         1.27% (22.9 mV)    1.25% (22.5 mV)
+Left for the chip's grid             1.73% (31.2 mV)    1.75% (31.5 mV)
 ===================================  =================  =================
 
-The chip's share runs from its supply pads to the east and west ends of
-the block's straps.
+The figures come from run R with the power file of its sign-off, in which
+each instance draws its power in the workload at tt_025C_1v80 and each
+SRAM macro 10 mW more, 173.80 mW in all. The sources are squares as wide
+as the strap at its two ends, 84 on ``VDD`` and 86 on ``VSS``, and the
+resistances are the sheet and cut resistances of the kit. The block's own
+powers and layout are the only inputs, so ``make signoff`` computes the
+figures again after each sign-off run.
 
-The sign-off figure comes from the whole sign-off of run K from a clean
-checkout (run record "release 1.0"). It rests on
-10 mW for each of the nine SRAM macros, on 172.6 mW for the block on the
-workload at tt_025C_1v80, and on a grid fed over all its met5 pins, which
-are the whole straps. The drop along the straps is therefore not part of
-it. The chip can feed the straps only at their ends, because met5 is the
-top metal and the abstract obstructs the outline, so that drop must be
-counted as well.
+On both rails the worst drop is at the supply pins of the SRAM macro
+``g_bank[2].bank_a.u_sram``, in the middle of the north row, 1674 um
+from the nearer strap end. The worst standard cell drops 16.4 mV (0.91%)
+on ``VDD`` and 16.2 mV (0.90%) on ``VSS``, at the trunk inverters of
+``core_clk`` in the middle of the band.
 
-The drop along the straps is derived by hand and was not checked by any
-run. A strap of 3532.34 um by 1.6 um is 2,208 squares, or 62.9 ohm at the
-technology LEF's 0.0285 ohm a square. The block draws 95.9 mA on each rail
-(172.6 mW at 1.80 V), so each ``VDD`` strap carries 2.29 mA and each
-``VSS`` strap 2.23 mA. With the current drawn evenly along a strap fed at
-both ends, the drop in its middle is the current times the resistance over
-8, which gives 18.0 mV on ``VDD`` and 17.6 mV on ``VSS``. Fed at one end
-only, the drop would be four times as large, 4% of the supply, so every
-strap must be fed at both ends. The load is heavier at the east end
-(tracking loop, search control), so the real figure lies somewhat above
-this one. The chip carries both instances, 192 mA a rail.
+Sign-off now takes the same feed points (``[power]`` of the sign-off
+configuration) and reports 0.741% (13.3 mV) on ``VDD`` for run R. Its own
+grid analysis builds the drop along the straps and into the SRAM rings
+differently, and the layout tool's larger figure is the one given above as
+the block's share. Fed over the whole straps, as sign-off did before,
+the drop was 0.066% (run K). Fed at the west ends alone (the last bad case
+of ``make ir-feed-bad``), the same layout drops 3.92% on ``VDD`` and 3.86%
+on ``VSS``, more than the whole limit, so every strap must be fed at both
+ends. The chip carries both instances, 193 mA a rail.
 
 4 Clocks
 ========
@@ -211,8 +232,8 @@ registers near the mean arrival of ``core_clk``. The ``core_clk`` tree
 spans the whole 3.5 mm strip from the west pin. Its insertion delay and
 skew, which the chip's clock plan must allow for, are listed by corner in
 the following table. Each figure is taken from the project's clock report
-named in its row, on the routed layout of run K (run record "routing
-overflow and clock-skew margin") with extracted wires. The limits apply at
+named in its row, on the routed layout of run R (run record "spare cells
+and re-closure") with extracted wires. The limits apply at
 every corner. SRAM clock pins are timed on scaled typical views, so their
 arrivals at the slow and fast corners are estimates.
 
@@ -220,9 +241,9 @@ arrivals at the slow and fast corners are estimates.
 Corner            Insertion  Skew        Earliest   Source
                   (ns)       (ns)        sink (ns)
 ================  =========  ==========  =========  ============================================
-ss_100C_1v60      3.277      0.346       2.931      ``build/flow/reports/clock_report_slow.rpt``
-tt_025C_1v80      1.844      0.276       1.568      ``build/flow/reports/clock_report_typical.rpt``
-ff_n40C_1v95      1.240      0.209       1.031      ``build/flow/reports/clock_report_fast.rpt``
+ss_100C_1v60      3.209      0.306       2.903      ``build/flow/reports/clock_report_slow.rpt``
+tt_025C_1v80      1.817      0.233       1.583      ``build/flow/reports/clock_report_typical.rpt``
+ff_n40C_1v95      1.234      0.182       1.052      ``build/flow/reports/clock_report_fast.rpt``
 Limit             3.5        0.6                    design specification, section 6
 ================  =========  ==========  =========  ============================================
 
@@ -359,18 +380,19 @@ edges and the supply straps are the same in both revisions.
 
 The block has full scan with mux-D scan flops in eight chains, each of one
 clock domain, so no chain needs a lockup latch. The chains are listed in
-the following table, with the lengths of the layout's scan report (8,481
-flops, as in run K).
+the following table, with the lengths of the layout's scan report (8,626
+flops in run R, of which 145 are spare flops in the ``core_clk`` chains,
+design specification, section 10.1).
 
 =====  ==========  =====  ============  =============
 Chain  Clock       Flops  Input         Output
 =====  ==========  =====  ============  =============
-0      core_clk    1,366  scan_in[0]    scan_out[0]
-1      core_clk    1,367  scan_in[1]    scan_out[1]
-2      core_clk    1,366  scan_in[2]    scan_out[2]
-3      core_clk    1,367  scan_in[3]    scan_out[3]
-4      core_clk    1,366  scan_in[4]    scan_out[4]
-5      core_clk    1,367  scan_in[5]    scan_out[5]
+0      core_clk    1,390  scan_in[0]    scan_out[0]
+1      core_clk    1,391  scan_in[1]    scan_out[1]
+2      core_clk    1,391  scan_in[2]    scan_out[2]
+3      core_clk    1,390  scan_in[3]    scan_out[3]
+4      core_clk    1,391  scan_in[4]    scan_out[4]
+5      core_clk    1,391  scan_in[5]    scan_out[5]
 6      axi_aclk    104    scan_in[6]    scan_out[6]
 7      ddc_clk     178    scan_in[7]    scan_out[7]
 =====  ==========  =====  ============  =============
@@ -425,16 +447,25 @@ Netlist         ``acq.v``                     routed scan flush (base only).
                                               the synthesized one, checks it
                                               against the RTL and runs the
                                               testbench on it
-LEF             ``acq.lef``                   not checked
-Liberty         ``acq_ss_100C_1v60.lib``,     not checked
-                ``acq_tt_025C_1v80.lib``,
-                ``acq_ff_n40C_1v95.lib``
+LEF             ``acq.lef``                   ``make abstract-check`` (base) and
+                                              ``make eco-abstract-check`` (ECO),
+                                              against the routed DEF
+Liberty         ``acq_ss_100C_1v60.lib``,     ``make liberty-check`` (base) and
+                ``acq_tt_025C_1v80.lib``,     ``make eco-liberty-check`` (ECO),
+                ``acq_ff_n40C_1v95.lib``      against the flat timing
+                                              (section 9.1)
 SPEF            ``acq_slow.spef``,            read by the flow's repair, the
                 ``acq_typical.spef``,         clock report and the Liberty
                 ``acq_fast.spef``             views, not compared with sign-off
-SDC             ``sdc/*.sdc``,                sign-off sdc, constrained and
-                ``sdc_views/*.sdc``           exceptions checks, on
-                                              ``constraints/``
+SDC             ``sdc/*.sdc``, one for each   ``make handoff-timing`` (base) and
+                mode and corner               ``make eco-handoff-timing``
+                                              (ECO), against the flow's timing
+                                              (section 9.2). Sign-off's sdc,
+                                              constrained and exceptions checks
+                                              read ``constraints/``, from which
+                                              they are written
+SRAM Liberty    ``sram/*.lib``                sign-off timing, on the same
+                                              views in ``build/views/``
 Pin order       ``pin_order_base.txt``,       the floorplan check in CI, on the
                 ``pin_order.txt`` (ECO)       placed base, and the tables of
                                               section 7
@@ -449,25 +480,209 @@ The views are written as follows, and leave these points unchecked:
 - The DEF and the netlist are written by the router from the final
   database. The netlist has no supply pins and holds the fill and tap
   cells.
-- The LEF is the router's abstract of the final database. It obstructs
-  every layer over the whole outline and carries the pins' antenna data.
-  No check compares it with the GDS or the DEF.
+- The LEF is the router's abstract of the final database, as edited by
+  ``scripts/write_abstract.tcl``. It obstructs li1 to met4 over the whole
+  outline, leaves met5 to the supply straps (section 3.1), declares
+  ``SYMMETRY Y`` (section 2.1) and carries the pins' antenna data.
+  ``scripts/check_abstract.py`` compares it with the routed DEF to the
+  database unit. It checks the outline and origin, and the name,
+  direction, use, layer and shapes of every pin. Each supply pin is
+  compared with its net's met5 special wiring, and every strap must reach
+  the east and west edges. The symmetry must allow R0 and MY alone. The
+  obstructions must cover every layer that the DEF wires, but not the
+  straps or the outline beyond their ends. Vias are not expanded into
+  their metal, and the antenna data and the GDS are not compared.
 - Each Liberty view is written in a session of its own corner by
   ``scripts/write_views.tcl``, from the final database, that corner's SPEF
-  and the functional constraints without their input drivers
-  (``sdc_views/``). The ECO revision's views use ``func_eco.sdc``. They
-  model functional mode only, no check compares them with the flat
-  timing, and every SRAM arc in them is an estimate (section 10).
+  and the functional constraints without their input drivers (written to
+  ``views_sdc/`` of the layout folder, outside the hand-off). The ECO
+  revision's views use ``func_eco.sdc``. They
+  model functional mode, with ``test_mode`` and ``scan_en`` held low, and
+  every SRAM arc in them is an estimate (section 10).
 - The SPEF files come from the flow's own extraction, with the kit's
   maximum, nominal and minimum rules. Sign-off extracts its own and does
   not read them.
-- ``sdc/`` holds copies of ``constraints/``, in both folders. The
-  functional mode is ``func.sdc`` in the base and ``func_eco.sdc`` in the
-  ECO revision, and ``shift.sdc`` serves both. ``func.sdc`` and
-  ``shift.sdc`` source the sign-off command's helper
-  (``/opt/signoff/sdc.tcl``) for the mean clock arrival that the port
-  budgets count from. A chip team without that installation must replace
-  those lines by a reference pin of its own.
+- ``sdc/`` holds plain SDC that stands alone, one file for each mode and
+  corner (section 9.2). The project's own constraints in ``constraints/``
+  source the sign-off command's helper for the mean clock arrival that the
+  port budgets count from, and they are not part of the hand-off.
+
+9.1 Liberty views against the flat timing
+-----------------------------------------
+
+Each Liberty view holds the block as one cell, ``acq``, at one corner. A
+data input has a setup and a hold arc against the clock pin that captures
+it, and a reset pin a setup arc against its own clock. An output has a
+late and an early clock-to-output arc, each a table of the clock pin's
+transition and the load. A clock pin carries its insertion delay and
+minimum pulse width, and ``core_clk`` and ``ddc_clk`` a minimum period.
+An input's capacitance is that of its wire inside the block. The scan
+outputs, ``test_mode`` and ``scan_en`` have no arc, since the views hold
+functional mode, and neither have the ten address and protection inputs
+that the block does not read.
+
+The setup and hold arcs include the block's 5% derates. The
+clock-to-output arcs are not derated, so the chip's timing must derate the
+cell delays of the ``acq`` instance by 5%, early and late, as the block's
+own constraints do.
+
+``make liberty-check`` and ``make eco-liberty-check`` compare each view
+port by port with the flat timing of its layout at the same corner
+(``scripts/check_liberty.tcl`` and ``scripts/compare_liberty.py``). The
+flat run reads the final database with that corner's SPEF, and the model
+run reads the view inside a wrapper netlist. Both read the revision's
+functional constraints with propagated clocks. Each input, clock pins
+included, is given the transition that the constraints' driving cell gave
+it in the flat run, because the views are written without that cell. The
+model run also takes each input's arrival from the flat run, because the
+port budgets count from a register's clock arrival, which the view does
+not have. Inputs are compared by their worst setup and hold slack, and
+outputs by their late and early clock-to-output. The reset pins, which
+the constraints bound without clock latency, are timed in both runs from
+the clock that captures them. The check fails on a port that either run
+lacks, on an arc that only one of them times, and on any difference over
+the tolerance of 15 ps.
+
+The tolerance is set by what the views can hold. Most arcs agree within
+1 ps. The outputs differ by up to 8.0 ps, because their tables have few
+index points and the model interpolates linearly between them. The
+clock-transition axis has as few as three points (0, 0.63 and 0.75 ns at
+the slow corner), and on some tables the 30 fF load lies between points
+at 18 and 202 fF. The setup arcs of the sample inputs are up to 9 ps
+optimistic (11 ps on run K), and stay close to that with the transitions
+set to index points. These inputs reach their first buffer over the longest port
+wires of the block, of 50 to 83 fF.
+
+The check gave the results in the following table on run R and its ECO
+revision. A difference is the
+model's slack less the layout's, so a positive one is a model more
+optimistic than the layout. The three clock pins are not compared, and
+the untimed ports are untimed in both runs.
+
+========  =======  =========  =======  ==========  ====================
+Revision  Corner   Compared   Untimed  Worst (ps)  Port and arc
+========  =======  =========  =======  ==========  ====================
+base      slow     145        20       +8.7        ``ddc_q[6]`` setup
+base      typical  145        20       +6.0        ``ddc_q[6]`` setup
+base      fast     145        20       +4.9        ``ddc_q[6]`` setup
+ECO       slow     145        20       +8.7        ``ddc_q[6]`` setup
+ECO       typical  145        20       +6.0        ``ddc_q[6]`` setup
+ECO       fast     145        20       +4.9        ``ddc_q[6]`` setup
+========  =======  =========  =======  ==========  ====================
+
+Views written with ``test_mode`` and ``scan_en`` free, as the layout
+stages leave them, failed the check on run K. They carried the shift paths, so the
+scan outputs had clock-to-output arcs and ``core_rst_n`` showed 6.2 ns
+less setup slack than the layout at the slow corner.
+
+9.2 Stand-alone constraints
+---------------------------
+
+``make handoff-sdc`` and ``make eco-handoff-sdc`` write one SDC for each
+mode and corner into ``sdc/`` (``acq_func_ss_100C_1v60.sdc``
+and so on) with ``scripts/handoff_sdc.tcl``. Each is written in a session
+of the layout tool with its corner alone, from the final database, that
+corner's SPEF and the committed SDC as sign-off reads it. Each reference
+pin that the helper chose is then replaced by its clock arrival, so the
+file holds SDC commands alone, with no ``source``, procedure or variable.
+The header of each file names the reference pin of each clock with its
+early and late arrival.
+
+The arrivals are propagated through the extracted tree with the
+constraints' derates, as the timer takes them for a reference pin. An
+input's ``-max`` delay adds the late arrival and its ``-min`` delay the
+early one. An output's ``-max`` delay subtracts the early arrival and its
+``-min`` delay the late one.
+
+The numbers carry no clock reconvergence credit. With a reference pin the
+timer credits an output path with the reconvergence pessimism between the
+launching register and the reference pin, because both hang from the same
+branch of the block's clock tree. At the chip the capturing register is
+outside the block and shares none of that tree, and no credit is due. The
+numbers are therefore the form to give a chip team, and a delay that kept
+the credit would be optimistic at the chip. Output paths have less slack
+in the stand-alone files than in the flow, by the credit that the flow
+gives them (second table below). Input paths get no credit in the flow
+and time the same in both.
+
+``sram/`` holds copies of the SRAM views that sign-off reads, with
+``scripts/make_macro_views.py``, which wrote them. The kit has typical
+views only, so the slow and fast views are estimates (section 10), and
+each says so in its first lines.
+
+``make handoff-timing`` and ``make eco-handoff-timing``
+(``scripts/handoff_timing.py``) time every mode and corner in four
+sessions of the layout tool, run one at a time with one corner each. The
+flow's session reads the final database with its SPEF and the committed
+SDC, with the sign-off modes' case analysis. The hand-off session reads
+only ``acq.v``, ``acq_CORNER.spef``, the stand-alone SDC, the kit's
+standard-cell Liberty and ``sram/``. Each of the two is run with the
+timer's reconvergence credit on and off (OpenSTA's ``sta_crpr_enabled``
+variable). The credit of a port path is the flow's slack with the credit
+on less its slack with the credit off. The check fails on any of the
+following:
+
+- a missing file, an SDC line that is not a plain SDC command, or a
+  warning while an SDC is read
+- a session that did not run with the credit setting it was given, or a
+  hand-off port path that carries any credit
+- with the credit off, a worst setup or hold slack, or the slack of any
+  input or output path, that differs by more than 1 ps
+- with the credit on, a port path with more slack at hand-off than in the
+  flow, or one whose slack differs from the flow's by other than its
+  credit, within 1 ps
+- with the credit on, a worst slack at hand-off that differs by more than
+  1 ps from the lesser of the flow's worst slack and the least port slack
+  without credit
+
+``handoff_credit.rpt`` in the log folder lists the credit of every port
+path, also as read from the reconvergence line of the flow's worst path
+through the port. ``make handoff-timing-bad`` gives the check files that
+still source the helper, and it must fail on that line. The 24 sessions
+of one revision took 45 to 52 s on two threads.
+
+The check passed on run R and on its ECO revision. Slacks at the slow and
+fast corners are estimates, as they rest on the scaled SRAM views. With the
+credit off, the two sessions agreed within 0.004 ps on every worst slack
+and every port path, in every mode and corner of both revisions. The worst
+slacks with the credit on, as the flow times them, are listed in the
+following table. Where the hand-off differs, its worst path ends at an
+output, and the difference is that path's credit.
+
+========  =====  =======  =========  =========  =========  =========  =========================
+Revision  Mode   Corner   Setup,     Setup,     Hold,      Hold,      Hand-off worst path
+                          flow (ns)  hand-off   flow (ns)  hand-off
+                                     (ns)                  (ns)
+========  =====  =======  =========  =========  =========  =========  =========================
+base      func   slow     0.5828     0.5828     0.5283     0.5283
+base      func   typical  4.8730     4.8730     0.2833     0.2833
+base      func   fast     5.7679     5.7679     0.1738     0.1577     hold at ``s_axi_rdata[23]``
+base      shift  slow     0.5740     0.5740     0.5283     0.5283
+base      shift  typical  4.6568     4.6568     0.2833     0.2833
+base      shift  fast     6.4178     6.4178     0.1738     0.1577     hold at ``s_axi_rdata[23]``
+ECO       func   slow     0.5828     0.5828     0.5277     0.5277
+ECO       func   typical  4.5617     4.5022     0.2833     0.2833     setup at ``sym_q[4]``
+ECO       func   fast     4.9409     4.9005     0.1738     0.1577     setup at ``sym_q[4]``, hold
+                                                                      at ``s_axi_rdata[23]``
+ECO       shift  slow     0.5641     0.5641     0.5277     0.5277
+ECO       shift  typical  4.6512     4.6512     0.2833     0.2833
+ECO       shift  fast     6.4136     6.4136     0.1738     0.1577     hold at ``s_axi_rdata[23]``
+========  =====  =======  =========  =========  =========  =========  =========================
+
+The largest credit that the flow gives an output path is 344.9, 191.5 and
+128.2 ps at the slow, typical and fast corners in both revisions and
+modes, on the AXI read outputs, whose registers share the delay chain at
+the root of ``axi_aclk`` with the reference pin. The ECO revision's symbol
+outputs get 59.5 and 40.4 ps at the typical and fast corners. The
+reconvergence line of the flow's worst path gave the same credit as the
+slack difference, within 1 ps, on every port path. Read by OpenSTA
+instead of the layout tool, the base revision's hand-off files of run K
+gave worst slacks up to 2.9 ps from the flow's, so the check times both
+sessions in the same tool.
+
+These slacks come from the flow's own SPEF. Sign-off extracts its own and
+reported +0.508 ns of setup slack for run R at the slow corner, in shift
+mode, where the flow's SPEF gives +0.574 ns.
 
 10 SRAM timing and power assumptions
 ====================================

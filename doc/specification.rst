@@ -673,8 +673,8 @@ typical and that corner, in the pessimistic direction for each check. Every
 macro timing figure is therefore an estimate. The views limit the slew at
 the address and mask pins to 0.04 ns, which is also the end of their
 tables' slew axis. No cell of the kit meets that limit at the slow corner,
-even beside the pin, so those pins are held to the design's 0.75 ns
-instead, and the macro setup and hold at the routed slews are read beyond
+even beside the pin, so the port-0 address pins are held to the design's
+0.75 ns instead, and the macro setup and hold at the routed slews are read beyond
 the tables. The figures are given in the integration notes (Hanko-ACQ
 integration notes, section 10). For IR drop each active macro is taken as
 10 mW.
@@ -730,8 +730,9 @@ west   AXI, clocks, resets, test and scan ports     along the band
 =====  ===========================================  ==========================
 
 Signals are routed on met1 to met4. The grid has met1 rails, met4 straps of
-1.6 um at a 27.14 um pitch and met5 straps of 1.6 um at a 27.2 um pitch,
-and it is fed over its met5 pins by the chip.
+1.6 um at a 27.14 um pitch and met5 straps of 1.6 um at a 27.2 um pitch.
+The met5 straps are the supply pins and run out to the east and west edges
+of the die, where the chip's straps abut and feed them.
 
 10.1 Spare cells
 ----------------
@@ -837,15 +838,15 @@ chains at their pins that bring their registers near the mean arrival of
 small.
 
 The limits of ``core_clk`` hold at every corner. The routed figures of
-run K (``make clock-report``, one corner a session with its extracted
+run R (``make clock-report``, one corner a session with its extracted
 wires, SRAM clock pins on scaled typical views and counted in the skew)
 are listed in the following table.
 
 ======================  ======  ============  ============  ============
 Figure                  Limit   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ======================  ======  ============  ============  ============
-Insertion delay (ns)    3.5     3.277         1.844         1.240
-Skew (ns)               0.6     0.346         0.276         0.209
+Insertion delay (ns)    3.5     3.209         1.817         1.234
+Skew (ns)               0.6     0.306         0.233         0.182
 ======================  ======  ============  ============  ============
 
 12 ECO revision

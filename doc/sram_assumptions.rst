@@ -8,7 +8,7 @@ store, both from the PDK's ``sky130_sram_macros``. The PDK ships one Liberty
 view of each, at tt_025C_1v80, and no other corner. Every SRAM timing and
 power figure of the block is therefore an estimate, in this section, in
 sign-off and in the hand-off views. Unless a table says otherwise, the
-layout figures come from run K, the routed base at commit ``4cafd5c``
+layout figures come from run R, the routed base at commit ``d4f032d``
 (``make sram-slew``).
 
 10.1 Corner views
@@ -67,7 +67,7 @@ corner, well inside the 13.333 ns clock.
 Each read is captured by a register beside the macro's output pins on the
 rising edge that follows the launching falling edge, half a period
 (6.667 ns) later. The worst read path at the slow corner, from
-``g_bank[1].bank_b.u_sram`` to ``g_bank[1].bank_b.dout_q[19]``, is built up
+``g_bank[1].bank_b.u_sram`` to ``g_bank[1].bank_b.dout_q[8]``, is built up
 in the following table (estimate, from the read path report of
 ``scripts/sram_pin_slew.tcl``).
 
@@ -75,16 +75,16 @@ in the following table (estimate, from the read path report of
 Step                                         Time (ns)
 ===========================================  =========
 Falling edge of ``core_clk``                 6.667
-Clock pin and tree to ``clk0``               +3.198
-Clock to ``dout0[19]``, 10% derate included  +0.872
-Data arrival                                 10.737
+Clock pin and tree to ``clk0``               +3.116
+Clock to ``dout0[8]``, 10% derate included   +0.859
+Data arrival                                 10.642
 Rising edge of ``core_clk``                  13.333
-Clock pin and tree to the register           +2.933
+Clock pin and tree to the register           +2.866
 Uncertainty                                  -0.400
-Clock reconvergence pessimism                +0.278
-Setup of ``sky130_fd_sc_hd__sedfxtp_1``      -0.872
-Data required                                15.272
-Slack                                        +4.536
+Clock reconvergence pessimism                +0.272
+Setup of ``sky130_fd_sc_hd__sedfxtp_1``      -0.873
+Data required                                15.198
+Slack                                        +4.556
 ===========================================  =========
 
 The worst slack at each macro, an estimate, is listed in the following
@@ -96,15 +96,15 @@ the read data (``dout0``) and into the switching inputs (``addr0``,
 Macro                        Read setup  Write setup  Read hold  Write hold
                              slow (ns)   slow (ns)    fast (ns)  fast (ns)
 ===========================  ==========  ===========  =========  ==========
-``g_bank[0].bank_a.u_sram``   +4.573      +2.660       +6.918     +0.331
-``g_bank[0].bank_b.u_sram``   +4.587      +2.959       +6.921     +0.361
-``g_bank[1].bank_a.u_sram``   +4.583      +4.166       +6.906     +0.257
-``g_bank[1].bank_b.u_sram``   +4.536      +4.710       +6.912     +0.180
-``g_bank[2].bank_a.u_sram``   +4.572      +6.823       +6.909     +0.260
-``g_bank[2].bank_b.u_sram``   +4.540      +7.463       +6.927     +0.271
-``g_bank[3].bank_a.u_sram``   +4.613      +9.669       +6.901     +0.308
-``g_bank[3].bank_b.u_sram``   +4.602      +9.985       +6.903     +0.272
-``u_metric.u_sram``           +4.743      +11.205      +6.799     +0.216
+``g_bank[0].bank_a.u_sram``   +4.564      +5.014       +6.916     +0.388
+``g_bank[0].bank_b.u_sram``   +4.614      +5.579       +6.911     +0.374
+``g_bank[1].bank_a.u_sram``   +4.583      +6.200       +6.903     +0.241
+``g_bank[1].bank_b.u_sram``   +4.556      +6.812       +6.907     +0.224
+``g_bank[2].bank_a.u_sram``   +4.594      +8.872       +6.900     +0.301
+``g_bank[2].bank_b.u_sram``   +4.578      +9.396       +6.902     +0.315
+``g_bank[3].bank_a.u_sram``   +4.598      +10.489      +6.898     +0.351
+``g_bank[3].bank_b.u_sram``   +4.593      +10.605      +6.899     +0.276
+``u_metric.u_sram``           +4.664      +11.005      +6.825     +0.227
 ===========================  ==========  ===========  =========  ==========
 
 These figures come from ``scripts/sram_pin_slew.tcl`` (section 10.4), one
@@ -114,9 +114,9 @@ which extracts its own parasitics. The read data could arrive 4.5 ns later
 at the slow corner before the half-cycle read failed, five times the
 macro's derated clock-to-data time, so an error of the scaled view is
 unlikely to break it. The smallest margin is the hold into
-``g_bank[1].bank_b``'s inputs at the fast corner, which rests on the scaled
-hold of -0.037 ns. The write setup into ``g_bank[0]`` (+2.660 ns) is the
-least of the setup figures, on the write data (``ram_din`` to ``din0``),
+``g_bank[1].bank_b``'s inputs at the fast corner (+0.224 ns), which rests
+on the scaled hold of -0.037 ns. The write setup into ``g_bank[0]``
+(+5.014 ns) is the least of the setup figures, on the write data (``ram_din`` to ``din0``),
 which runs from capture control in the east region across the whole band.
 
 10.4 Slew at the address and mask pins
@@ -124,8 +124,8 @@ which runs from capture control in the east region across the whole band.
 
 The views limit the slew at ``addr0``, ``wmask0`` and ``addr1`` to
 0.04 ns, which is also the last point of the slew axis in every setup,
-hold and clock-to-data table. Sign-off excepts ``addr0`` and ``addr1``
-from the views' limit (``timing.macro_pin`` in ``signoff/acq_common.toml``) and holds them
+hold and clock-to-data table. Sign-off excepts ``addr0`` from the views'
+limit (``timing.macro_pin`` in ``signoff/acq_common.toml``) and holds them
 to the design's 0.75 ns instead. The routed slew and the best slew
 of the PDK's drivers are reported by the following commands, the first
 in ``openroad`` from the project's root.
@@ -150,14 +150,15 @@ Group       Use        Pins over  Worst   Worst    Worst
                        0.04 ns    slow    typical  fast
                                   (ns)    (ns)     (ns)
 ==========  =========  =========  ======  =======  ======
-``addr0``   switching  80 of 80   0.515   0.326    0.237
-``wmask0``  tied high  0 of 36    0.002   0.001    0.001
-``addr1``   tied low   6 of 80    0.103   0.076    0.056
+``addr0``   switching  80 of 80   0.433   0.252    0.179
+``wmask0``  tied high  0 of 36    0.002   0.002    0.001
+``addr1``   tied low   0 of 80    0.006   0.005    0.004
 ==========  =========  =========  ======  =======  ======
 
-The pin counts are the same at every corner. The worst pin,
-``g_bank[3].bank_a.u_sram/addr0[8]``, is driven by an ``inv_1`` over
-0.031, 0.029 and 0.028 pF at the slow, typical and fast corners. The best
+The pin counts are the same at every corner. The worst pin is
+``u_metric.u_sram/addr0[1]`` at the slow corner, driven by a ``buf_2``
+over 0.041 pF, and ``g_bank[1].bank_a.u_sram/addr0[1]`` at the typical and
+fast corners, driven by its register over 0.022 and 0.021 pF. The best
 driver at that load, and the best beside the pin with no wire (6.9 fF),
 are listed in the following table, from ``scripts/sram_pin_slew.py``. Each
 is read from the cells' Liberty tables at the median input slew of the
@@ -170,19 +171,19 @@ Corner    Input     Best at the worst    Best beside the pin  Most load
                                                               pin
                                                               included
 ========  ========  ===================  ===================  ==========
-slow      0.254     0.078 (clkinv_16)    0.044 (buf_12)       none
-typical   0.147     0.049 (clkinv_16)    0.027 (buf_12)       19.1 fF
-fast      0.101     0.036 (clkinv_16)    0.020 (buf_12)       37.2 fF
+slow      0.240     0.084 (clkinv_16)    0.044 (buf_12)       none
+typical   0.143     0.043 (buf_12)       0.027 (buf_12)       19.2 fF
+fast      0.099     0.031 (buf_12)       0.020 (buf_12)       37.9 fF
 ========  ========  ===================  ===================  ==========
 
 No cell meets the limit at the slow corner, not even ``buf_12`` beside the
 pin with an ideal 0.01 ns input, which gives 0.042 ns. At the typical and
-fast corners a driver beside the pin meets it with up to 12 fF and 30 fF
+fast corners a driver beside the pin meets it with up to 12 fF and 31 fF
 of wire. Because the exception is needed at the slow corner in any
-case, no driver is placed for it. The tied mask pins already meet the
-limit and are not excepted. The six port-1 address pins that miss it have
-tie cells with up to 100 fF of wire, and a tie cell beside each pin would
-leave only ``addr0`` in the exception.
+case, no driver is placed for it. The tied mask pins and port-1 address
+pins meet the limit and are not excepted. In run K six port-1 address
+pins missed it through up to 100 fF of tie wire, and in run R their
+tie cells stand near enough.
 
 These slews are in the cells' 20% to 80% measure, in which the timer
 reports them, while the views state their slew from 10% to 90%. For a
@@ -200,9 +201,9 @@ Pins beyond 0.04 ns         slow        typical     fast
 ``addr0``                   80 of 80    80 of 80    80 of 80
 ``din0``                    288 of 288  288 of 288  288 of 288
 ``csb0`` and ``web0``       18 of 18    18 of 18    18 of 18
-``addr1``, tied             6 of 80     6 of 80     6 of 80
+``addr1``, tied             0 of 80     0 of 80     0 of 80
 ``clk0``                    9 of 9      9 of 9      9 of 9
-Worst ``clk0`` slew (ns)    0.236       0.140       0.096
+Worst ``clk0`` slew (ns)    0.210       0.127       0.089
 ==========================  ==========  ==========  ==========
 
 Every setup and hold check of a switching input and every clock-to-data
@@ -246,8 +247,8 @@ tracking loop runs on the live sample stream and reads no macro. With
 ``CTRL.CAPTURE_EN`` and ``CTRL.SEARCH_EN`` set while tracking, the search
 row applies.
 
-The sign-off's power on the workload test is 172.6 mW at tt_025C_1v80
-(whole sign-off of run K), itself an estimate. Of that, the sign-off
+The sign-off's power on the workload test is 173.8 mW at tt_025C_1v80
+(whole sign-off of run R), itself an estimate. Of that, the sign-off
 gives 120.6 mW to the nine macros, 70% of the figure: the 90 mW that it
 adds for them at 10 mW each, and the clock-pin energy of their views,
 13.8 pJ an edge on the bank macro and 9.6 pJ on the metric macro, which

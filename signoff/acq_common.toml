@@ -101,17 +101,14 @@ modes     = ["func"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# Figures from make sram-slew on run K (commit 4cafd5c). Every address pin
-# of port 0 is over the limit at every corner. The mask pins are tied off
-# and meet the limit at every corner (0.002 ns at worst), so they are not
-# listed. Port 1's address pins are tied off by cells up to 100 fF of wire
-# away, and 6 of them reach up to 0.103 ns. A driver beside the pin meets
-# the limit at the typical and fast corners with up to 12 fF and 30 fF of
-# wire.
+# Figures from make sram-slew on run R. Every address pin of port 0 is over
+# the limit at every corner. The mask pins and port 1's address pins are
+# tied off and meet the limit at every corner (0.006 ns at worst), so they
+# are not listed. A driver beside the pin meets the limit at the typical
+# and fast corners with up to 12 fF and 31 fF of wire.
 [[timing.macro_pin]]
-name   = ["g_bank*.bank_*.u_sram/addr0*", "g_bank*.bank_*.u_sram/addr1*",
-          "u_metric.u_sram/addr0*", "u_metric.u_sram/addr1*"]
-reason = "the SRAM views limit these pins to 0.04 ns of slew. On run K the worst address pin has 0.515, 0.326 and 0.237 ns at the slow, typical and fast corners, on 0.031, 0.029 and 0.028 pF. At those loads the kit's best driver gives 0.078, 0.049 and 0.036 ns, and at the slow corner no cell meets 0.04 ns even beside the pin with no wire (buf_12 gives 0.044 ns)"
+name   = ["g_bank*.bank_*.u_sram/addr0*", "u_metric.u_sram/addr0*"]
+reason = "the SRAM views limit these pins to 0.04 ns of slew. On run R the worst address pin has 0.433, 0.252 and 0.179 ns at the slow, typical and fast corners, on 0.041, 0.022 and 0.021 pF. At those loads the kit's best driver gives 0.084, 0.043 and 0.031 ns, and at the slow corner no cell meets 0.04 ns even beside the pin with no wire (buf_12 gives 0.044 ns)"
 
 # ----------------------------------------------------------------------------
 # Power

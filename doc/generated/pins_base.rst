@@ -214,9 +214,9 @@ Pin                   Layer  x (um)  y (um)   Direction
 The supply pins are listed in the following table. The centres are those of
 the first and last strap, and the extent runs along the straps.
 
-=======  =====  ==========  ======  ==========  ==========  =================  ================  ==================
+=======  =====  ==========  ======  ==========  ==========  =================  ================  =================
 Pin      Layer  Runs        Straps  Width (um)  Pitch (um)  First centre (um)  Last centre (um)  Extent (um)
-=======  =====  ==========  ======  ==========  ==========  =================  ================  ==================
-``VDD``  met5   horizontal  42      1.600       27.200      38.080             1153.280          10.120 to 3542.460
-``VSS``  met5   horizontal  43      1.600       27.200      24.480             1166.880          10.120 to 3542.460
-=======  =====  ==========  ======  ==========  ==========  =================  ================  ==================
+=======  =====  ==========  ======  ==========  ==========  =================  ================  =================
+``VDD``  met5   horizontal  42      1.600       27.200      38.080             1153.280          0.000 to 3552.580
+``VSS``  met5   horizontal  43      1.600       27.200      24.480             1166.880          0.000 to 3552.580
+=======  =====  ==========  ======  ==========  ==========  =================  ================  =================
