@@ -40,6 +40,21 @@ H          9cd3226*  GDS      +0.389  0      +0.122  +0.535     +0.129     3,912
 J          9cd3226*  GDS      +0.054  0      +0.153  +0.154     +0.145     3,372     0    --
 K          4cafd5c   GDS      +0.076  0      +0.152  +0.420     +0.140     4,008     0    599,284
 R3         4cafd5c*  GDS      --      --     --      --         --         4,291     --   --
+L          36300da*  GDS      +0.224  0      +0.145  --         --         6,555     0    611,227
+L1         36300da*  route    --      --     --      --         --         4,496     --   --
+L0         36300da*  route    --      --     --      --         --         3,930     --   --
+M          36300da*  GDS      +0.051  0      +0.120  +0.204     +0.124     3,966     0    601,946
+N          36300da*  GDS      +0.833  0      +0.174  +1.032     +0.163     3,972     0    612,934
+N2         36300da*  GDS      +0.498  0      +0.141  +0.655     +0.145     4,019     0    608,063
+O1         36300da*  GDS      +1.118  0      +0.163  --         --         7,796     --   615,047
+O2         36300da*  repair   --      --     --      --         --         4,924     --   --
+Q          36300da*  GDS      +0.471  0      +0.176  +0.547     +0.176     8,672     0    619,009
+Q1         36300da*  GDS      +0.472  0      +0.174  +0.407     +0.174     4,014     0    619,190
+Q2         36300da*  GDS      +0.603  0      +0.164  +0.757     +0.175     3,989     0    613,294
+R          d4f032d   GDS      +0.574  0      +0.174  +0.508     +0.174     4,014     0    619,098
+S1         d4f032d*  GDS      +0.654  0      +0.119  --         --         4,279     --   618,637
+S2         d4f032d*  GDS      +0.566  0      +0.173  --         --         4,096     --   616,938
+S3         d4f032d*  route    --      --     --      --         --         4,014     --   --
 =========  ========  =======  ======  =====  ======  =========  =========  ========  ===  ========
 
 A star marks a run made from that commit's flow with the changes that its
@@ -47,12 +62,19 @@ record describes, before they were committed. The overflow is that of the
 last global-route pass, after the repair (run E's first pass was 5,575
 tracks, the figure that earlier records give). Runs P1 to R3 are described
 in the record "routing overflow and clock-skew margin", where the sign-off
-columns of runs F, H and J come from the slack check alone. Run K is the
-layout of record. Runs A to E and the trial are
+columns of runs F, H and J come from the slack check alone. Run K was the
+layout of release 1.0. Runs A to E and the trial are
 described in the record "clock skew, slew and port buffers". The run
 without hooks is the routed repair's plain round (``tools/README.rst``).
 Run E passed the whole sign-off from a clean checkout. The ECO run is the
-ECO revision on run E's database, routed incrementally.
+ECO revision on run E's database, routed incrementally. Runs L to S3 add
+the spare cells and the straps at the outline and are described in the
+record "spare cells and re-closure of the base". Their area is the flow's
+own figure of standard-cell area without fill and taps, which counts
+repair and clock cells as the sign-off's does. Run R is the layout of
+record of release 1.1, and the sign-off columns of runs M to R come from
+the slack check alone, except for run R, whose figures the whole sign-off
+repeated.
 
 2 Run records
 =============
