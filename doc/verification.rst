@@ -146,6 +146,15 @@ regs          Reset values, read-back of every RW register with byte strobes,
               start their reads two ``axi_aclk`` cycles later.
 ============  ================================================================
 
+Every run above, the link-up checks of core_reset and ddc_reset included,
+also runs at gate level in the sign-off's gate simulation: on the
+synthesized netlist and on the final routed netlist, with the cells'
+Liberty functions and no delay, from three random starts and from all
+ones. The logs of core_reset and ddc_reset on the final netlist print the
+link-up lines of the RTL runs. No simulation with annotated delays is run,
+so the synchronizers always take their input at the first edge, as in the
+RTL runs.
+
 4 Assertions in the design
 ==========================
 

@@ -113,8 +113,15 @@ assumptions:
   capacity, none over the real one, with detailed routing clean;
 - drivers that meet the SRAM views' 0.04 ns address slew limit, which no
   kit cell meets at the slow corner;
-- gate-level runs of the new link-up checks, and a check that a mirrored
+- a simulation with annotated delays, and a check that a mirrored
   instance of the block is correct.
+
+An earlier version of this record listed gate-level runs of the new
+link-up checks as missing. That was wrong. The sign-off's gate simulation
+of this release ran every bench run, core_reset and ddc_reset with their
+link-up checks included, on the synthesized and on the final netlist, with
+no delay, from three random starts and from all ones, and passed. Only a
+simulation with annotated delays was not run.
 
 5 Not checked
 =============
