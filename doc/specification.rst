@@ -813,9 +813,9 @@ with its master, place and region to ``doc/generated/spares.csv``.
 .. include:: generated/spares_by_region.rst
 
 The spares add 580 cells, 7,039 um2 of cell area and 145 flops to the
-base, 1.1% of its instances. The utilization of section 1.2 rises from
-45.7% without them to 46.3% with them, both as the floorplan check
-measures it in run M.
+base, 1.2% of the 49,505 instances of run R (fill and taps excluded). The
+utilization of section 1.2 rises from 45.7% without them to 46.3% with
+them, both as the floorplan check measures it in run R.
 
 11 Clock trees
 ==============

@@ -33,7 +33,7 @@ closes with no marker. The overflow lies in the band, in blocks of 100 to
 400 um within lanes 1 to 4, and lane 0 and the east region are nearly
 clean (``runs/congestion_run_e.png``, which draws the overflowing gcell
 edges of the last pass over the macros and the unit regions, and
-``runs/congestion.png`` for run K). The blocks stand over the
+``runs/congestion_run_k.png`` for run K). The blocks stand over the
 port-0 pin fields of the bank macros (``din0`` and ``dout0`` of the
 ``bank_a`` above and the ``bank_b`` below), where the band's through
 traffic meets the nets that turn into the pins.

@@ -82,9 +82,9 @@ repeated.
 The records are listed in the following table, oldest first.
 ``signoff.csv`` holds the figures of the last recorded whole sign-off,
 written by ``make signoff SIGNOFF_FLAGS=--record`` for both revisions, and
-``layout.png`` is the routed layout of run K. ``congestion.png`` and
-``congestion_run_e.png`` draw the gcell edges over the adjusted capacity
-after global routing of runs K and E, over the macros (blue) and the unit
+``layout.png`` is the routed layout of run R. ``congestion.png``,
+``congestion_run_k.png`` and ``congestion_run_e.png`` draw the gcell edges
+over the adjusted capacity after global routing of runs R, K and E, over the macros (blue) and the unit
 regions (green), from yellow (one track over) to red (eight or more).
 
 =====================================  ====================================================
