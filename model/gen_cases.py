@@ -615,9 +615,16 @@ def write_notice(cases_dir, names):
         "",
     ] + ["- ``%s``" % name for name in names] + [
         "",
-        "The folders ``floorplan`` and ``eco`` hold hand-written bad cases of the",
-        "project's own checks: a floorplan for ``scripts/check_floorplan.py`` and",
-        "two clock reports for ``scripts/compare_clock.py``.",
+        "The other folders hold hand-written bad cases of the project's own",
+        "checks: a floorplan for ``scripts/check_floorplan.py`` (``floorplan``),",
+        "two clock reports for ``scripts/compare_clock.py`` (``eco``), DEF files",
+        "for ``scripts/pin_table.py`` (``pins_bad``), slew reports for",
+        "``scripts/sram_pin_slew.py`` (``sram_slew_bad``), a small routed DEF",
+        "with two faulty abstracts for ``scripts/check_abstract.py``",
+        "(``abstract``), a hand-off SDC that still sources the sign-off helper",
+        "for ``scripts/handoff_timing.py`` (``handoff_sdc``) and a power file",
+        "of instances that no layout has for ``scripts/ir_feed.py``",
+        "(``ir_feed``).",
     ]
     write_lines(os.path.join(cases_dir, "README.rst"), lines)
 
