@@ -865,19 +865,21 @@ holds every clock cell and net, moves the pins and their port buffers,
 routes their nets again, repairs on extracted wires and checks antennas
 as sign-off does. A buffer that drives a moved port buffer from 400 um or
 more away takes a ``buf_6``, because the longer wire broke the slew limit
-on run K. The changes and figures of the revision on run K are listed in
-the following table.
+on run K. The changes and figures of the revision on run R, as the
+sign-off's frozen check counts them, are listed in the following table.
 
 ==============================  ================================
 Figure                          ECO revision
 ==============================  ================================
-Port buffers moved              15
-Drivers resized                 12, 7 of them moved
-Instances added, removed        0
-Share of 50,392 instances       0.07% (34 of the sign-off's
-                                count)
+Instances moved                 21, the 15 port buffers among
+                                them
+Drivers resized                 12
+Instances added, removed        31 buffers on the rerouted nets,
+                                none removed
+Share of 49,602 instances       0.13% (64 changes)
 core_clk insertion, skew        equal to the base at every corner
-Soft-symbol output slack        +3.285 ns at 7.3 ns
+Soft-symbol output slack        +3.719 ns at 7.3 ns (flow's
+                                extraction, slow corner)
 ==============================  ================================
 
 13 Integration

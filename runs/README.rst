@@ -102,4 +102,9 @@ Record                                 Decision
                                        (run K); overflow and measured adjustments
 2026-12-22_release_1_0.rst             whole sign-off of run K from clean checkouts,
                                        record and release bars: SIGNOFF PASS
+2026-12-23_spares.rst                  spare islands, tap chains of finer steps, routed
+                                       repair margin, kept better global route (run R);
+                                       overflow 6 tracks over run K
+2026-12-23_release_1_1.rst             whole sign-off of run R from clean checkouts and
+                                       the hand-off checks of both revisions
 =====================================  ====================================================

@@ -1,33 +1,33 @@
 name,figure,value
 acq,bench_search_cycles,28824
 acq,bench_search_passes,7
-acq,cell_area_um2,599284
+acq,cell_area_um2,619340
 acq,core_area_um2,4.11221e+06
 acq,die_area_um2,4.21308e+06
 acq,excepted_endpoints,11008
 acq,exceptions,12
-acq,hold_slack_ns,0.139569
+acq,hold_slack_ns,0.173599
 acq,max_delays_ns,23.333
 acq,period_ns,13.333
-acq,power_mw,172.622
+acq,power_mw,173.801
 acq,search_overhead_cycles,152
-acq,setup_slack_ns,0.420169
+acq,setup_slack_ns,0.50813
 acq,synth_cells,38914
-acq,timed_endpoints,47437
-acq,wire_length_um,3.03024e+06
+acq,timed_endpoints,47727
+acq,wire_length_um,3.03843e+06
 acq_eco,bench_search_cycles,28824
 acq_eco,bench_search_passes,7
-acq_eco,cell_area_um2,599344
+acq_eco,cell_area_um2,619539
 acq_eco,core_area_um2,4.11221e+06
 acq_eco,die_area_um2,4.21308e+06
 acq_eco,excepted_endpoints,11008
 acq_eco,exceptions,12
-acq_eco,hold_slack_ns,0.139569
+acq_eco,hold_slack_ns,0.173599
 acq_eco,max_delays_ns,23.333
 acq_eco,period_ns,13.333
-acq_eco,power_mw,172.623
+acq_eco,power_mw,173.803
 acq_eco,search_overhead_cycles,152
-acq_eco,setup_slack_ns,0.420169
+acq_eco,setup_slack_ns,0.509894
 acq_eco,synth_cells,38914
-acq_eco,timed_endpoints,47437
-acq_eco,wire_length_um,3.03181e+06
+acq_eco,timed_endpoints,47727
+acq_eco,wire_length_um,3.04031e+06

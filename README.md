@@ -1,27 +1,39 @@
 # Hanko-ACQ
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `67ed7d6`. `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of that commit gave `SIGNOFF PASS` for both
-revisions under the release bars, with every figure within 2% of
-`runs/signoff.csv`, which the record run of commit `ee3b04e` wrote; the
-figures below come from those two runs
-(`runs/2026-12-22_release_1_0.rst`). Later commits change only records
-and notes.
+Release 1.1 is the commit that holds the record of the whole sign-off of
+commit `f5ec549` in `runs/signoff.csv`, and its figures come from that
+record run and from the release run on that commit
+(`runs/2026-12-23_release_1_1.rst`). The previous release is release 1.0,
+commit `67ed7d6`.
 
-The release contains the frozen RTL with its specification, interface
-specification, integration notes and verification plan, the testbench,
-reference model and the proof of mutant 104, the scripts that build both
-revisions from an empty `build/` and write their hand-off views, and the
-sign-off configurations with their recorded figures.
+Changes since release 1.0:
 
-It does not contain characterized corner views of the SRAM macros (every
-macro timing and power figure is an estimate on scaled typical views), an
-IR check with the chip's feed at the straps' ends (the sign-off feeds every
-met5 strap), a layout free of global-route overflow (4,008 tracks over the
-adjusted capacity, none over the real one), or drivers that meet the SRAM
-views' 0.04 ns address slew limit at the slow corner.
+- 580 spare cells in 29 islands (145 scan flops of the units' kinds, NAND,
+  NOR, AOI, OAI, MUX2, XOR2, inverters, buffers and a tie cell for each
+  island) stand in every unit region of the base, for a later change in
+  the metal layers alone. The flops are in the clock tree and the core_clk
+  scan chains (`doc/specification.rst`, section 10.1).
+- The base was re-closed in the same outline with the spares in (run R),
+  and the ECO revision was made again on it.
+- The met5 supply straps reach the east and west edges of the die, and
+  the abstract shows them as pins there, with met5 left open and
+  `SYMMETRY Y` for the R0 and MY placements.
+- The hand-off constraints are plain SDC, one file for each mode and
+  corner with the port budgets' clock arrivals as numbers, with the scaled
+  SRAM views and their generator beside the block's views.
+- Own checks hold the abstract to the routed DEF, the Liberty views to the
+  flat timing and the plain SDC to the flow's timing, for both revisions,
+  each with its bad case. The Liberty views now model functional mode with
+  the test ports held low.
+- The static IR drop is computed with the grid fed only at both ends of
+  every strap, by the layout tool (1.27% of the 3% on VDD) and by
+  sign-off, which now takes the same feed points (0.741%).
+
+Still open: the global-route overflow of run R is 4,014 tracks over the
+adjusted capacity, 6 more than run K's 4,008 (section Status), and every
+SRAM figure rests on scaled typical views.
 
 ## Design
 
@@ -39,77 +51,87 @@ in `doc/interface.rst`, its placement on the chip, views and SRAM
 assumptions in `doc/integration.rst`, the tests in `doc/verification.rst`
 and the plan reviews in `doc/design_review.rst`.
 
-![Routed layout of run K](runs/layout.png)
+![Routed layout of run R](runs/layout.png)
 
 ## Status
 
-Both revisions are **signed off** on run K. `make signoff` from clean
-checkouts of commits `ee3b04e` (with `--record`) and `67ed7d6` (with
-`--release`) rebuilt the base and the ECO revision and gave `SIGNOFF PASS` for
-`signoff/acq.toml` and for `signoff/acq_eco.toml`, in both modes and at the
-three corners, with the die-area goal of the specification's limits in,
-and the project's own checks passed after them (scan flush, four-state
-outputs, clock report at every corner and its comparison with the ECO
-tree, hand-off views of both revisions). `runs/signoff.csv` holds the
-figures of the first, and the second matched them. The figures below come
-from those runs, and the layout decisions that led
-to run K are in `runs/2026-12-22_closure.rst`. The RTL is frozen at commit
-`d7e6025` (`doc/specification.rst`, section 1.2).
+Both revisions are **signed off** on run R. `make signoff` from a clean
+checkout of commit `f5ec549` with `--record`, beside the locked files,
+rebuilt the base and the ECO revision and gave `SIGNOFF PASS` for
+`signoff/acq.toml` (29 passed) and for `signoff/acq_eco.toml` (30 passed),
+in both modes and at the three corners, and the project's own checks
+passed after them (scan flush, four-state outputs, clock report at every corner
+and its comparison with the ECO tree, spare list, hand-off views of both
+revisions and their abstract, Liberty and constraint checks, IR drop with
+the chip's feed). `runs/signoff.csv` holds its figures, and the release run
+with `--release` compares with them. The layout decisions that led to run R are in
+`runs/2026-12-23_spares.rst`. The RTL is frozen at commit `d7e6025`
+(`doc/specification.rst`, section 1.2).
 
 The ECO revision moves the soft symbols and lock flags to the east edge
 (`eco/pin_order.txt`) and tightens the sample and symbol budgets to 12.5
-and 7.3 ns. `eco/eco.tcl` makes it on the routed base database: 15
-port buffers moved and the 12 buffers that drive them from afar resized,
-none added or removed, and the clock tree unchanged.
+and 7.3 ns. `eco/eco.tcl` makes it on the routed base database: 21
+instances moved (the 15 port buffers among them), 12 resized and 31
+buffers added on the rerouted nets, none removed, with the clock tree and
+the logic unchanged.
 
-| Target | Specification | Measured | Source | Result |
-|---|---|---|---|---|
-| Core clock | 75 MHz at ss_100C_1v60, 5% OCV, 0.4 ns | setup slack +0.420 ns (base and ECO) | sign-off slack | met |
-| Hold | fast corner, 50 ps | hold slack +0.140 ns (base and ECO) | sign-off slack | met |
-| core_clk insertion | at most 3.5 ns at every corner | 3.277, 1.844, 1.240 ns (slow, typical, fast) | `make clock-report` | met |
-| core_clk skew | at most 0.6 ns at every corner | 0.346, 0.276, 0.209 ns (254 ps of margin at slow) | `make clock-report` | met |
-| ECO clock tree | insertion and skew within 20 ps of the base | +0 ps at every corner | `make eco-clock` | met |
-| ECO changes | at most 3% of instances | 22 moved, 12 resized (0.07%) | sign-off frozen | met |
-| ECO port budgets | 12.5 ns sample input, 7.3 ns symbols | as specified, symbol slack +3.285 ns | ECO sign-off sdc, slack | met |
-| Port budgets, drivers, loads | 10.0 / 5.3 / 13.3 ns, buf_2, 30 fF | as specified, port skew 0.252 ns | sign-off sdc, clocks | met |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no pin over | sign-off electrical | met |
-| Signal layers | met1 to met4 | no met5 signal wire | sign-off routing | met |
-| Global-route overflow | none at justified adjustments | 4,008 tracks over the adjusted capacity, none over the real one | flow log | open |
-| Static IR drop | 3% per rail, 10 mW a macro | 0.066% (estimate) | sign-off ir | met |
-| Power | workload at tt_025C_1v80 | 172.6 mW, 120.6 mW of it in the macros (estimate) | sign-off power | reported |
-| Utilization | 46% of the free rows, fixed at freeze | 45.7% | floorplan report | met |
-| Outline | about 3:1, die area 4,200,000 to 4,214,000 um2 | 3552.58 x 1185.92 um (4,213,076 um2) | sign-off goals | met |
-| Search passes, 32 bins | at most 8 | 7 | bench workload | met |
-| Search overhead | at most 256 cycles | 152 | bench workload | met |
-| Cells | about 38,000 | 38,914 synthesized, cell area 599,284 um2 | sign-off size | met |
-| DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna | met |
-| Coverage | 90% of lines and branches | 99.33%, 99.18% | sign-off coverage | met |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | sign-off mutants | met |
-| Sample FIFO link-up | exact first-sample edge after each reset | checked in core_reset and ddc_reset | bench | met |
-| Scan flush | every chain | 8 chains, 8,481 flops | `scripts/scan_shift.sh` | met |
+The figures of release 1.0 (run K) and release 1.1 (run R) are listed in
+the following table.
+
+| Target | Specification | Release 1.0 (run K) | Release 1.1 (run R) | Source | Result |
+|---|---|---|---|---|---|
+| Core clock | 75 MHz at ss_100C_1v60, 5% OCV, 0.4 ns | setup slack +0.420 ns | +0.508 ns (base), +0.510 ns (ECO) | sign-off slack | met |
+| Hold | fast corner, 50 ps | hold slack +0.140 ns | +0.174 ns (base and ECO) | sign-off slack | met |
+| core_clk insertion | at most 3.5 ns at every corner | 3.277, 1.844, 1.240 ns | 3.209, 1.817, 1.234 ns | `make clock-report` | met |
+| core_clk skew | at most 0.6 ns at every corner | 0.346, 0.276, 0.209 ns | 0.306, 0.233, 0.182 ns | `make clock-report` | met |
+| ECO clock tree | insertion and skew within 20 ps of the base | +0 ps | +0 ps at every corner | `make eco-clock` | met |
+| ECO changes | at most 3% of instances | 0.07% | 21 moved, 12 resized, 31 added (0.13%) | sign-off frozen | met |
+| Port budgets, drivers, loads | 10.0 / 5.3 / 13.3 ns, buf_2, 30 fF | port skew 0.252 ns | port skew 0.186 ns | sign-off sdc, clocks | met |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no pin over | no pin over | sign-off electrical | met |
+| Signal layers | met1 to met4 | no met5 signal wire | no met5 signal wire | sign-off routing | met |
+| Global-route overflow | none at justified adjustments | 4,008 tracks | 4,014 tracks | flow log | open |
+| Static IR drop | 3% per rail, 10 mW a macro | 0.066%, straps fed over their length | 0.741% (sign-off), 1.27% (layout tool), fed at the strap ends (estimates) | sign-off ir, `make ir-feed` | met |
+| Power | workload at tt_025C_1v80 | 172.6 mW | 173.8 mW, 120.6 mW of it in the macros (estimate) | sign-off power | reported |
+| Spare cells | 1 to 2% of instances, every region | none | 580 in 29 islands, 1.2% | `make spare-list` | met |
+| Utilization | 46% of the free rows, fixed at freeze | 45.7% | 45.7%, 46.3% with the spares | floorplan check | met |
+| Outline | about 3:1, die area 4,200,000 to 4,214,000 um2 | 4,213,076 um2 | 4,213,076 um2 | sign-off goals | met |
+| Search passes, 32 bins | at most 8 | 7 | 7 | bench workload | met |
+| Search overhead | at most 256 cycles | 152 | 152 | bench workload | met |
+| Cells | about 38,000 | 38,914 synthesized | 38,914 synthesized, cell area 619,340 um2 | sign-off size | met |
+| DRC, LVS, antennas | clean | clean | clean | sign-off drc, lvs, antenna | met |
+| Coverage | 90% of lines and branches | 99.33%, 99.18% | 99.33%, 99.18% | sign-off coverage | met |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants | met |
+| Sample FIFO link-up | exact first-sample edge after each reset | core_reset, ddc_reset | core_reset, ddc_reset, also at gate level | bench, sign-off gatesim | met |
+| Scan flush | every chain | 8 chains, 8,481 flops | 8 chains, 8,626 flops | `scripts/scan_shift.sh` | met |
 
 Open items, stated plainly:
 
-- Global routing of run K ends 4,008 tracks over the capacity that the
-  layer adjustments leave (6,152 in run E), with free tracks on every edge
-  and no marker after detailed routing. The aim of no overflow was missed
-  by every attempt; the adjustments measured from pin access gave 3,372
-  tracks but cost 0.27 ns of setup slack and were not taken
-  (`runs/2026-12-22_closure.rst`).
-- The SRAM address pins stay excepted from the views' 0.04 ns slew limit,
-  which no kit cell meets at the slow corner even beside the pin. A driver
-  beside the pin would meet it at the typical and fast corners, but the
-  exception would still be needed, so none was placed. Six tied port-1
-  address pins miss the limit through long tie wires.
-- The IR and power figures rest on the SRAMs' stated 10 mW and on a grid
-  fed over all its met5 straps, and every SRAM timing figure rests on
-  typical views scaled to the corners, so these are estimates. Fed only at
-  the straps' ends, as a chip's grid on met5 can, the block's own drop is
-  about 1% by a hand estimate that no run checked
-  (`doc/integration.rst`, section 3.2).
+- Global routing of run R ends 4,014 tracks over the capacity that the
+  layer adjustments leave, 6 more than run K, with free tracks on every
+  edge and no marker after detailed routing. Fewer islands in the lanes, a
+  second route from scratch and the better of the two routes, and less
+  repair at global route were tried; the figure moves by hundreds of
+  tracks with each change of the clock tree or repair, and no run that
+  held the other figures came under 4,008 (`runs/2026-12-23_spares.rst`).
+  The aim of no overflow stays open.
+- The SRAM address pins of port 0 stay excepted from the views' 0.04 ns
+  slew limit, which no kit cell meets at the slow corner even beside the
+  pin. The tied pins meet it on run R and are no longer excepted.
+- The IR and power figures rest on the SRAMs' stated 10 mW, and every
+  SRAM timing figure rests on typical views scaled to the corners, so
+  these are estimates. The layout tool's strap-end drop (1.27%) is larger
+  than sign-off's (0.741%) for the same feeds, and the integration notes
+  give the larger one as the block's share.
+- The plain hand-off SDC carries no clock reconvergence credit, so its
+  output paths have up to 345 ps less slack than the flow's own timing
+  (`doc/integration.rst`, section 9.2). The Liberty views match the flat
+  timing within 15 ps, not exactly.
+- No simulation with annotated delays is run. The gate-level runs of the
+  sign-off are at zero delay.
 - Mutant 104 survives the sign-off's draw. It is proved equivalent by
   `make prove-mutant-104` (outside CI), whose bad case fails only in the
   induction step (`doc/verification.rst`, section 5).
+- No chip-level placement of the abstract in MY was tried.
 
 Runs and their records are indexed in `runs/README.rst`.
 
@@ -136,6 +158,8 @@ sky130_sram_macros, found through `PDK_ROOT` and `FLOW_HOME`.
 | `make prove-mutant-104` | the equivalence proof of the surviving mutant, outside CI |
 | `make eco` | the ECO revision's database in `build/eco/` from the routed base |
 | `make eco-handoff` | the ECO revision's hand-off views in `build/eco/handoff/` |
+| `make spare-list` | the check of the spare cells and their list and table in `doc/generated/` |
+| `make ir-feed` | the static IR drop with the grid fed at the strap ends, after a sign-off run |
 
 `build/` is a link to a folder under `/var/cache` on the development
 machines, and an ordinary folder elsewhere.
@@ -151,9 +175,12 @@ and `make eco-handoff` writes the ECO revision's to `build/eco/handoff/`.
 - `acq_ss_100C_1v60.lib`, `acq_tt_025C_1v80.lib` and `acq_ff_n40C_1v95.lib`, the timing models
 - `acq.v`, the routed netlist
 - `acq_slow.spef`, `acq_typical.spef` and `acq_fast.spef`, the parasitics
-- `sdc/`, the constraints by mode (`func.sdc`, or `func_eco.sdc` in the ECO revision, and `shift.sdc`)
+- `sdc/`, plain SDC that stands alone, one file for each mode and corner (`acq_func_ss_100C_1v60.sdc` and so on)
+- `sram/`, the SRAM Liberty views that the block's timing rests on (typical views scaled to each corner, estimates) with `make_macro_views.py`, which wrote them
 - `acq.def`, the routed layout
 - `pin_order_base.txt`, and `pin_order.txt` in the ECO revision, the edge pin orders
 
-How each view was checked, and the edge pin tables of both revisions
-(`make pin-tables`), are given in `doc/integration.rst`.
+How each view was checked (`make abstract-check`, `make liberty-check`,
+`make handoff-timing` and their `eco-` forms, each with a `-bad` case), and
+the edge pin tables of both revisions (`make pin-tables`), are given in
+`doc/integration.rst`.
