@@ -804,11 +804,12 @@ change cannot restitch a chain, so a change uses a spare flop by moving its
 ``D`` from the tie net to the new logic and leaves its scan connections as
 they are.
 
-The spares by kind and region in the routed base are listed in the
-following table, written by ``scripts/spare_list.py`` (``make
-spare-list``) from the final DEF, which also checks every island's cells,
-ties, clock leaf and chain. The same script writes the list of every spare
-with its master, place and region to ``doc/generated/spares.csv``.
+The spares by kind and region in the routed base of run R, which placed
+them, are listed in the following table, written by
+``scripts/spare_list.py`` (``make spare-list``) from the final DEF, which
+also checks every island's cells, ties, clock leaf and chain. The same
+script writes the list of every spare with its master, place and region to
+``doc/generated/spares.csv``.
 
 .. include:: generated/spares_by_region.rst
 

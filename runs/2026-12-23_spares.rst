@@ -2,9 +2,9 @@
 ..  2026-12-23_spares.rst : spare cells and re-closure of the base
 ..  ===========================================================================
 
-=================================================
+==================================================
 Run record: spare cells and re-closure of the base
-=================================================
+==================================================
 
 1 Purpose
 =========
