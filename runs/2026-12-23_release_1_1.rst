@@ -29,12 +29,19 @@ Commit      Flags                   Verdict
 ==========  ======================  ==========================================
 f5ec549     ``--record``            SIGNOFF PASS acq (29 passed) and acq_eco
                                     (30 passed), own checks passed
+ddaad01     ``--release``           SIGNOFF PASS acq (30 passed) and acq_eco
+                                    (31 passed), lock, goals and record
+                                    compared; own checks passed
 ==========  ======================  ==========================================
 
 The record run was made in a clone of f5ec549 beside the locked files, so
 its lock check compared them, and it took 51 minutes from the clone to the
-last own check. Its ``runs/signoff.csv`` was committed, and the release
-run follows on the commit that holds it.
+last own check. Its ``runs/signoff.csv`` was committed in ``ddaad01``,
+and the release run on that commit, also in a clone beside the locked
+files, took 51 minutes as well. Its figures equalled the record's for both
+revisions, and every own check passed again. Release 1.1 is commit
+``ddaad01``. CI (``.ci/run`` from a clean clone with an empty home
+folder) passed on it in 7 minutes.
 
 3 Result
 ========

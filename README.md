@@ -2,11 +2,13 @@
 
 ## Release 1.1
 
-Release 1.1 is the commit that holds the record of the whole sign-off of
-commit `f5ec549` in `runs/signoff.csv`, and its figures come from that
-record run and from the release run on that commit
-(`runs/2026-12-23_release_1_1.rst`). The previous release is release 1.0,
-commit `67ed7d6`.
+Release 1.1 is commit `ddaad01`. `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of that commit gave `SIGNOFF PASS` for both
+revisions under the release bars, with every figure within 2% of
+`runs/signoff.csv`, which the record run of commit `f5ec549` wrote; the
+figures below come from those two runs
+(`runs/2026-12-23_release_1_1.rst`). Later commits change only records
+and notes. The previous release is release 1.0, commit `67ed7d6`.
 
 Changes since release 1.0:
 
@@ -63,8 +65,11 @@ in both modes and at the three corners, and the project's own checks
 passed after them (scan flush, four-state outputs, clock report at every corner
 and its comparison with the ECO tree, spare list, hand-off views of both
 revisions and their abstract, Liberty and constraint checks, IR drop with
-the chip's feed). `runs/signoff.csv` holds its figures, and the release run
-with `--release` compares with them. The layout decisions that led to run R are in
+the chip's feed). `runs/signoff.csv` holds its figures. `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of `ddaad01`, which holds
+that record, gave `SIGNOFF PASS` for `acq` (30 passed) and `acq_eco` (31
+passed) with lock, goals and record compared, and the own checks passed
+again. The layout decisions that led to run R are in
 `runs/2026-12-23_spares.rst`. The RTL is frozen at commit `d7e6025`
 (`doc/specification.rst`, section 1.2).
 
