@@ -7,8 +7,9 @@ from a clean checkout of that commit gave `SIGNOFF PASS` for both
 revisions under the release bars, with every figure within 2% of
 `runs/signoff.csv`, which the record run of commit `f5ec549` wrote; the
 figures below come from those two runs
-(`runs/2026-12-23_release_1_1.rst`). Later commits change only records
-and notes. The previous release is release 1.0, commit `67ed7d6`.
+(`runs/2026-12-23_release_1_1.rst`). Later commits change only
+documents and records. The previous release is release 1.0, commit
+`67ed7d6`.
 
 Changes since release 1.0:
 
