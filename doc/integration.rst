@@ -150,44 +150,66 @@ supply pads to the east and west ends of the block's straps.
 
 The chip can feed the straps only at their east and west ends, because
 met5 is the top metal and the straps of both nets alternate across the
-whole outline. The drop in
-the block was therefore computed by the power-grid analysis of the layout
-tool with each rail fed at both ends of every met5 strap and nowhere else
-(``make ir-feed``). The shares are listed in the following table. Every
-figure is an estimate, because the SRAM power is that of their typical
-Liberty plus 10 mW for each macro.
+whole outline. The drop in the block is therefore computed with each rail
+fed at both ends of every met5 strap and nowhere else, by two analyses.
+``make ir-feed`` runs the power-grid analysis of the layout tool, and
+sign-off's ``ir`` check takes the same feed points from ``[power]`` of the
+sign-off configuration. Both feed 84 points on ``VDD`` and 86 on ``VSS``,
+squares as wide as the strap at its two ends. Both take the power of each
+instance in the workload at tt_025C_1v80 and 10 mW more for each SRAM
+macro, 173.80 mW (96.6 mA a rail) in all. Both take the sheet resistance
+of each metal from the technology LEF and the kit's resistance for each
+cut, from 9.3 ohm for mcon to 0.38 ohm for via4. Every figure is an
+estimate, because the SRAM power is that of their typical Liberty plus
+10 mW for each macro.
+
+The results of both analyses on the base layout of release 1.1 (run R) are
+listed in the following table. Sign-off's figures come from its power and
+ir checks, and the layout tool's from ``make ir-feed`` with the power file
+of that sign-off run.
 
 ===================================  =================  =================
 Drop                                 VDD                VSS
 ===================================  =================  =================
 Limit                                3% (54.0 mV)       3% (54.0 mV)
 Block, at most                       1.5% (27.0 mV)     1.5% (27.0 mV)
-Block, fed at the strap ends         1.27% (22.9 mV)    1.25% (22.5 mV)
+Block, layout tool                   1.27% (22.9 mV)    1.25% (22.5 mV)
+Block, sign-off                      0.741% (13.3 mV)   0.689% (12.4 mV)
+Worst standard cell, layout tool     0.91% (16.4 mV)    0.90% (16.2 mV)
+Worst standard cell, sign-off        0.70% (12.6 mV)    0.67% (12.0 mV)
 Left for the chip's grid             1.73% (31.2 mV)    1.75% (31.5 mV)
 ===================================  =================  =================
 
-The figures come from run R with the power file of its sign-off, in which
-each instance draws its power in the workload at tt_025C_1v80 and each
-SRAM macro 10 mW more, 173.80 mW in all. The sources are squares as wide
-as the strap at its two ends, 84 on ``VDD`` and 86 on ``VSS``, and the
-resistances are the sheet and cut resistances of the kit. The block's own
+Both analyses put the worst drop of each rail at the supply pins of the
+SRAM macro ``g_bank[2].bank_a.u_sram``, in the middle of the north row,
+1674 um from the nearer strap end. Both put the worst standard cell at the
+trunk inverters of ``core_clk`` in the middle of the band.
+
+The two analyses differ in how they feed the SRAM macros, and not in what
+the project gives them. Run in plain OpenROAD on sign-off's copy of the
+layout, ``scripts/ir_feed.tcl`` gives sign-off's figures with the
+project's powers, feed points and resistances. Each SRAM supply pin is a
+ring of two met4 sides, on which the met5 straps land, and two met3 sides.
+The layout tool spreads the current of a macro over the four sides by
+area, so 62% of it enters the met3 sides and runs along the ring to the
+met4 sides. Sign-off's solver attaches each macro at one point on each
+met4 side, level with the macro's centre, and leaves the met3 sides out.
+With the macros' power alone the worst drop on ``VDD`` is 20.0 mV in the
+layout tool and 11.1 mV in sign-off's solver, and with the cells' power
+alone it is 7.0 mV and 6.5 mV.
+
+The SRAM layout also joins its internal supply to the met3 sides of the
+ring (79 via3 cuts along the lower side of ``vccd1`` between the corners),
+so part of the macro current does run along the ring, although the
+abstract does not say how much. Sign-off leaves that path out, and the
+larger figure of the layout tool stays the block's share. The block's own
 powers and layout are the only inputs, so ``make signoff`` computes the
 figures again after each sign-off run.
 
-On both rails the worst drop is at the supply pins of the SRAM macro
-``g_bank[2].bank_a.u_sram``, in the middle of the north row, 1674 um
-from the nearer strap end. The worst standard cell drops 16.4 mV (0.91%)
-on ``VDD`` and 16.2 mV (0.90%) on ``VSS``, at the trunk inverters of
-``core_clk`` in the middle of the band.
-
-Sign-off now takes the same feed points (``[power]`` of the sign-off
-configuration) and reports 0.741% (13.3 mV) on ``VDD`` for run R. Its own
-grid analysis builds the drop along the straps and into the SRAM rings
-differently, and the layout tool's larger figure is the one given above as
-the block's share. Fed over the whole straps, as sign-off did before,
-the drop was 0.066% (run K). Fed at the west ends alone (the last bad case
-of ``make ir-feed-bad``), the same layout drops 3.92% on ``VDD`` and 3.86%
-on ``VSS``, more than the whole limit, so every strap must be fed at both
+Fed over the whole straps, as sign-off did before, the drop was 0.066%
+(run K). Fed at the west ends alone (the last bad case of
+``make ir-feed-bad``), the same layout drops 3.92% on ``VDD`` and 3.86% on
+``VSS``, more than the whole limit, so every strap must be fed at both
 ends. The chip carries both instances, 193 mA a rail.
 
 4 Clocks
