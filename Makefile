@@ -101,6 +101,9 @@ include scripts/docs.mk
 # Hand-off checks
 include scripts/handoff.mk scripts/abstract.mk scripts/ir.mk scripts/liberty.mk
 
+# Metal-only change of a GDS against its start
+include scripts/gds_compare.mk
+
 # ============================================================================
 # Testbench and model
 # ============================================================================
@@ -123,7 +126,7 @@ signoff: $(VIEW_STAMP) $(NETLIST) $(FINAL_GDS) $(ECO_DIR)/6_final.gds
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_J) $(SIGNOFF_FLAGS)
 	$(MAKE) checks-bad checks scan-shift-routed clock-report clock-report-bad handoff eco-handoff
 	$(MAKE) eco-clock clock-compare-bad
-	$(MAKE) spare-list-bad spare-list
+	$(MAKE) spare-list-bad spare-list spare-use-bad spare-use-case gds-compare-bad
 	$(MAKE) handoff-timing-bad handoff-timing eco-handoff-timing
 	$(MAKE) abstract-check-bad abstract-check eco-abstract-check
 	$(MAKE) liberty-check-bad liberty-check eco-liberty-check
@@ -148,4 +151,4 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(SCAN_NETLIST)
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan-bad check-floorplan clock-compare-bad pin-table-bad sram-slew-bad
-	$(MAKE) spare-list-bad abstract-check-bad handoff-timing-bad
+	$(MAKE) spare-list-bad spare-use-bad spare-use-case abstract-check-bad handoff-timing-bad

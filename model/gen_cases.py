@@ -622,9 +622,16 @@ def write_notice(cases_dir, names):
         "``scripts/sram_pin_slew.py`` (``sram_slew_bad``), a small routed DEF",
         "with two faulty abstracts for ``scripts/check_abstract.py``",
         "(``abstract``), a hand-off SDC that still sources the sign-off helper",
-        "for ``scripts/handoff_timing.py`` (``handoff_sdc``) and a power file",
+        "for ``scripts/handoff_timing.py`` (``handoff_sdc``), a power file",
         "of instances that no layout has for ``scripts/ir_feed.py``",
-        "(``ir_feed``).",
+        "(``ir_feed``) and a small layout of one spare island before and after",
+        "a metal-only change, with a faulty change and a changed copy of its",
+        "table, for ``scripts/spare_list.py`` (``spares``).",
+        "",
+        "The ``gds_compare`` folder holds no GDS. Its ``make_cases.py`` draws",
+        "a small layout and changed copies of it for ``scripts/compare_gds.py``",
+        "when ``make gds-compare-bad`` runs, and ``expected.txt`` gives the",
+        "outcome of each case.",
     ]
     write_lines(os.path.join(cases_dir, "README.rst"), lines)
 

@@ -81,18 +81,45 @@ congestion-picture: $(FLOW_DIR)/congestion.png
 # Spare cells
 # ============================================================================
 # The list and the table by kind and region of the specification, after a
-# check of every island's kit, ties, clock and chain
-SPARE_LIST    := $(PYTHON) scripts/spare_list.py
-SPARE_RUN     ?= the layout in $(FLOW_DIR)
-SPARE_BAD_DIR := build/checks/spares_bad
+# check of every island's kit, ties, clock and chain. spare-list writes them
+# under build and fails on any difference from the committed copies, which
+# only spare-list-update writes.
+SPARE_LIST      := $(PYTHON) scripts/spare_list.py
+SPARE_BUILD     ?= build/spares
+SPARE_FILES     := spares.csv spares_by_region.rst
+SPARE_BAD_DIR   ?= build/checks/spares_bad
+SPARE_CASES     := tests/cases/spares
 
-.PHONY: spare-list spare-list-bad
+# Run named in the committed copies. Change it with the layout of record
+# and run spare-list-update.
+SPARE_RUN       := run R
+SPARE_CASE_RUN  := the spare test case
+
+spare_write = $(SPARE_LIST) --def $(FLOW_DIR)/6_final.def --chains $(FLOW_DIR)/reports/scan_chains.rpt \
+  --run "$(SPARE_RUN)" --list $(1)/spares.csv --table $(1)/spares_by_region.rst
+
+# A missing file makes diff exit with 2, which fails like a difference.
+spare_compare = diff -u $(1) $(2) > $(3) \
+  || { cat $(3); echo "spare_list: $(2) differs from the committed $(1)"; exit 1; }
+
+.PHONY: spare-list spare-list-update spare-list-bad
 spare-list: scripts/spare_list.py
-	$(SPARE_LIST) --def $(FLOW_DIR)/6_final.def --chains $(FLOW_DIR)/reports/scan_chains.rpt \
-	  --run "$(SPARE_RUN)" --list $(PIN_TABLE_DIR)/spares.csv --table $(PIN_TABLE_DIR)/spares_by_region.rst
+	@mkdir -p $(SPARE_BUILD)
+	$(call spare_write,$(SPARE_BUILD))
+	@for file in $(SPARE_FILES); do \
+	  $(call spare_compare,$(PIN_TABLE_DIR)/$$file,$(SPARE_BUILD)/$$file,$(SPARE_BUILD)/$$file.diff); \
+	done
+	@echo "spare_list: $(SPARE_FILES) equal the committed copies in $(PIN_TABLE_DIR)"
+
+spare-list-update: scripts/spare_list.py
+	@mkdir -p $(SPARE_BUILD)
+	$(call spare_write,$(SPARE_BUILD))
+	cp $(addprefix $(SPARE_BUILD)/,$(SPARE_FILES)) $(PIN_TABLE_DIR)/
 
 # The placed DEF before the clock tree, with one gate taken out of an
-# island: the island's kit and every spare flop's clock must be named.
+# island: the island's kit and every spare flop's clock must be named. The
+# table of the small start DEF against a copy with its nand2_1 row changed:
+# the comparison must fail on that row alone.
 spare-list-bad: scripts/spare_list.py
 	@mkdir -p $(SPARE_BAD_DIR)
 	@sed '/^ *- spare_west_0_nand2_1_0 /d' $(FLOW_DIR)/4_scan.def > $(SPARE_BAD_DIR)/bad.def
@@ -104,4 +131,69 @@ spare-list-bad: scripts/spare_list.py
 	@flops=$$(grep -c "/CLK: on core_clk, not on a leaf of the clock tree" $(SPARE_BAD_DIR)/bad.log); \
 	  test "$$flops" -gt 0 || { tail -n 5 $(SPARE_BAD_DIR)/bad.log; echo "spare_list missed the unclocked flops"; exit 1; }; \
 	  echo "spare_list bad case: missing gate and $$flops flops on the clock port named"
-	@echo "spare_list: bad case failed as expected"
+	@$(SPARE_LIST) --settings $(SPARE_CASES)/settings.tcl --def $(SPARE_CASES)/start.def \
+	    --chains $(SPARE_CASES)/chains.rpt --run "$(SPARE_CASE_RUN)" \
+	    --table $(SPARE_BAD_DIR)/spares_by_region.rst > $(SPARE_BAD_DIR)/case.log 2>&1 \
+	  || { cat $(SPARE_BAD_DIR)/case.log; echo "spare_list failed on the small start DEF"; exit 1; }
+	@committed=$(SPARE_CASES)/changed_by_region.rst; built=$(SPARE_BAD_DIR)/spares_by_region.rst; \
+	diff=$(SPARE_BAD_DIR)/compare.diff; \
+	if output=$$($(call spare_compare,$$committed,$$built,$$diff) 2>&1); then \
+	  echo "the comparison passed a committed table with a changed row"; exit 1; fi; \
+	test "$$(grep -c '^-nand2_1 ' $$diff) $$(grep -c '^+nand2_1 ' $$diff) $$(grep -c '^[-+][^-+]' $$diff)" = "1 1 2" \
+	  || { echo "$$output"; echo "the comparison failed, but not on the nand2_1 row alone"; exit 1; }; \
+	echo "spare_list bad case: committed row '$$(grep '^-nand2_1 ' $$diff | cut -c2-)'" \
+	  "against built '$$(grep '^+nand2_1 ' $$diff | cut -c2-)'"
+	@echo "spare_list: bad cases failed as expected"
+
+# ============================================================================
+# Spare use
+# ============================================================================
+# Used and free spares of a revision after a metal-only change, checked
+# against the final DEF that the change started from.
+SPARE_LAYOUT    ?= $(FLOW_DIR)
+SPARE_START     ?= $(SPARE_LAYOUT)
+SPARE_OUT       ?= $(SPARE_BUILD)/use
+SPARE_CASE_DIR  ?= build/checks/spares_use
+SPARE_CASE_USED := spare_west_0_nand2_1_0 spare_west_0_sdfrtp_1_0
+SPARE_CASE_LIST := $(SPARE_LIST) --settings $(SPARE_CASES)/settings.tcl --start $(SPARE_CASES)/start.def
+
+.PHONY: spare-use spare-use-case spare-use-bad
+spare-use: scripts/spare_list.py
+	@mkdir -p $(SPARE_OUT)
+	$(SPARE_LIST) --def $(SPARE_LAYOUT)/6_final.def --start $(SPARE_START)/6_final.def \
+	  --use-list $(SPARE_OUT)/spares_use.csv --use-table $(SPARE_OUT)/spares_use.rst | tee $(SPARE_OUT)/spares_use.log
+
+# The small change must pass with its nand gate and first spare flop used
+# and every other spare free.
+spare-use-case: scripts/spare_list.py
+	@mkdir -p $(SPARE_CASE_DIR)
+	@$(SPARE_CASE_LIST) --def $(SPARE_CASES)/used.def --use-list $(SPARE_CASE_DIR)/spares_use.csv \
+	    --use-table $(SPARE_CASE_DIR)/spares_use.rst > $(SPARE_CASE_DIR)/used.log 2>&1 \
+	  || { cat $(SPARE_CASE_DIR)/used.log; echo "spare_list failed on the small change"; exit 1; }
+	@used=$$(awk -F, '$$4 == "used" { print $$1 }' $(SPARE_CASE_DIR)/spares_use.csv | paste -sd ' '); \
+	  test "$$used" = "$(SPARE_CASE_USED)" \
+	  || { cat $(SPARE_CASE_DIR)/used.log; echo "spare_list found used: $$used"; exit 1; }; \
+	  echo "spare_list used case: $$used used, $$(grep -c ',free,' $(SPARE_CASE_DIR)/spares_use.csv) free"
+
+# The bad change must fail on each planted fault and on nothing else, and a
+# start DEF that does not exist must stop the check.
+spare-use-bad: scripts/spare_list.py
+	@mkdir -p $(SPARE_CASE_DIR)
+	@if $(SPARE_CASE_LIST) --def $(SPARE_CASES)/bad.def --use-list $(SPARE_CASE_DIR)/bad.csv \
+	    > $(SPARE_CASE_DIR)/bad.log 2>&1; then \
+	  echo "spare_list passed the bad change"; exit 1; fi
+	@grep -v '^#' $(SPARE_CASES)/expected_faults.txt | while read -r line; do \
+	  grep -qxF "FAULT $$line" $(SPARE_CASE_DIR)/bad.log || { cat $(SPARE_CASE_DIR)/bad.log; \
+	    echo "spare_list missed: $$line"; exit 1; }; done
+	@expected=$$(grep -vc '^#' $(SPARE_CASES)/expected_faults.txt); \
+	  test "$$(grep -c '^FAULT' $(SPARE_CASE_DIR)/bad.log)" -eq "$$expected" \
+	  || { cat $(SPARE_CASE_DIR)/bad.log; echo "spare_list: $$expected faults planted, others reported"; exit 1; }
+	@test ! -e $(SPARE_CASE_DIR)/bad.csv || { echo "spare_list wrote a list of the bad change"; exit 1; }
+	@grep '^FAULT' $(SPARE_CASE_DIR)/bad.log | sed 's/^FAULT /spare_list bad case: /'
+	@if $(SPARE_LIST) --settings $(SPARE_CASES)/settings.tcl --def $(SPARE_CASES)/used.def \
+	    --start $(SPARE_CASE_DIR)/absent/6_final.def > $(SPARE_CASE_DIR)/absent.log 2>&1; then \
+	  echo "spare_list passed without a start DEF"; exit 1; fi
+	@grep -q "^spare_list: cannot read the inputs: .*absent/6_final.def" $(SPARE_CASE_DIR)/absent.log \
+	  || { cat $(SPARE_CASE_DIR)/absent.log; echo "spare_list failed without naming the missing start DEF"; exit 1; }; \
+	  sed 's/^spare_list: /spare_list bad case: /' $(SPARE_CASE_DIR)/absent.log
+	@echo "spare_list: use bad cases failed as expected"

@@ -1,26 +1,38 @@
 #!/usr/bin/env python3
 # ============================================================================
-# spare_list.py : spare cell list and table from a DEF
+# spare_list.py : spare cell list, ties and use from a DEF
 # ============================================================================
 import argparse
 import collections
+import os
 import re
 import sys
 
 from check_floorplan import clean, read_def, read_lef, read_settings
 
 PREFIX = "sky130_fd_sc_hd__"
+SUPPLY_PINS = ("VPWR", "VGND", "VPB", "VNB")
+SCAN_PINS = ("CLK", "SCD", "SCE")
 
 
 def parse_arguments():
-    parser = argparse.ArgumentParser(description="List the spare cells of a DEF and check their ties.")
+    parser = argparse.ArgumentParser(description="List the spare cells of a DEF and check their ties, "
+                                                 "or report their use against a start DEF.")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--chains", required=True, help="scan chain report of the same layout")
-    parser.add_argument("--run", required=True, help="run named in the generated files")
+    parser.add_argument("--chains", help="scan chain report of the same layout")
+    parser.add_argument("--run", help="run named in the list and table")
     parser.add_argument("--list", dest="list_file", help="CSV of every spare to write")
     parser.add_argument("--table", help="RST table of spares by kind and region to write")
-    return parser.parse_args()
+    parser.add_argument("--start", help="DEF that the metal-only change started from")
+    parser.add_argument("--use-list", help="CSV of every spare with its state and nets to write")
+    parser.add_argument("--use-table", help="RST tables of used and free spares to write")
+    arguments = parser.parse_args()
+    if arguments.start is None and (arguments.chains is None or arguments.run is None):
+        parser.error("the list needs --chains and --run")
+    if arguments.start is not None and (arguments.list_file or arguments.table):
+        parser.error("--start writes --use-list and --use-table, not --list and --table")
+    return arguments
 
 
 faults = []
@@ -63,31 +75,20 @@ def island_of(name, islands):
     return None
 
 
-# ============================================================================
-# Checks
-# ============================================================================
-def check(settings, design, masters, chained, kit, islands):
-    pins_of = collections.defaultdict(dict)
-    drivers = {}
-    for net, entry in design["nets"].items():
-        for inst, pin in entry["pins"]:
-            pins_of[inst][pin] = net
-            if inst == "PIN":
-                continue
-            master = design["components"].get(inst, {}).get("master")
-            if master and masters.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
-                drivers[net] = master
-
+def find_spares(design, islands, where=""):
     spares = {}
     for name, component in design["components"].items():
         if not name.startswith("spare_"):
             continue
         island = island_of(name, islands)
         if island is None:
-            fault(f"{name}: belongs to no planned island")
+            fault(f"{where}{name}: belongs to no planned island")
             continue
         spares[name] = (island, component)
+    return spares
 
+
+def check_kit(spares, masters, kit, islands):
     found = collections.defaultdict(collections.Counter)
     for name, (island, component) in spares.items():
         found[island][kind_of(component["master"], masters)] += 1
@@ -96,6 +97,38 @@ def check(settings, design, masters, chained, kit, islands):
             missing = kit - found[island]
             extra = found[island] - kit
             fault(f"{island}: kit differs, missing {dict(missing)}, extra {dict(extra)}")
+
+
+def pin_index(design):
+    pins_of = collections.defaultdict(dict)
+    for net, entry in design["nets"].items():
+        for inst, pin in entry["pins"]:
+            pins_of[inst][pin] = net
+    return pins_of
+
+
+def loads_of(design, net, inst, pin):
+    if net is None:
+        return set()
+    return set(design["nets"][net]["pins"]) - {(inst, pin)}
+
+
+# ============================================================================
+# Ties, clock and chain
+# ============================================================================
+def check(settings, design, masters, chained, kit, islands):
+    pins_of = pin_index(design)
+    drivers = {}
+    for net, entry in design["nets"].items():
+        for inst, pin in entry["pins"]:
+            if inst == "PIN":
+                continue
+            master = design["components"].get(inst, {}).get("master")
+            if master and masters.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
+                drivers[net] = master
+
+    spares = find_spares(design, islands)
+    check_kit(spares, masters, kit, islands)
 
     clock_port = settings["spare_clock_port"]
     for name, (island, component) in sorted(spares.items()):
@@ -110,7 +143,7 @@ def check(settings, design, masters, chained, kit, islands):
         low, high = f"{island}_low", f"{island}_high"
         is_flop = "CLK" in directions
         for pin, direction in directions.items():
-            if pin in ("VPWR", "VGND", "VPB", "VNB"):
+            if pin in SUPPLY_PINS:
                 continue
             net = connected.get(pin)
             if direction == "OUTPUT":
@@ -150,9 +183,121 @@ def read_chains(path):
 
 
 # ============================================================================
+# Use after a metal-only change
+# ============================================================================
+# A spare is used when an input has left its island's tie nets or an output
+# has gained a load. Loads are compared with the start DEF, because a spare
+# flop's Q already drives the next element of its chain there.
+def judge_use(settings, design, start, masters, kit, islands):
+    spares = find_spares(design, islands)
+    before = find_spares(start, islands, "start DEF: ")
+    if not before:
+        fault("start DEF: no spare cell found")
+    for name in sorted(before.keys() - spares.keys()):
+        fault(f"{name}: in the start DEF, missing here")
+    for name in sorted(spares.keys() - before.keys()):
+        fault(f"{name}: not in the start DEF")
+    check_kit(spares, masters, kit, islands)
+
+    pins_of = pin_index(design)
+    start_pins_of = pin_index(start)
+    use = {}
+    for name in sorted(spares.keys() & before.keys()):
+        island, component = spares[name]
+        master = component["master"]
+        start_master = before[name][1]["master"]
+        if master != start_master:
+            fault(f"{name}: resized, master {master}, {start_master} in the start DEF")
+        place = component["place"]
+        start_place = before[name][1]["place"]
+        if place is None or start_place is None:
+            fault(f"{name}: not placed")
+        elif place[:3] != start_place[:3]:
+            fault(f"{name}: moved from ({start_place[0]:.3f}, {start_place[1]:.3f}) {start_place[2]} "
+                  f"to ({place[0]:.3f}, {place[1]:.3f}) {place[2]}")
+        directions = masters.get(master, {}).get("pins")
+        if directions is None:
+            fault(f"{name}: master {master} not in the LEF")
+            continue
+        signal_pins = [pin for pin in directions if pin not in SUPPLY_PINS]
+        connected = pins_of.get(name, {})
+        start_connected = start_pins_of.get(name, {})
+        low, high = f"{island}_low", f"{island}_high"
+        pins = {pin: connected.get(pin) for pin in signal_pins}
+
+        if master == settings["spare_tie"]:
+            use[name] = {"state": tie_state(name, island, design, connected, spares, low, high), "pins": pins}
+            continue
+
+        is_flop = "CLK" in directions
+        used = False
+        loaded = False
+        scan_moves = []
+        tie_moves = []
+        for pin in signal_pins:
+            net = connected.get(pin)
+            if directions[pin] == "OUTPUT":
+                now = loads_of(design, net, name, pin)
+                then = loads_of(start, start_connected.get(pin), name, pin)
+                for inst, load_pin in sorted(then - now):
+                    fault(f"{name}/{pin}: no longer drives {inst}/{load_pin}")
+                if now - then:
+                    loaded = True
+            elif is_flop and pin in SCAN_PINS:
+                if net != start_connected.get(pin):
+                    scan_moves.append((pin, net, start_connected.get(pin)))
+            elif net is None:
+                fault(f"{name}/{pin}: open")
+            elif net not in (low, high):
+                used = True
+            else:
+                wanted = high if pin in ("RESET_B", "SET_B") else low
+                if net != wanted:
+                    tie_moves.append((pin, net, wanted))
+
+        # A used spare may take either tie net as a constant, but one that
+        # gains no load is a change left half made.
+        state = "used" if used or loaded else "free"
+        if used and not loaded:
+            outputs = [pin for pin in signal_pins if directions[pin] == "OUTPUT"]
+            fault(f"{name}/{'/'.join(outputs)}: used, but drives no new load")
+        for pin, net, wanted in scan_moves:
+            fault(f"{name}/{pin}: {state} flop on {net}, the start DEF has {wanted}")
+        if state == "free":
+            for pin, net, wanted in tie_moves:
+                fault(f"{name}/{pin}: free, but on {net}, not {wanted}")
+        use[name] = {"state": state, "pins": pins}
+    return spares, use
+
+
+# The tie cell counts as used when its nets reach a pin outside its island.
+def tie_state(name, island, design, connected, spares, low, high):
+    used = False
+    for pin, wanted in (("HI", high), ("LO", low)):
+        net = connected.get(pin)
+        if net != wanted:
+            fault(f"{name}/{pin}: on {net}, not {wanted}")
+            continue
+        for inst, load_pin in loads_of(design, net, name, pin):
+            if spares.get(inst, (None,))[0] != island:
+                used = True
+    return "used" if used else "free"
+
+
+# ============================================================================
 # Outputs
 # ============================================================================
-def write_list(path, spares, islands, run, def_file):
+def rst_table(header, rows):
+    widths = [max(len(row[index]) for row in [header] + rows) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def write_list(path, spares, islands, run):
     with open(path, "w") as handle:
         handle.write(f"# generated by scripts/spare_list.py from the final DEF of {run}\n")
         handle.write("name,master,region,x_um,y_um,orient\n")
@@ -175,39 +320,115 @@ def write_table(path, spares, islands, run):
                     + [str(sum(counts[kind].values()))])
     rows.append(["total"] + [str(sum(counts[kind][region] for kind in kinds)) for region in regions]
                 + [str(len(spares))])
-    widths = [max(len(row[index]) for row in [header] + rows) for index in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [f".. generated by scripts/spare_list.py from the final DEF of {run}", "", rule,
-             "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-    lines.append(rule)
+    lines = [f".. generated by scripts/spare_list.py from the final DEF of {run}", ""]
+    lines += rst_table(header, rows)
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
+def pin_text(pins):
+    return " ".join(f"{pin}={net if net else '-'}" for pin, net in pins.items())
+
+
+def write_use_list(path, spares, use, islands, source):
+    with open(path, "w") as handle:
+        handle.write(f"# generated by scripts/spare_list.py from {source}\n")
+        handle.write("name,master,region,state,nets\n")
+        for name in sorted(use):
+            island, component = spares[name]
+            handle.write(f"{name},{component['master']},{islands[island]},{use[name]['state']},"
+                         f"{pin_text(use[name]['pins'])}\n")
+
+
+def state_counts(states):
+    return [str(sum(states.values())), str(states["used"]), str(states["free"])]
+
+
+def write_use_table(path, spares, use, islands, source):
+    regions = list(dict.fromkeys(islands.values()))
+    island_count = collections.Counter(islands.values())
+    by_region = collections.defaultdict(collections.Counter)
+    by_kind = collections.defaultdict(collections.Counter)
+    for name, entry in use.items():
+        island, component = spares[name]
+        by_region[islands[island]][entry["state"]] += 1
+        by_kind[component["master"].replace(PREFIX, "")][entry["state"]] += 1
+    total = collections.Counter(entry["state"] for entry in use.values())
+
+    region_rows = [[region, str(island_count[region])] + state_counts(by_region[region]) for region in regions]
+    region_rows.append(["total", str(len(islands))] + state_counts(total))
+    kind_rows = [[kind] + state_counts(by_kind[kind]) for kind in sorted(by_kind)]
+    kind_rows.append(["total"] + state_counts(total))
+
+    lines = [f".. generated by scripts/spare_list.py from {source}", "",
+             "The spares by region are listed in the following table.", ""]
+    lines += rst_table(["Region", "Islands", "Total", "Used", "Free"], region_rows)
+    lines += ["", "The spares by cell are listed in the following table.", ""]
+    lines += rst_table(["Cell", "Total", "Used", "Free"], kind_rows)
+    used = [name for name in sorted(use) if use[name]["state"] == "used"]
+    if used:
+        lines += ["", "The used spares and the nets on their pins are listed in the following table.", ""]
+        lines += rst_table(["Spare", "Cell", "Region", "Nets"],
+                           [[name, spares[name][1]["master"].replace(PREFIX, ""), islands[spares[name][0]],
+                             pin_text(use[name]["pins"])] for name in used])
+    else:
+        lines += ["", "No spare is used."]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# ============================================================================
+# Main
+# ============================================================================
+def read_layout(path):
+    design = read_def(path)
+    if not design["components"] or not design["nets"]:
+        raise ValueError(f"{path}: no COMPONENTS or NETS section")
+    return design
+
+
 def main():
     arguments = parse_arguments()
+    outputs = [arguments.list_file, arguments.table, arguments.use_list, arguments.use_table]
+    for path in outputs:
+        if path and os.path.exists(path):
+            os.remove(path)
     try:
         settings = read_settings(arguments.settings)
         masters = read_lef([settings["tech_lef"], settings["cell_lef"]])
-        design = read_def(arguments.def_file)
-        chained = read_chains(arguments.chains)
         kit, islands = planned_islands(settings, masters)
+        design = read_layout(arguments.def_file)
+        if arguments.start:
+            start = read_layout(arguments.start)
+        else:
+            chained = read_chains(arguments.chains)
     except (OSError, KeyError, ValueError) as error:
         print(f"spare_list: cannot read the inputs: {error}")
         return 1
-    spares = check(settings, design, masters, chained, kit, islands)
-    print(f"spare_list: {len(spares)} spares in {len(islands)} islands, {len(faults)} faults")
+
+    if arguments.start:
+        spares, use = judge_use(settings, design, start, masters, kit, islands)
+        used = sum(entry["state"] == "used" for entry in use.values())
+        print(f"spare_list: {len(spares)} spares in {len(islands)} islands, {used} used, "
+              f"{len(use) - used} free, {len(faults)} faults")
+    else:
+        spares = check(settings, design, masters, chained, kit, islands)
+        print(f"spare_list: {len(spares)} spares in {len(islands)} islands, {len(faults)} faults")
     if not spares:
         fault("no spare cell found")
     if faults:
         print("spare_list: FAIL")
         return 1
+
+    source = f"{arguments.def_file} against {arguments.start}"
     if arguments.list_file:
-        write_list(arguments.list_file, spares, islands, arguments.run, arguments.def_file)
+        write_list(arguments.list_file, spares, islands, arguments.run)
     if arguments.table:
         write_table(arguments.table, spares, islands, arguments.run)
+    if arguments.use_list:
+        write_use_list(arguments.use_list, spares, use, islands, source)
+    if arguments.use_table:
+        write_use_table(arguments.use_table, spares, use, islands, source)
     print("spare_list: PASS")
     return 0
 
