@@ -12,11 +12,13 @@ Hanko-ACQ design review
 The plan of the block was reviewed before design work, against the
 requirements alone, by working concrete cases through it. A second review
 worked further cases through the same plan, and its cases arrived once
-design work had begun. Each finding below gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers
-it. The design and interface specifications contain every fix. Runs named
-here are the bench runs of the verification plan (Hanko-ACQ verification
-plan, section 3) and the layout runs kept under ``runs/``.
+design work had begun. The lock miss change of release 1.2 was reviewed in
+the same way, from its specification and mapping plan, before its RTL was
+written. Each finding below gives the failing case, its severity, the fix or
+the reason for none, and the test or run that covers it. The design and
+interface specifications contain every fix. Runs named here are the bench
+runs of the verification plan (Hanko-ACQ verification plan, section 3) and
+the layout runs kept under ``runs/``.
 
 2 First review
 ==============
@@ -109,4 +111,95 @@ S5   A 10% derate of the typical SRAM view      medium    Slow and fast views of
                                                           ratio in the pessimistic direction
                                                           of each check, and marked as
                                                           estimates.
+===  =========================================  ========  ====================================  ===================================
+
+4 Review of the lock miss change
+================================
+
+The lock miss change was worked through against the frozen RTL of release
+1.1 and the routed netlists and spare places of run R. Section numbers in
+the table are those of the design specification, and note 1 and the table
+of requests that meet belong to the interface specification (Hanko-ACQ
+interface specification, sections 5 and 7). Slews are read from the kit's
+Liberty. Wire loads are estimates from the cell places of run R, at
+0.136 fF/um (the flow's value for met2, taken as a lower bound) or at
+0.23 fF/um (the median of run R's slow extraction on nets longer than
+150 um).
+
+The findings of this review are listed in the following table. Each holds
+for the specification and mapping plan as first written.
+
+===  =========================================  ========  ====================================  ===================================
+ID   Failing case                               Severity  Fix                                   Covered by
+===  =========================================  ========  ====================================  ===================================
+L1   With a threshold of 0 and a fade of zero   low       A window below is one whose sum is    bench fade_one (zero input over two
+     input, each whole window of the fade sums            not above the threshold, so a sum     whole windows at a threshold of 0,
+     to exactly 0. Section 5.4 and note 1                 equal to it counts as below (section  both flags fall at the second)
+     count only windows below the threshold,              5.4 and note 1).
+     so such a window neither counts nor keeps
+     the flag, while the rule of section 5.4
+     counts it as a miss.
+L2   Section 5.5 lists what a seed sets and     medium    Section 5.5 adds ``miss_c`` =         bench fade_seed (seed request at
+     leaves out ``miss_c`` and ``miss_t``, so             ``miss_t`` = 0 to the assignments of  ``miss_c`` = 14, ``LOCK_MISSES`` =
+     a model written from it keeps the count              a seed.                               15)
+     across a seed. With ``LOCK_MISSES`` = 15
+     and a seed at ``miss_c`` = 14 during a
+     fade, that model drops the flag at the
+     second window after the seed and the rule
+     of section 5.4 at the sixteenth.
+L3   Section 5.4 and note 1 say that a set      medium    Windows below are counted since the   bench fade_seed, and bench fade_one
+     flag falls at the end of the                         last seed, and note 1 says that a     with HOLDOFF = 0 and a detected
+     (``LOCK_MISSES`` + 1)th consecutive                  seed restarts the count.              peak just after the carrier fall
+     window below. A seed clears the count, so
+     with ``LOCK_MISSES`` = 15 and a seed
+     after 14 windows below, the flag falls at
+     the 30th. An automatic seed after a
+     carrier fall restarts a held timing count
+     in the same way.
+L4   A seed and a window end never meet. A      low       The table of requests that meet       sign-off equivalence check (the
+     seed waits until no processed sample is              gives the case as not possible, with  next-state functions include the
+     in the loop, and a window ends in the                the reason. The order of the two is   case)
+     cycle after its last term is added, while            then free, and the RTL takes the
+     that sample is still in the loop. The                window end first (section 5.4).
+     outcome that section 5.4 and the table of
+     requests that meet give for the case
+     cannot be made by any bench run.
+L5   The testbench sees only the ports. A       medium    The order is free for a window that   bench fade_write (either outcome in
+     window end that a flag holds through                 ends between the acceptance of the    that interval), sign-off
+     changes no port, and no document gives               write's address and data and the      equivalence check for the exact
+     the core cycle in which a write is                   rise of ``s_axi_bvalid``. Earlier     cycle
+     applied after its AXI handshake. The                 windows use the old value and later
+     outcome given for a window end in that               ones the new.
+     cycle can therefore be neither set up nor
+     checked.
+L6   The timing detector of run R has no net    low       The new logic takes ``D`` itself,     sign-off equivalence check
+     that carries ``above``. Its flag D is one            which equals above at a window end:
+     o22ai_1 fed by two terms of the compare,             the flag's new D is ``G or D`` and
+     so ``F`` cannot be made as ``J`` and                 the count's last gate reads ``D``
+     ``L`` and not ``above`` from the nand2_1             (section 13.1).
+     and nor2_1 of the plan without a third
+     gate.
+L7   Each island holds one a21oi_1, so the      high      The read takes a mux2_1 a bit, since  sign-off electrical check of
+     four read gates of ``HOLDOFF[19:16]``                the read value of HOLDOFF is 0 in     acq_misses and acq_eco_misses:
+     stand in four east islands and share one             these bits, and both four-pin         open, see L8
+     select. Over the islands of run R that               selects get a buf_2 repeater
+     select needs at least 386 um of wire,                (section 13.1).
+     0.062 pF with its pins even at the lower
+     bound. A nor2_1 allows 0.050 pF at the
+     slow corner and gives 1.8, 1.1 and 0.76
+     ns of slew at the slow, typical and fast
+     corners, against 0.75 ns. A nor2_1 on the
+     four write selects, which span two
+     islands (137 um), gives 0.94 ns. No cell
+     can be resized afterwards.
+L8   At 0.23 fF/um, several nets that the plan  medium    ``D`` goes through a buf_2 beside     sign-off electrical check of
+     taps are driven by cells of drive 1 and              its driver, ``LOCK_MISSES`` through   acq_misses and acq_eco_misses:
+     must reach islands 97 to 202 um away. The            a buf_2 a bit, and wide nets get      fails, and stays open (section
+     timing flag's D (o22ai_1) gives 0.87 ns              buf_2 repeaters. The islands hold     13.3 and the run record of release
+     of slew at the slow corner to the nearest            too few buf_2 for every net between   1.2)
+     inv_1 (97 um), the carrier fall (nor2_1)             islands, so the fault is confirmed
+     1.02 ns to its nand2_1 and mux2_1 (136               and not fixed.
+     um), and each bit of ``LOCK_MISSES``
+     (sdfrtp_1) 0.80 ns (202 um), against 0.75
+     ns.
 ===  =========================================  ========  ====================================  ===================================

@@ -145,7 +145,9 @@ Offset  Name                      Type  Reset         Fields
                                                       ``[28:24]`` TIMING_KT
 0x02C   CARRIER_LOCK_THRESHOLD    RW    0             ``[31:0]``, signed
 0x030   TIMING_LOCK_THRESHOLD     RW    0             ``[31:0]``, signed
-0x034   HOLDOFF                   RW    0             ``[15:0]``, symbols
+0x034   HOLDOFF                   RW    0             ``[15:0]``, symbols,
+                                                      ``[19:16]``
+                                                      LOCK_MISSES (note 1)
 0x038   SOFT_SHIFT                RW    0             ``[2:0]``
 0x040   PEAK_VALUE                RO    0             ``[31:0]``
 0x044   PEAK_INFO                 RO    0             ``[4:0]`` bin,
@@ -164,6 +166,20 @@ Offset  Name                      Type  Reset         Fields
 0x400   METRIC[0..255]            RO    --            metric store word,
                                                       0x400 to 0x7FC
 ======  ========================  ====  ============  =========================
+
+Note 1: ``HOLDOFF.LOCK_MISSES`` exists in the levels ``acq_misses`` and
+``acq_eco_misses`` (release 1.2). A window below is one whose sum is not
+above its threshold, so a sum equal to the threshold counts as below. A
+lock flag that is set falls only at the end of the (``LOCK_MISSES`` + 1)th
+consecutive window below since the last seed, and a window above keeps it
+set and restarts the count (design specification, section 5.4). A seed
+restarts the count and leaves the flags as they are. Both lock detectors
+use the field. ``STATUS.LOCK_LOST`` and the hold-off load come with the
+fall of the carrier flag only. With
+``LOCK_MISSES`` = 0 the flags behave as in release 1.1. In ``acq`` and
+``acq_eco`` the bits read 0 and writes to them are ignored.
+``HOLDOFF[31:20]`` reads 0 in every level. Each byte of HOLDOFF is written
+under its own strobe, so ``LOCK_MISSES`` changes only with ``WSTRB[2]``.
 
 The bits of STATUS are listed in the following table. Sticky bits are set by
 their event and cleared by writing 1. Live bits ignore writes.
@@ -231,4 +247,28 @@ Search start while a search runs            Not possible: a full bank waits
 Access in the first cycle after a reset     Accepted once ready is high,
                                             within 4 ``axi_aclk`` cycles of
                                             the later release
+Write of ``LOCK_MISSES`` while a lock       The count is kept. The new value
+flag holds through a fade                   is compared from the next window
+                                            end on, so a value at or below
+                                            the count makes the flag fall at
+                                            the next window below
+Write of ``LOCK_MISSES`` near a             Order free: a window that ends
+window end                                  between the acceptance of the
+                                            write's address and data and the
+                                            rise of ``s_axi_bvalid`` is
+                                            judged with the old or the new
+                                            value. An earlier window takes
+                                            the old value, a later one the
+                                            new
+Seed in the cycle of a window end           Not possible: a seed waits until
+                                            no processed sample is in the
+                                            tracking loop, and a window ends
+                                            while its last sample is in it
+                                            (design specification, section
+                                            5.4)
+``core_rst_n`` during a fade                The flags, the counts and
+                                            ``LOCK_MISSES`` are zero. The
+                                            first window after the reset
+                                            judges with ``LOCK_MISSES`` = 0
+                                            unless it is written again
 ==========================================  ==================================

@@ -385,6 +385,8 @@ z_prev        2 x 12     previous on-time value
 hold          16         seeding hold-off, in symbols
 win_c, win_t  8 each     lock window counters
 acc_c, acc_t  32 each    lock accumulators
+miss_c,       4 each     windows below the threshold held by the lock flag
+miss_t                   (levels ``acq_misses`` and ``acq_eco_misses``)
 ============  =========  =====================================================
 
 5.3 Processing of one sample
@@ -454,17 +456,57 @@ interpolator are outside the carrier loop.
 -------------------------------
 
 Each lock detector sums 256 symbols. ``win_c`` counts strobes and ``win_t``
-counts interpolations. When a window ends, the flag is set if the
-accumulator is above its threshold (signed), and cleared otherwise, and the
+counts interpolations. A window ends in the core cycle after its 256th term
+is added, and the 256th term is included in it. When a window ends, the
+flag is set if the accumulator is above its threshold (signed), and the
 accumulator restarts from zero:
 
 ::
 
-    carrier_lock = acc_c > CARRIER_LOCK_THRESHOLD
-    timing_lock  = acc_t > TIMING_LOCK_THRESHOLD
+    above_c = acc_c > CARRIER_LOCK_THRESHOLD
+    above_t = acc_t > TIMING_LOCK_THRESHOLD
 
-The 256th term is included in its window. A fall of ``carrier_lock`` sets
-``STATUS.LOCK_LOST`` and loads ``hold`` with ``HOLDOFF``. ``hold`` counts
+A flag that is set rides through short fades. A window below is one whose
+accumulator is not above its threshold, so a sum equal to the threshold
+counts as below. The flag falls only at the end of the (``LOCK_MISSES`` +
+1)th consecutive window below since the last seed, and each window below
+that it holds through is counted in ``miss_c`` or ``miss_t``. At each window
+end, with ``lock`` the flag and ``miss`` its count:
+
+::
+
+    if above:                          lock = 1, miss = 0
+    elif lock and miss < LOCK_MISSES:  lock = 1, miss = miss + 1
+    else:                              lock = 0, miss = 0
+
+A flag that is clear therefore rises at the first window above, and a
+window above restarts the count. With ``LOCK_MISSES`` = 0 the flag follows
+each window alone, as in release 1.1. The rule is the same for both
+detectors, which share ``LOCK_MISSES`` (``HOLDOFF[19:16]``). The count
+is compared with the value of ``LOCK_MISSES`` at each window end, so a
+write during a fade applies from the next window end on, and a value at or
+below the count makes the flag fall at the next window below. The compare
+and the count's increment are registered, because a count changes only at
+a window end or a seed and is next judged at least 256 terms later. A
+window that ends in the core cycle in which a write is applied, or in the
+cycle after, is therefore judged with the old value. A seed clears the
+counts, as it clears the windows, and leaves the flags as they are
+(section 5.5), so a flag that holds through a fade waits for
+``LOCK_MISSES`` + 1 further windows below after a seed. A seed never comes
+in the cycle of a window end, because a seed waits until no processed
+sample is in the loop, and a window ends while its last sample is still in
+it, so the order of the two is free. The core reset clears the flags, the
+counts and
+``LOCK_MISSES``. The counts and ``LOCK_MISSES`` exist in the levels
+``acq_misses`` and ``acq_eco_misses`` (section 13). In ``acq`` and
+``acq_eco`` the flag follows each window alone and ``HOLDOFF[19:16]`` reads
+0.
+
+A fall of ``carrier_lock`` sets
+``STATUS.LOCK_LOST`` and loads ``hold`` with ``HOLDOFF``. A window below
+that the flag holds through does neither, so both come with the delayed
+fall, and the flag that stays set keeps automatic seeding off during the
+fade (section 5.5). ``hold`` counts
 down by one at each strobe and stops at zero. When a fall and a strobe come
 together, the reload wins. The accumulators wrap at 32 bits, which no window
 of 256 terms reaches.
@@ -482,6 +524,7 @@ The seed takes effect between two processed samples:
     omega = PEAK_FREQ,  alpha = 0,  tau = f << 14   (f: the winning phase)
     since = 3, strobe_prev = 0, z_prev = 0
     win_c = win_t = 0, acc_c = acc_t = 0, hold = HOLDOFF
+    miss_c = miss_t = 0                         (acq_misses and acq_eco_misses)
 
 ``theta``, the filter delay line, ``y1`` to ``y3`` and the lock flags keep
 their values. A seed clears the seed request and sets ``STATUS.SEEDED``. The
@@ -883,7 +926,116 @@ Soft-symbol output slack        +3.719 ns at 7.3 ns (flow's
                                 extraction, slow corner)
 ==============================  ================================
 
-13 Integration
+13 Lock miss change
+===================
+
+Release 1.2 lets the lock flags ride through short fades, as section 5.4
+describes, with the new field ``HOLDOFF.LOCK_MISSES``. The change is made
+after the masks of the cell layers are fixed, so it is made in the metal
+layers alone, with the spare cells of section 10.1, on both revisions. The
+levels are listed in the following table.
+
+==================  ==================================  ======================
+Level               Start database                      Pins and budgets
+==================  ==================================  ======================
+``acq_misses``      release 1.1 base (run R)            as ``acq``
+``acq_eco_misses``  release 1.1 ECO revision (run R)    as ``acq_eco``
+==================  ==================================  ======================
+
+The frozen RTL, the flow scripts and ``eco/eco.tcl`` are not changed, so
+make still builds both release 1.1 databases. The RTL, model and testbench
+of the change are patches in ``eco/`` that make applies to a copy of the
+sources. That copy is synthesized only to give the reference netlist for
+the equivalence check and the cones from which the mapping below is
+derived.
+
+13.1 Mapping to spare cells
+---------------------------
+
+No cell is added, removed, moved or resized, and the fill stays. A spare's
+inputs move from its island's tie net to the new logic, a spare flop takes
+the new D and the core reset at ``RESET_B``, and it keeps its clock leaf
+and its scan connections. Every other cell keeps its place, so only li1
+and the contacts, vias and metal above it can change.
+
+The patched RTL registers the compare ``miss < LOCK_MISSES`` and the
+count's increment, and orders the window end ahead of the seed (section
+5.4). Its synthesis gives the registers and cones that the mapping
+follows, and sign-off's equivalence check compares the mapped netlist with
+that synthesis. The functions and the spares that serve them are listed in
+the following table. ``J`` is the window end (the detector's ``judge``
+register), ``L`` the flag, ``D`` the flag register's present D input,
+which equals above at a window end, and ``M`` is ``LOCK_MISSES``.
+
+=================================  ================================  =====
+Function                           Spares                            Count
+=================================  ================================  =====
+``LOCK_MISSES[3:0]`` register      sdfrtp_1                          4
+Write enable (HOLDOFF, WSTRB[2])   inv_1, nor2_1                     2
+Write data select                  mux2_1                            4
+Read of ``HOLDOFF[19:16]``         mux2_1 a bit, inv_1 and nor2_1    6
+                                   for the select
+``M`` to the detectors             buf_2                             4
+Count ``miss``, per detector       sdfrtp_1                          4
+``miss < M``, registered           xor2_1 x3, mux2_1 x4, sdfrtp_1    8
+``miss + 1``, registered           inv_1 x3, xor2_1 x3, nand2_1,     12
+                                   nor2_1, sdfrtp_1 x4
+``G`` = ``J`` and ``L`` and        nand2_1, inv_1, nor2_1            3
+``miss < M``
+Count's next value                 nand2_1 x4, a21oi_1 x4,           14
+                                   o21ai_1 x4, nor2_1, buf_2
+                                   (seed)
+Flag D, ``G or D``                 inv_1 x2, nand2_1, buf_2 (``D``)  4
+Carrier fall, which sets           mux2_1                            1
+``STATUS.LOCK_LOST`` and loads
+the hold-off: the fall of release
+1.1 and not ``miss < M``
+Repeaters on the wide selects      buf_2                             6
+=================================  ================================  =====
+
+A count bit's next value is ``not ((q or D) and k)``, with ``q = not (G
+and (miss + 1))`` and ``k = not (miss and not J and not seed)``, so that
+``D`` passes one gate before the count's flop. Per detector the rows from
+``miss`` to flag D are taken twice, so the
+change takes 117 spares: 22 sdfrtp_1, 17 mux2_1, 14 each of nand2_1,
+inv_1 and buf_2, 12 xor2_1 and 8 each of nor2_1, a21oi_1 and o21ai_1. The
+stage ``eco/misses/change.tcl`` places them by the table of
+``eco/misses/map.tcl``. The detectors draw on the corner region and the
+islands ``east_2`` and ``east_3``, and the register on the rest of the east
+region. The gates after the 32-bit compare (flag D, the count's last gate
+and its flop) take the islands nearest each detector, and every other gate
+the spare nearest the mean place of the cells it connects to. Island
+``east_1`` is left out, because every route into it left router markers
+under the register file's wiring, and one buf_2 whose pin the held wires
+shut in is left out too. The spares taken, by island, are in the stage's
+report ``spares_used.rpt`` and in the run record of release 1.2.
+
+13.2 Routing
+------------
+
+Only the nets whose pins changed get new wiring: the new nets, the nets
+that gained or lost a pin, and the tie nets of the islands used, 172 nets
+in each revision. Every other net keeps its wires, the clock nets in full,
+and met5 and via4 are not changed. The stage routes the changed nets in
+the database of release 1.1, after a global route of them alone, with
+every other net's wiring turned into fixed special wiring, so that the
+router neither moves nor rips it up. It then puts the new wiring of the
+changed nets into the release 1.1 DEF, whose every other line stays as it
+was, and reads that DEF back as the new database. A new wire cannot get a
+diode, so the router mends antenna violations by metal bridges alone.
+
+13.3 Results
+------------
+
+The figures of both revisions are given in the run record of release 1.2.
+The change meets every target of sign-off but the slew limit. Each net
+between two islands is driven by a drive-1 spare or by a drive-1 cell of
+release 1.1, and the islands stand 100 um or more apart and 80 um or more
+from the detectors, so these nets reach 0.8 to 1.6 ns of slew at the slow
+corner against 0.75 ns. Each island holds two buf_2, too few to repeat
+every such net. The item stays open for both levels.
+
+14 Integration
 ==============
 
 The rules for placing the block on the chip are given in the integration
