@@ -89,7 +89,7 @@ SCAN_NETLIST := build/flow/4_scan.v
 FINAL_GDS    := build/flow/6_final.gds
 
 include flow/flow.mk
-include eco/eco.mk
+include eco/eco.mk eco/misses.mk
 
 # Scan flush and unknown-output simulations of the netlists.
 include scripts/checks.mk
@@ -147,6 +147,7 @@ signoff-early: $(VIEW_STAMP)
 ci:
 	$(MAKE) signoff-design
 	$(MAKE) model-test
+	$(MAKE) signoff-design-misses misses-model-test
 	$(MAKE) scan
 	$(MAKE) equiv EQUIV_NETLIST=$(SCAN_NETLIST)
 	$(MAKE) signoff-early

@@ -632,6 +632,10 @@ def write_notice(cases_dir, names):
         "a small layout and changed copies of it for ``scripts/compare_gds.py``",
         "when ``make gds-compare-bad`` runs, and ``expected.txt`` gives the",
         "outcome of each case.",
+        "",
+        "The ``misses_start`` folder holds the checksums of release 1.1's final",
+        "DEFs with one digit changed, which ``make misses-start-check-bad``",
+        "must see fail.",
     ]
     write_lines(os.path.join(cases_dir, "README.rst"), lines)
 

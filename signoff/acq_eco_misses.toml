@@ -1,0 +1,32 @@
+# ============================================================================
+# acq_eco_misses.toml : sign-off configuration of the lock miss change, ECO
+# ============================================================================
+
+include = ["signoff/acq_eco.limits.toml", "signoff/acq.limits.toml", "signoff/acq_common.toml",
+           "signoff/misses_goals.toml"]
+design  = "build/misses/src/design.json"
+
+[files]
+synth = "build/misses/synth/acq.v"
+def   = "build/misses/eco/6_final.def"
+gds   = "build/misses/eco/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen
+# ----------------------------------------------------------------------------
+[frozen]
+start  = "build/eco/6_final.def"
+keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["met5", "via4"]
+reason = "the lock miss change is made in the metal layers alone with spare cells, on release 1.1's routed ECO revision"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func_eco.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
