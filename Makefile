@@ -89,7 +89,7 @@ SCAN_NETLIST := build/flow/4_scan.v
 FINAL_GDS    := build/flow/6_final.gds
 
 include flow/flow.mk
-include eco/eco.mk eco/misses.mk
+include eco/eco.mk eco/misses.mk eco/misses_checks.mk
 
 # Scan flush and unknown-output simulations of the netlists.
 include scripts/checks.mk
@@ -121,7 +121,14 @@ model-test:
 CI_CHECKS   ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff signoff-early signoff-design
-signoff: $(VIEW_STAMP) $(NETLIST) $(FINAL_GDS) $(ECO_DIR)/6_final.gds
+# The levels of the lock miss change are judged after release 1.1's two,
+# and a failure of theirs does not stop the own checks of the others: the
+# target fails at its end instead.
+MISSES_CONFIG     := signoff/acq_misses.toml
+ECO_MISSES_CONFIG := signoff/acq_eco_misses.toml
+
+signoff: $(VIEW_STAMP) $(NETLIST) $(FINAL_GDS) $(ECO_DIR)/6_final.gds \
+    $(MISSES_NETLIST) $(MISSES_DIR)/base/6_final.gds $(MISSES_DIR)/eco/6_final.gds
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_J) $(SIGNOFF_FLAGS)
 	$(MAKE) checks-bad checks scan-shift-routed clock-report clock-report-bad handoff eco-handoff
@@ -133,6 +140,15 @@ signoff: $(VIEW_STAMP) $(NETLIST) $(FINAL_GDS) $(ECO_DIR)/6_final.gds
 	$(MAKE) ir-feed-bad ir-feed
 	$(MAKE) ir-feed IR_LAYOUT=$(ECO_DIR) IR_POWER=build/signoff/acq_eco/power/instances.tsv \
 	  IR_CONFIG=$(ECO_CONFIG) IR_OUT=build/ir_eco
+	status=0; \
+	$(SIGNOFF) run $(MISSES_CONFIG) $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(ECO_MISSES_CONFIG) $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) misses-start-check-bad misses-start-check misses-checks || status=1; \
+	$(MAKE) ir-feed IR_LAYOUT=$(MISSES_DIR)/base IR_POWER=build/signoff/acq_misses/power/instances.tsv \
+	  IR_CONFIG=$(MISSES_CONFIG) IR_OUT=build/ir_misses || status=1; \
+	$(MAKE) ir-feed IR_LAYOUT=$(MISSES_DIR)/eco IR_POWER=build/signoff/acq_eco_misses/power/instances.tsv \
+	  IR_CONFIG=$(ECO_MISSES_CONFIG) IR_OUT=build/ir_eco_misses || status=1; \
+	exit $$status
 
 signoff-design: $(VIEW_STAMP)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) --only $(CI_CHECKS) --out build/signoff-design
