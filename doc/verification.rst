@@ -210,3 +210,123 @@ of edge 3. Its build of the mutant fails core_reset too, by one edge (edge
 expects the earlier end of the core's one-edge window, because every
 synchronizer takes its input at the first edge in simulation, so the late
 end of that window is not exercised.
+
+6 Lock miss change
+==================
+
+The lock miss change of release 1.2 (Hanko-ACQ design specification,
+section 13) is tested on a copy of the sources. ``make misses-src``
+applies ``eco/misses/rtl.patch`` and ``eco/misses/bench.patch`` to that
+copy, and the sign-off configurations ``signoff/acq_misses.toml`` and
+``signoff/acq_eco_misses.toml`` run its bench, coverage, mutants and gate
+simulation. The testbench, model and case files in ``tb/``, ``model/`` and
+``tests/`` stay those of release 1.1, which judge ``acq`` and ``acq_eco``.
+
+6.1 Changes to existing checks
+------------------------------
+
+Only the checks whose specification changed were changed. They are listed
+in the following table.
+
+=====================  ========================================================
+Place                  Change
+=====================  ========================================================
+regs, read-back mask   ``HOLDOFF`` reads back bits 19 to 0 (``0x000FFFFF``)
+                       in place of bits 15 to 0, since ``LOCK_MISSES`` is
+                       ``HOLDOFF[19:16]`` (Hanko-ACQ interface specification,
+                       register table)
+regs, byte strobes     ``HOLDOFF`` is written under each of the 15 non-zero
+                       byte strobe sets with new data in every byte, and read
+                       back after each write: bits 31 to 20 read 0, and
+                       ``LOCK_MISSES`` changes only under ``WSTRB[2]``
+Run selection          ``+test=`` takes a list of runs separated by commas.
+                       Each run after the first starts after a core reset of
+                       8 cycles and the end of the clear that follows it, with
+                       the register shadow at its reset values
+Model, register file   ``RegisterFile(misses=True)`` keeps ``HOLDOFF[19:16]``;
+                       ``misses=False`` gives the levels of release 1.1
+Model, tracking loop   the rule of section 5.4 of the design specification,
+                       with ``LOCK_MISSES`` read at each window end, and a
+                       window that ends with the sample before a seed judged
+                       before the seed
+=====================  ========================================================
+
+The model's own tests add ``test_lock_rule``, ``test_fade_holds_then_falls``
+(``LOCK_MISSES`` 0, 1 and 15), ``test_lock_misses_write_keeps_the_count``,
+``test_seed_clears_counts_and_keeps_flags``,
+``test_seed_after_a_window_end_judges_the_old_count``,
+``test_lock_misses_field`` and ``test_core_reset_clears_lock_misses``. They
+run with ``make misses-model-test``.
+
+6.2 New runs
+------------
+
+The new runs track from a core reset on a ramp with the loop gains at 0,
+and make each window above or below its threshold by writing the
+threshold in the window's middle. At half of the next window the bench
+judges the window that ended: the flags at the ports and in ``STATUS``,
+the symbol at which each flag changed (exactly at the window end, or not
+at all), and ``STATUS.LOCK_LOST``, against the rule of section 5.4 of the
+design specification. The seed probe starts a capture of span 1 whose
+detected peak comes about 120 symbols after a chosen window end, so that
+whether it seeds shows whether the hold-off was loaded at that window end
+and whether the carrier flag was set. The runs go in two sign-off bench
+entries, ``fade_zero,fade_one,fade_max`` and
+``fade_write,fade_seed,fade_core_reset``. They are listed in the following
+table, with A a window above and B a window below.
+
+===============  ==============================================================
+Run              Stimulus and checks
+===============  ==============================================================
+fade_zero        ``LOCK_MISSES`` = 0: each window below makes its flag fall
+                 at that window's end, as in release 1.1, with ``LOCK_LOST``
+                 set and the hold-off loaded then. A hold-off longer than the
+                 probe's delay stops the seed; a short one runs out and the
+                 peak seeds, and the flags are kept within 200 symbols of the
+                 seed
+fade_one         ``LOCK_MISSES`` = 1, read back as ``0x00010000``: a fade of
+                 one window holds both flags, and no seed comes even with the
+                 hold-off at 0, since the carrier flag stays set. Fades of two
+                 windows make each flag fall at the second window's end, with
+                 ``LOCK_LOST`` and the hold-off load then, and a clear flag
+                 stays clear through the window below that follows. A short
+                 hold-off loaded at the delayed fall runs out before the peak,
+                 which then seeds
+fade_max         ``LOCK_MISSES`` = 15: fades of 15 windows hold both flags, a
+                 fade of 16 makes them fall at the 16th window's end
+fade_write       Writes during a running count: a new value above the count
+                 keeps the flag and the count; one equal to or below it makes
+                 the flag fall at the next window below. A write of
+                 ``LOCK_MISSES`` = 1 over 0 is then moved one cycle at a time
+                 across the end of a timing window below, and the judged value
+                 must change once, from the new to the old, as the write moves
+                 later; the run reports the last cycle judged with the new
+                 value
+fade_seed        ``LOCK_MISSES`` = 4 and a seed request during a fade of four
+                 windows on the carrier detector and three on the timing
+                 detector: the seed clears both counts and keeps both flags,
+                 and after it both flags hold through four windows below,
+                 fall at the fifth and rise at the window above that follows
+fade_core_reset  ``LOCK_MISSES`` = 3, a core reset alone in mid-fade with the
+                 samples going on: the flags are low in reset, a ``HOLDOFF``
+                 read waiting in reset is accepted in the first cycle after
+                 the reset ends and reads 0, the clear follows, and with
+                 ``LOCK_MISSES`` 0 until it is written again each window below
+                 makes the flags fall; written to 3, the flags hold through
+                 three windows below and fall at the fourth
+===============  ==============================================================
+
+6.3 Weaknesses of the new runs
+------------------------------
+
+- The cycle in which a register write is applied is not seen at the ports,
+  so fade_write checks that the judged value changes once as the write
+  moves later, and finds that point to one cycle. It does not check that
+  point against the cycle that section 5.4 of the design specification
+  gives for a write in the cycle of a window end; only the equivalence of
+  the mapped netlist with the patched RTL ties the gates to that RTL.
+- A seed never comes in the cycle of a window end (section 5.4 of the
+  design specification), so no run makes the two meet.
+- The runs use both detectors at once and the same ``LOCK_MISSES``. No run
+  makes one detector count while the other is above for the whole fade,
+  except where the schedules above differ by a window.
