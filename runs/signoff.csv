@@ -31,3 +31,35 @@ acq_eco,setup_slack_ns,0.509894
 acq_eco,synth_cells,38914
 acq_eco,timed_endpoints,47727
 acq_eco,wire_length_um,3.04031e+06
+acq_eco_misses,bench_search_cycles,28824
+acq_eco_misses,bench_search_passes,7
+acq_eco_misses,cell_area_um2,619539
+acq_eco_misses,core_area_um2,4.11221e+06
+acq_eco_misses,die_area_um2,4.21308e+06
+acq_eco_misses,excepted_endpoints,11052
+acq_eco_misses,exceptions,12
+acq_eco_misses,hold_slack_ns,0.173599
+acq_eco_misses,max_delays_ns,23.333
+acq_eco_misses,period_ns,13.333
+acq_eco_misses,power_mw,173.821
+acq_eco_misses,search_overhead_cycles,152
+acq_eco_misses,setup_slack_ns,0.276237
+acq_eco_misses,synth_cells,39354
+acq_eco_misses,timed_endpoints,47815
+acq_eco_misses,wire_length_um,3.06013e+06
+acq_misses,bench_search_cycles,28824
+acq_misses,bench_search_passes,7
+acq_misses,cell_area_um2,619340
+acq_misses,core_area_um2,4.11221e+06
+acq_misses,die_area_um2,4.21308e+06
+acq_misses,excepted_endpoints,11052
+acq_misses,exceptions,12
+acq_misses,hold_slack_ns,0.173599
+acq_misses,max_delays_ns,23.333
+acq_misses,period_ns,13.333
+acq_misses,power_mw,173.821
+acq_misses,search_overhead_cycles,152
+acq_misses,setup_slack_ns,0.308432
+acq_misses,synth_cells,39354
+acq_misses,timed_endpoints,47815
+acq_misses,wire_length_um,3.05818e+06
