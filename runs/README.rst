@@ -76,6 +76,33 @@ record of release 1.1, and the sign-off columns of runs M to R come from
 the slack check alone, except for run R, whose figures the whole sign-off
 repeated.
 
+1.1 Metal-only runs of release 1.2
+----------------------------------
+
+The runs of the lock miss change start from run R's routed databases and
+change only the metal layers (record "lock miss change in spare cells,
+metal only"). They are listed in the following table. WNS and hold are the
+flow's report on the final database, slew nets those over 0.75 ns at the
+slow corner in the flow's extraction, and DRC the router's markers.
+
+======  ======  ========  =======  =======  ======  ========  ====  ========  ===
+Run     Start   Commit    Stage    WNS      Hold    Sign-off  Slew  Nets      DRC
+                          reached  (ns)     (ns)    setup     nets  rerouted
+======  ======  ========  =======  =======  ======  ========  ====  ========  ===
+V1      R base  --        routed   -18.866  --      --        --    --        --
+V2      R base  --        routed   -0.993   --      --        34    --        --
+V base  R base  82c54cf   GDS      +0.140   +0.174  +0.308    37    172       0
+V ECO   R ECO   82c54cf   GDS      +0.139   +0.174  +0.276    --    172       0
+======  ======  ========  =======  =======  ======  ========  ====  ========  ===
+
+Runs V1 and V2 ran on versions of the stage and its mapping table that
+were not committed, so they have no commit. The
+slew nets of run V ECO were not counted in the flow's extraction; sign-off
+found 164 pins over on 39 nets at the slow corner on both revisions. Runs
+V base and V ECO are the layouts of ``acq_misses`` and ``acq_eco_misses``
+in release 1.2, and their sign-off column comes from the whole sign-off of
+the record run.
+
 2 Run records
 =============
 
@@ -107,4 +134,6 @@ Record                                 Decision
                                        overflow 6 tracks over run K
 2026-12-23_release_1_1.rst             whole sign-off of run R from clean checkouts and
                                        the hand-off checks of both revisions
+2026-12-23_lock_misses.rst             lock miss change on spares in metal alone, both
+                                       revisions (runs V1, V2, V); slew open
 =====================================  ====================================================
