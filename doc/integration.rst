@@ -529,6 +529,23 @@ The views are written as follows, and leave these points unchecked:
   source the sign-off command's helper for the mean clock arrival that the
   port budgets count from, and they are not part of the hand-off.
 
+The levels of release 1.2, ``acq_misses`` on the base and
+``acq_eco_misses`` on the ECO revision (Hanko-ACQ design specification,
+section 13), have the same outline, pins, pin orders, straps and clock
+tree as their start revisions, and take the same placement rules. ``make
+misses-checks`` writes their views to ``build/misses/base/handoff/`` and
+``build/misses/eco/handoff/`` with the same scripts and files, and runs on
+them the checks of the table above: the abstract, Liberty and stand-alone
+constraint checks, the routed scan flush through all 8 chains (8,626
+flops) and the four-state run of both netlists. Run on the databases of
+the record run of release 1.2, every check passed on both levels: 170
+pins and 423 pin shapes equal to the DEF's, 861 Liberty arcs within 15 ps
+of the flat timing, and the plain SDC within 1 ps of the flow's timing
+with the clock reconvergence credit off. A chip that takes release 1.2
+uses ``acq_misses`` where it placed the base revision (decoder to the
+south) and ``acq_eco_misses`` where it placed the ECO revision (decoder
+at the east end of the strip).
+
 9.1 Liberty views against the flat timing
 -----------------------------------------
 

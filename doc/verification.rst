@@ -316,7 +316,22 @@ fade_core_reset  ``LOCK_MISSES`` = 3, a core reset alone in mid-fade with the
                  three windows below and fall at the fourth
 ===============  ==============================================================
 
-6.3 Weaknesses of the new runs
+6.3 Results
+-----------
+
+In the record run of release 1.2 (``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout of commit ``82c54cf``), the sign-off of both
+``acq_misses`` and ``acq_eco_misses`` passed every bench entry (12 runs,
+17 items with the checks of the bench itself), the gate simulation of all
+of them on the synthesized and final netlists (24 items), line and
+branch coverage of 99.335% and 99.188% on the patched copy, and the
+mutants at the base's bars: 30 of 30 caught, and 19 of 20 control
+mutants. The survivor, mutant 105 of that draw, is the same change as
+mutant 104 of release 1.1's (section 5); its proof ``make
+prove-mutant-104`` runs on the frozen RTL, whose ``search_ctrl`` the patch
+does not change. ``make misses-model-test`` passed in CI.
+
+6.4 Weaknesses of the new runs
 ------------------------------
 
 - The cycle in which a register write is applied is not seen at the ports,
