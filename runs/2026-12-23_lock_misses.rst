@@ -161,6 +161,9 @@ met4 71/20           887     165
 6 Result
 ========
 
+The picture ``lock_misses.png`` beside this record draws run V's new
+wiring and the spares it uses on the base.
+
 Run V meets every sign-off target of ``acq_misses`` and
 ``acq_eco_misses`` but the slew and capacitance limits (sign-off's
 electrical check). It adds, removes, moves and resizes no cell, reroutes

@@ -108,11 +108,15 @@ the record run.
 
 The records are listed in the following table, oldest first.
 ``signoff.csv`` holds the figures of the last recorded whole sign-off,
-written by ``make signoff SIGNOFF_FLAGS=--record`` for both revisions, and
+written by ``make signoff SIGNOFF_FLAGS=--record`` for all four levels, and
 ``layout.png`` is the routed layout of run R. ``congestion.png``,
 ``congestion_run_k.png`` and ``congestion_run_e.png`` draw the gcell edges
-over the adjusted capacity after global routing of runs R, K and E, over the macros (blue) and the unit
-regions (green), from yellow (one track over) to red (eight or more).
+over the adjusted capacity after global routing of runs R, K and E, over
+the macros (blue) and the unit regions (green), from yellow (one track
+over) to red (eight or more). ``lock_misses.png``, written by ``make misses-picture`` (``scripts/draw_misses.py``), draws the
+east part of run V's base: the wiring of the 172 nets that the lock miss
+change rerouted (met1 blue, met2 red, met3 green, met4 orange), the 117
+spares it uses (black) and the free spares (grey), over the macros.
 
 =====================================  ====================================================
 Record                                 Decision

@@ -77,6 +77,15 @@ $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/6_2_route_global.odb scripts/draw_conges
 .PHONY: congestion-picture
 congestion-picture: $(FLOW_DIR)/congestion.png
 
+# Wiring and spares of the lock miss change on the base, against its start,
+# for runs/lock_misses.png
+$(MISSES_DIR)/base/misses.png: $(MISSES_DIR)/base/6_final.def $(FLOW_DIR)/6_final.def scripts/draw_misses.py
+	python3 scripts/draw_misses.py --def $(MISSES_DIR)/base/6_final.def --start $(FLOW_DIR)/6_final.def \
+	  $(foreach macro,$(MACROS),--lef $(VIEW_DIR)/$(macro).lef) --scale 0.8 --out $@
+
+.PHONY: misses-picture
+misses-picture: $(MISSES_DIR)/base/misses.png
+
 # ============================================================================
 # Spare cells
 # ============================================================================
