@@ -140,4 +140,6 @@ Record                                 Decision
                                        the hand-off checks of both revisions
 2026-12-23_lock_misses.rst             lock miss change on spares in metal alone, both
                                        revisions (runs V1, V2, V); slew open
+2026-12-23_release_1_2.rst             whole sign-off of all four levels from clean
+                                       checkouts, record and release bars
 =====================================  ====================================================

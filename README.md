@@ -1,5 +1,68 @@
 # Hanko-ACQ
 
+## Release 1.2
+
+Release 1.2 is commit `4959fb0`, which holds the record of
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+`82c54cf` beside the locked files (`runs/signoff.csv`,
+`runs/2026-12-23_lock_misses.rst`). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+`4959fb0` gave `SIGNOFF PASS` for `acq` (30 passed) and `acq_eco` (31
+passed), release 1.1's two levels, with their figures unchanged, and
+`SIGNOFF FAIL` for `acq_misses` and `acq_eco_misses` on the electrical
+check alone (30 passed each, record compared), since the release bars
+allow no open item; every own check of all four levels passed
+(`runs/2026-12-23_release_1_2.rst`). The figures below come from those two
+runs. Later commits change only documents and records. The previous release is
+release 1.1, commit `ddaad01`.
+
+Changes since release 1.1:
+
+- A new field `HOLDOFF.LOCK_MISSES` (bits 19 to 16, reset 0) lets both
+  lock flags ride through fades: a flag that is set falls only at the end
+  of the (`LOCK_MISSES` + 1)th consecutive window below its threshold, and
+  `STATUS.LOCK_LOST` and the hold-off load come with that fall
+  (`doc/specification.rst`, sections 5.4 and 13; `doc/interface.rst`).
+  With `LOCK_MISSES` = 0 the block behaves as release 1.1.
+- The change is made in the metal layers alone, on both routed databases
+  of release 1.1, with 117 of the 580 spare cells (71 in the corner
+  region beside the lock detectors, 46 in the east region beside the
+  register file) and 172 rerouted nets in each revision. No cell is
+  added, removed, moved or resized, and met5 and via4 are unchanged; the
+  GDS changes from li1 to met4 only. The new levels are `acq_misses` (on
+  the base) and `acq_eco_misses` (on the ECO revision), each with its own
+  sign-off configuration, a frozen table that starts from release 1.1's
+  database, and goals of no cell change.
+- The RTL, model and testbench of the change are patches in `eco/misses/`
+  that make applies to a copy, so the frozen RTL, the flow and the ECO
+  script are untouched, and make still rebuilds release 1.1's two
+  databases: their final DEFs match `eco/misses/start.sha256` byte for
+  byte.
+- The difference between the two strap-end IR figures is explained in
+  the integration notes, section 3.2 (sign-off's solver feeds each SRAM
+  ring at one point on each met4 side; the layout tool spreads macro
+  current over all four sides); the larger figure stays the block's
+  share.
+- `make signoff` writes the generated spare lists under `build/` and
+  compares them with the committed ones, so a clean checkout stays clean
+  after it.
+
+A chip team takes `acq_misses` (`build/misses/base/`) where it placed the
+base revision, with the decoder to the south, and `acq_eco_misses`
+(`build/misses/eco/`) where it placed the ECO revision, with the decoder
+at the east end of the strip. Their hand-off views are in the `handoff/`
+folder of each (`make misses-checks`).
+
+Still open in release 1.2: both new levels are **not signed off**.
+Sign-off's electrical check fails on slew at the slow corner (164 pins on
+39 nets, worst 1.605 ns on the base and 1.668 ns on the ECO revision,
+against 0.75 ns), at the typical corner (21 pins), and on one count
+flop's output capacitance (124.5 and 129.5 fF against 115.4 fF). Every
+net between spare islands, which stand 100 um or more apart, is driven by
+a drive-1 cell, and each island's two buf_2 are too few to repeat them;
+three mappings were tried (`runs/2026-12-23_lock_misses.rst`). Every
+other sign-off check of both levels passed. Release 1.1's open items
+below stand as well.
+
 ## Release 1.1
 
 Release 1.1 is commit `ddaad01`. `make signoff SIGNOFF_FLAGS=--release`
@@ -58,7 +121,7 @@ and the plan reviews in `doc/design_review.rst`.
 
 ## Status
 
-Both revisions are **signed off** on run R. `make signoff` from a clean
+Both revisions of release 1.1 are **signed off** on run R. `make signoff` from a clean
 checkout of commit `f5ec549` with `--record`, beside the locked files,
 rebuilt the base and the ECO revision and gave `SIGNOFF PASS` for
 `signoff/acq.toml` (29 passed) and for `signoff/acq_eco.toml` (30 passed),
@@ -74,6 +137,14 @@ again. The layout decisions that led to run R are in
 `runs/2026-12-23_spares.rst`. The RTL is frozen at commit `d7e6025`
 (`doc/specification.rst`, section 1.2).
 
+The record run of release 1.2, `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit `82c54cf`, rebuilt both revisions with
+release 1.1's figures unchanged (`SIGNOFF PASS`, 29 and 30 passed), then
+the lock miss change on each (run V), and gave `SIGNOFF OPEN` for
+`signoff/acq_misses.toml` and `signoff/acq_eco_misses.toml`, 29 passed
+each, open on the electrical check alone (`signoff/pending`). The
+project's own checks passed on all four levels.
+
 The ECO revision moves the soft symbols and lock flags to the east edge
 (`eco/pin_order.txt`) and tightens the sample and symbol budgets to 12.5
 and 7.3 ns. `eco/eco.tcl` makes it on the routed base database: 21
@@ -81,34 +152,35 @@ instances moved (the 15 port buffers among them), 12 resized and 31
 buffers added on the rerouted nets, none removed, with the clock tree and
 the logic unchanged.
 
-The figures of release 1.0 (run K) and release 1.1 (run R) are listed in
-the following table.
+The figures of release 1.0 (run K), release 1.1 (run R) and release 1.2
+(run V, from the record run of commit `82c54cf`) are listed in the
+following table. The result column judges release 1.2 where it differs.
 
-| Target | Specification | Release 1.0 (run K) | Release 1.1 (run R) | Source | Result |
-|---|---|---|---|---|---|
-| Core clock | 75 MHz at ss_100C_1v60, 5% OCV, 0.4 ns | setup slack +0.420 ns | +0.508 ns (base), +0.510 ns (ECO) | sign-off slack | met |
-| Hold | fast corner, 50 ps | hold slack +0.140 ns | +0.174 ns (base and ECO) | sign-off slack | met |
-| core_clk insertion | at most 3.5 ns at every corner | 3.277, 1.844, 1.240 ns | 3.209, 1.817, 1.234 ns | `make clock-report` | met |
-| core_clk skew | at most 0.6 ns at every corner | 0.346, 0.276, 0.209 ns | 0.306, 0.233, 0.182 ns | `make clock-report` | met |
-| ECO clock tree | insertion and skew within 20 ps of the base | +0 ps | +0 ps at every corner | `make eco-clock` | met |
-| ECO changes | at most 3% of instances | 0.07% | 21 moved, 12 resized, 31 added (0.13%) | sign-off frozen | met |
-| Port budgets, drivers, loads | 10.0 / 5.3 / 13.3 ns, buf_2, 30 fF | port skew 0.252 ns | port skew 0.186 ns | sign-off sdc, clocks | met |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no pin over | no pin over | sign-off electrical | met |
-| Signal layers | met1 to met4 | no met5 signal wire | no met5 signal wire | sign-off routing | met |
-| Global-route overflow | none at justified adjustments | 4,008 tracks | 4,014 tracks | flow log | open |
-| Static IR drop | 3% per rail, 10 mW a macro | 0.066%, straps fed over their length | 0.741% (sign-off), 1.27% (layout tool), fed at the strap ends (estimates) | sign-off ir, `make ir-feed` | met |
-| Power | workload at tt_025C_1v80 | 172.6 mW | 173.8 mW, 120.6 mW of it in the macros (estimate) | sign-off power | reported |
-| Spare cells | 1 to 2% of instances, every region | none | 580 in 29 islands, 1.2% | `make spare-list` | met |
-| Utilization | 46% of the free rows, fixed at freeze | 45.7% | 45.7%, 46.3% with the spares | floorplan check | met |
-| Outline | about 3:1, die area 4,200,000 to 4,214,000 um2 | 4,213,076 um2 | 4,213,076 um2 | sign-off goals | met |
-| Search passes, 32 bins | at most 8 | 7 | 7 | bench workload | met |
-| Search overhead | at most 256 cycles | 152 | 152 | bench workload | met |
-| Cells | about 38,000 | 38,914 synthesized | 38,914 synthesized, cell area 619,340 um2 | sign-off size | met |
-| DRC, LVS, antennas | clean | clean | clean | sign-off drc, lvs, antenna | met |
-| Coverage | 90% of lines and branches | 99.33%, 99.18% | 99.33%, 99.18% | sign-off coverage | met |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants | met |
-| Sample FIFO link-up | exact first-sample edge after each reset | core_reset, ddc_reset | core_reset, ddc_reset, also at gate level | bench, sign-off gatesim | met |
-| Scan flush | every chain | 8 chains, 8,481 flops | 8 chains, 8,626 flops | `scripts/scan_shift.sh` | met |
+| Target | Specification | Release 1.0 (run K) | Release 1.1 (run R) | Release 1.2 (run V) | Source | Result |
+|---|---|---|---|---|---|---|
+| Core clock | 75 MHz at ss_100C_1v60, 5% OCV, 0.4 ns | setup slack +0.420 ns | +0.508 ns (base), +0.510 ns (ECO) | +0.308 ns (`acq_misses`), +0.276 ns (`acq_eco_misses`) | sign-off slack | met |
+| Hold | fast corner, 50 ps | hold slack +0.140 ns | +0.174 ns (base and ECO) | +0.174 ns (both) | sign-off slack | met |
+| core_clk insertion | at most 3.5 ns at every corner | 3.277, 1.844, 1.240 ns | 3.209, 1.817, 1.234 ns | 3.213, 1.819, 1.235 ns (base); 3.211, 1.818, 1.235 ns (ECO) | `make clock-report` | met |
+| core_clk skew | at most 0.6 ns at every corner | 0.346, 0.276, 0.209 ns | 0.306, 0.233, 0.182 ns | 0.310, 0.236, 0.183 ns (base); 0.308, 0.235, 0.183 ns (ECO) | `make clock-report` | met |
+| ECO clock tree | insertion and skew within 20 ps of the base | +0 ps | +0 ps at every corner | within 4 ps of release 1.1 at every corner, both levels | `make eco-clock` | met |
+| ECO changes | at most 3% of instances | 0.07% | 21 moved, 12 resized, 31 added (0.13%) | no cell added, removed, moved or resized; 172 nets rerouted in each | sign-off frozen | met |
+| Port budgets, drivers, loads | 10.0 / 5.3 / 13.3 ns, buf_2, 30 fF | port skew 0.252 ns | port skew 0.186 ns | port skew 0.190 ns | sign-off sdc, clocks | met |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no pin over | no pin over | 164 pins on 39 nets over 0.75 ns (slow), 21 (typical), 1 pin over capacitance | sign-off electrical | met (1.0, 1.1), open (1.2) |
+| Signal layers | met1 to met4 | no met5 signal wire | no met5 signal wire | no met5 signal wire; met5 and via4 unchanged | sign-off routing | met |
+| Global-route overflow | none at justified adjustments | 4,008 tracks | 4,014 tracks | not routed again; run R's stands | flow log | open |
+| Static IR drop | 3% per rail, 10 mW a macro | 0.066%, straps fed over their length | 0.741% (sign-off), 1.27% (layout tool), fed at the strap ends (estimates) | 0.741% (sign-off), 1.27% (layout tool), estimates | sign-off ir, `make ir-feed` | met |
+| Power | workload at tt_025C_1v80 | 172.6 mW | 173.8 mW, 120.6 mW of it in the macros (estimate) | 173.8 mW (estimate) | sign-off power | reported |
+| Spare cells | 1 to 2% of instances, every region | none | 580 in 29 islands, 1.2% | 117 used (71 corner, 46 east), 463 free | `make spare-list` | met |
+| Utilization | 46% of the free rows, fixed at freeze | 45.7% | 45.7%, 46.3% with the spares | as release 1.1 | floorplan check | met |
+| Outline | about 3:1, die area 4,200,000 to 4,214,000 um2 | 4,213,076 um2 | 4,213,076 um2 | 4,213,076 um2 | sign-off goals | met |
+| Search passes, 32 bins | at most 8 | 7 | 7 | 7 | bench workload | met |
+| Search overhead | at most 256 cycles | 152 | 152 | 152 | bench workload | met |
+| Cells | about 38,000 | 38,914 synthesized | 38,914 synthesized, cell area 619,340 um2 | 39,354 synthesized (patched copy), cell area as release 1.1 | sign-off size | met |
+| DRC, LVS, antennas | clean | clean | clean | clean | sign-off drc, lvs, antenna | met |
+| Coverage | 90% of lines and branches | 99.33%, 99.18% | 99.33%, 99.18% | 99.335%, 99.188% | sign-off coverage | met |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants | met |
+| Sample FIFO link-up | exact first-sample edge after each reset | core_reset, ddc_reset | core_reset, ddc_reset, also at gate level | core_reset, ddc_reset, also at gate level | bench, sign-off gatesim | met |
+| Scan flush | every chain | 8 chains, 8,481 flops | 8 chains, 8,626 flops | 8 chains, 8,626 flops, both levels | `scripts/scan_shift.sh` | met |
 
 Open items, stated plainly:
 
@@ -159,7 +231,10 @@ sky130_sram_macros, found through `PDK_ROOT` and `FLOW_HOME`.
 | `make bench` | every testbench run in Verilator and in the project simulator |
 | `make synth` | the synthesized netlist in `build/synth/` |
 | `make place` | the layout through detailed placement in `build/flow/` |
-| `make signoff` | both revisions from a clean checkout to GDS, both whole sign-offs, the own checks and the hand-off views of both revisions (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both revisions and both lock miss levels from a clean checkout to GDS, the four whole sign-offs, the own checks and the hand-off views of all four (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make misses-src` | the patched copy of the sources for the lock miss change in `build/misses/src/` |
+| `make misses misses-gds` | the lock miss change on both routed databases of release 1.1, in `build/misses/base/` and `build/misses/eco/` |
+| `make misses-checks` | the own checks and hand-off views of both lock miss levels |
 | `make clock-report` | core_clk insertion and skew at the three corners in `build/flow/reports/` |
 | `make prove-mutant-104` | the equivalence proof of the surviving mutant, outside CI |
 | `make eco` | the ECO revision's database in `build/eco/` from the routed base |
@@ -185,6 +260,9 @@ and `make eco-handoff` writes the ECO revision's to `build/eco/handoff/`.
 - `sram/`, the SRAM Liberty views that the block's timing rests on (typical views scaled to each corner, estimates) with `make_macro_views.py`, which wrote them
 - `acq.def`, the routed layout
 - `pin_order_base.txt`, and `pin_order.txt` in the ECO revision, the edge pin orders
+
+`make misses-checks` writes the same views of the lock miss levels to
+`build/misses/base/handoff/` and `build/misses/eco/handoff/`.
 
 How each view was checked (`make abstract-check`, `make liberty-check`,
 `make handoff-timing` and their `eco-` forms, each with a `-bad` case), and
