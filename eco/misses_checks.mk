@@ -43,13 +43,12 @@ MISSES_CHECKS        := $(call misses_per_level,misses-checks)
 # ============================================================================
 # Scan flush and unknown outputs
 # ============================================================================
-# The four-state run also simulates the checkout's RTL, which is release
-# 1.1's. The final netlist is the run that judges the level.
-$(MISSES_SCAN): misses-scan-%:
+# The four-state run simulates the patched RTL beside the final netlist.
+$(MISSES_SCAN): misses-scan-%: $(MISSES_STAMP)
 	$(MAKE) scan-shift-routed SCAN_ROUTED=$(MISSES_DIR)/$*/6_final.v \
 	  SCAN_CHAINS=$(MISSES_CHAINS) CHECKS_DIR=$(MISSES_DIR)/$*/checks
 	$(MAKE) xcheck XCHECK_NETLIST=$(MISSES_DIR)/$*/6_final.v XCHECK_PREREQ= \
-	  CHECKS_DIR=$(MISSES_DIR)/$*/checks
+	  XCHECK_DESIGN=$(MISSES_DESIGN) CHECKS_DIR=$(MISSES_DIR)/$*/checks
 
 # ============================================================================
 # Clock tree against release 1.1
@@ -69,14 +68,67 @@ $(MISSES_CLOCK): misses-clock-%:
 # ============================================================================
 # Spare use and metal-only GDS
 # ============================================================================
+# Spares used by cell, as the specification's mapping lists them (section
+# 13.1), the tie cells aside. Island east_1 stays free.
+MISSES_SPARES_USED   := a21oi_1=8 buf_2=14 inv_1=14 mux2_1=17 nand2_1=14 nor2_1=8 o21ai_1=8 sdfrtp_1=22 xor2_1=12
+MISSES_SPARES_FREE   := spare_east_1_
+
+# $(1) use list
+define misses_spares_match
+	@used=$$(awk -F, 'NR > 2 && $$4 == "used" && $$2 !~ /conb_1$$/ { sub("sky130_fd_sc_hd__", "", $$2); print $$2 }' $(1) \
+	  | LC_ALL=C sort | uniq -c | awk '{ print $$2 "=" $$1 }' | paste -sd ' '); \
+	  test "$$used" = "$(MISSES_SPARES_USED)" \
+	  || { echo "misses: spares used $$used"; echo "misses: the mapping takes $(MISSES_SPARES_USED)"; exit 1; }
+	@awk -F, '$$4 == "used" && index($$1, "$(MISSES_SPARES_FREE)") == 1 { print "misses: " $$1 " is used"; found = 1 } \
+	  END { exit found }' $(1)
+endef
+
+# A change writes metal, so a GDS equal to its start fails
+# $(1) report
+define misses_gds_changed
+	@grep -qE "^compare_gds: PASS, [1-9][0-9]* layers? changed$$" $(1) \
+	  || { echo "misses: $(1) shows no changed layer"; exit 1; }
+endef
+
 $(MISSES_SPARES): misses-spares-%:
 	$(MAKE) spare-use SPARE_LAYOUT=$(MISSES_DIR)/$* SPARE_START=$(MISSES_START_$*) \
 	  SPARE_OUT=$(MISSES_DIR)/$*/checks/spares
+	$(call misses_spares_match,$(MISSES_DIR)/$*/checks/spares/spares_use.csv)
 
 $(MISSES_GDS): misses-gds-%:
 	mkdir -p $(MISSES_DIR)/$*/checks
 	$(MAKE) gds-compare GDS_NEW=$(MISSES_DIR)/$*/6_final.gds GDS_START=$(MISSES_START_$*)/6_final.gds \
 	  GDS_COMPARE_OUT=$(MISSES_DIR)/$*/checks/gds_compare.rpt
+	$(call misses_gds_changed,$(MISSES_DIR)/$*/checks/gds_compare.rpt)
+
+# The base's start against itself: no spare is used and no layer changes,
+# and both checks must fail on that alone.
+MISSES_BAD_DIR       := $(MISSES_DIR)/base/checks/bad
+
+.PHONY: misses-checks-bad
+misses-checks-bad:
+	@rm -rf $(MISSES_BAD_DIR)
+	@mkdir -p $(MISSES_BAD_DIR)
+	$(MAKE) spare-use SPARE_LAYOUT=$(MISSES_START_base) SPARE_START=$(MISSES_START_base) \
+	  SPARE_OUT=$(MISSES_BAD_DIR)/spares > $(MISSES_BAD_DIR)/spares.log 2>&1
+	@if $(MAKE) --no-print-directory misses-spares-match-bad > $(MISSES_BAD_DIR)/spares_match.log 2>&1; then \
+	  echo "misses: the spare check passed a layout with no spare used"; exit 1; fi
+	@grep -q "^misses: spares used $$" $(MISSES_BAD_DIR)/spares_match.log \
+	  || { cat $(MISSES_BAD_DIR)/spares_match.log; echo "misses: the spare check failed for another reason"; exit 1; }
+	$(MAKE) gds-compare GDS_NEW=$(MISSES_START_base)/6_final.gds GDS_START=$(MISSES_START_base)/6_final.gds \
+	  GDS_COMPARE_OUT=$(MISSES_BAD_DIR)/gds_compare.rpt > $(MISSES_BAD_DIR)/gds.log 2>&1
+	@if $(MAKE) --no-print-directory misses-gds-changed-bad > $(MISSES_BAD_DIR)/gds_changed.log 2>&1; then \
+	  echo "misses: the GDS check passed a GDS equal to its start"; exit 1; fi
+	@grep -q "shows no changed layer" $(MISSES_BAD_DIR)/gds_changed.log \
+	  || { cat $(MISSES_BAD_DIR)/gds_changed.log; echo "misses: the GDS check failed for another reason"; exit 1; }
+	@echo "misses: unchanged start failed the spare and GDS checks as expected"
+
+.PHONY: misses-spares-match-bad misses-gds-changed-bad
+misses-spares-match-bad:
+	$(call misses_spares_match,$(MISSES_BAD_DIR)/spares/spares_use.csv)
+
+misses-gds-changed-bad:
+	$(call misses_gds_changed,$(MISSES_BAD_DIR)/gds_compare.rpt)
 
 # ============================================================================
 # Hand-off views
@@ -128,4 +180,4 @@ $(MISSES_VIEW_CHECKS): misses-view-checks-%: misses-handoff-%
 
 $(MISSES_CHECKS): misses-checks-%: misses-scan-% misses-clock-% misses-spares-% misses-gds-% misses-view-checks-%
 
-misses-checks: $(MISSES_CHECKS)
+misses-checks: misses-checks-bad $(MISSES_CHECKS)

@@ -50,10 +50,11 @@ scan-shift-bad: $(SCAN_PREREQ)
 # ============================================================================
 XCHECK_NETLIST ?= build/synth/acq.v
 XCHECK_PREREQ  ?= $(XCHECK_NETLIST)
+XCHECK_DESIGN  ?= design.json
 
 .PHONY: xcheck xcheck-bad
 xcheck: $(XCHECK_PREREQ)
-	scripts/xcheck.sh --netlist $(XCHECK_NETLIST) --out $(CHECKS_DIR)/xcheck
+	scripts/xcheck.sh --netlist $(XCHECK_NETLIST) --design $(XCHECK_DESIGN) --out $(CHECKS_DIR)/xcheck
 
 # sym_valid is forced unknown for three cycles after the first release. It
 # must fail there in both runs, and nowhere else.

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
-# compare_clock.py : core_clk figures of the ECO against the base
+# compare_clock.py : core_clk figures of a level against its start
 # ============================================================================
 """Compares insertion delay and skew of clock reports, corner by corner.
 
-Give one --base and one --eco report for each corner, in the same order.
+Give one --base report of the start revision and one --eco report of the
+new level for each corner, in the same order.
 """
 
 import argparse
@@ -46,7 +47,7 @@ def main():
     # Differences are taken in whole ps, as the reports give them.
     tolerance_ps = round(args.tolerance_ns * 1000)
     faults = []
-    print(f"{'corner':8s} {'figure':16s} {'base':>9s} {'eco':>9s} {'difference':>11s}")
+    print(f"{'corner':8s} {'figure':16s} {'start':>9s} {'new':>9s} {'difference':>11s}")
     for base_path, eco_path in zip(args.base, args.eco):
         corner, base = read_report(base_path)
         eco_corner, eco = read_report(eco_path)

@@ -5,6 +5,7 @@
 set -uo pipefail
 
 netlist=build/synth/acq.v
+design=design.json
 out=build/checks/xcheck
 plusargs=""
 timeout_s=${CHECKS_TIMEOUT_S:-180}
@@ -12,9 +13,10 @@ timeout_s=${CHECKS_TIMEOUT_S:-180}
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$2; shift 2 ;;
+    --design)  design=$2;  shift 2 ;;
     --out)     out=$2;     shift 2 ;;
     --force-x) plusargs="+force_x"; shift ;;
-    *) echo "usage: $0 [--netlist FILE] [--out DIR] [--force-x]"; exit 2 ;;
+    *) echo "usage: $0 [--netlist FILE] [--design FILE] [--out DIR] [--force-x]"; exit 2 ;;
   esac
 done
 
@@ -35,8 +37,8 @@ models="tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_2kby
 for name in CHECKS_SIM CHECKS_SIM_TOP CHECKS_SIM_LIST CHECKS_SIM_DEFINE CHECKS_CELL_MODELS; do
   [ -n "${!name:-}" ] || stop "$name is not set (tools/checks_tools.mk and scripts/checks.mk give it)"
 done
-rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-  || stop "cannot read the RTL file list from design.json"
+rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || stop "cannot read the RTL file list from $design"
 for file in $rtl "$netlist" tb/xcheck_tb.sv tb/models/sky130_fd_sc_hd__sdlclkp_2.v $models $CHECKS_CELL_MODELS; do
   [ -s "$file" ] || stop "missing input $file"
 done

@@ -330,7 +330,7 @@ diff -ruN -x __pycache__ -x .pytest_cache a/tb/acq_tb.sv b/tb/acq_tb.sv
      // Read-only registers and COMMAND
      for (int k = 0; k < REG_WORDS; k++) begin
        if (mapped(k) && rw_mask(k) == 0 && k != 2 && k != 3) begin
-@@ -2037,6 +2052,572 @@
+@@ -2037,6 +2052,628 @@
      if (status[SEED_PENDING]) fail($sformatf("SEED_PENDING still set after the requested seed (STATUS %h)", status));
    endtask
  
@@ -345,6 +345,7 @@ diff -ruN -x __pycache__ -x .pytest_cache a/tb/acq_tb.sv b/tb/acq_tb.sv
 +  localparam int          WINDOW_SYMBOLS = 256;
 +  localparam int          CYCLE_RING     = 1024;
 +  localparam int          FADE_SPACING   = 5;
++  localparam int          BVALID_MARGIN  = 3;
 +
 +  // Seed probe: the capture starts in the middle of the window three before
 +  // the judged one, so the peak comes about 128 symbols of fill plus a
@@ -356,6 +357,7 @@ diff -ruN -x __pycache__ -x .pytest_cache a/tb/acq_tb.sv b/tb/acq_tb.sv
 +
 +  // Port record
 +  int          fade_symbols;
++  int          fade_first_sample;
 +  int unsigned symbol_cycle [0:CYCLE_RING-1];
 +  int          carrier_flag_changes;
 +  int          timing_flag_changes;
@@ -363,6 +365,9 @@ diff -ruN -x __pycache__ -x .pytest_cache a/tb/acq_tb.sv b/tb/acq_tb.sv
 +  int          timing_flag_symbol;
 +  int unsigned timing_flag_cycle;
 +  int unsigned write_cycle;
++  int unsigned address_cycle;
++  int unsigned response_cycle;
++  logic        fade_last_bvalid;
 +  logic        fade_last_reset;
 +  logic        fade_last_carrier;
 +  logic        fade_last_timing;
@@ -392,6 +397,9 @@ diff -ruN -x __pycache__ -x .pytest_cache a/tb/acq_tb.sv b/tb/acq_tb.sv
 +    timing_flag_symbol   = -1;
 +    timing_flag_cycle    = 0;
 +    write_cycle          = 0;
++    address_cycle        = 0;
++    response_cycle       = 0;
++    fade_last_bvalid     = 1'b0;
 +    fade_last_reset      = 1'b1;
 +    fade_last_carrier    = 1'b0;
 +    fade_last_timing     = 1'b0;
@@ -422,6 +430,9 @@ diff -ruN -x __pycache__ -x .pytest_cache a/tb/acq_tb.sv b/tb/acq_tb.sv
 +
 +  always @(posedge axi_aclk) begin
 +    if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) write_cycle = core_cycle;
++    if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) address_cycle = core_cycle;
++    if (s_axi_bvalid === 1'b1 && fade_last_bvalid !== 1'b1) response_cycle = core_cycle;
++    fade_last_bvalid = s_axi_bvalid;
 +  end
 +
 +  // --------------------------------------------------------------------------
@@ -508,22 +519,41 @@ diff -ruN -x __pycache__ -x .pytest_cache a/tb/acq_tb.sv b/tb/acq_tb.sv
 +
 +  // Starts the next window, above or below on each detector
 +  task automatic fade_next(input logic above_c, input logic above_t);
-+    fade_middle();
-+    if (fade_window > 0) fade_judge(fade_window);
-+    fade_begin(above_c, above_t);
++    fade_next_at(above_c ? ALWAYS_ABOVE : NEVER_ABOVE, above_t ? ALWAYS_ABOVE : NEVER_ABOVE, above_c, above_t);
 +  endtask
 +
 +  task automatic fade_begin(input logic above_c, input logic above_t);
++    fade_begin_at(above_c ? ALWAYS_ABOVE : NEVER_ABOVE, above_t ? ALWAYS_ABOVE : NEVER_ABOVE, above_c, above_t);
++  endtask
++
++  // Thresholds given, with the outcome that they must give
++  task automatic fade_next_at(input logic [31:0] level_c, input logic [31:0] level_t, input logic above_c, input logic above_t);
++    fade_middle();
++    if (fade_window > 0) fade_judge(fade_window);
++    fade_begin_at(level_c, level_t, above_c, above_t);
++  endtask
++
++  task automatic fade_begin_at(input logic [31:0] level_c, input logic [31:0] level_t, input logic above_c, input logic above_t);
 +    fade_window = fade_window + 1;
 +    fade_above_c = above_c;
 +    fade_above_t = above_t;
-+    if ((above_c ? ALWAYS_ABOVE : NEVER_ABOVE) != threshold_c) begin
-+      threshold_c = above_c ? ALWAYS_ABOVE : NEVER_ABOVE;
++    if (level_c != threshold_c) begin
++      threshold_c = level_c;
 +      write_reg(REG_CARRIER_LOCK_THRESHOLD, threshold_c);
 +    end
-+    if ((above_t ? ALWAYS_ABOVE : NEVER_ABOVE) != threshold_t) begin
-+      threshold_t = above_t ? ALWAYS_ABOVE : NEVER_ABOVE;
++    if (level_t != threshold_t) begin
++      threshold_t = level_t;
 +      write_reg(REG_TIMING_LOCK_THRESHOLD, threshold_t);
++    end
++  endtask
++
++  // Zero or ramp samples from a little ahead of the driver on. A window
++  // wholly of zero input sums to exactly 0 on both detectors. The driver's
++  // count runs on across the runs of one entry, so it is taken from the
++  // count at the start of this run's stream.
++  task automatic fade_input(input logic zero);
++    for (int k = driver.sent - fade_first_sample + 64; k < SAMPLE_DEPTH; k++) begin
++      driver.samples[k] = zero ? 17'h0 : {1'b0, 8'(k * 7), 8'(8'd100 - k * 3)};
 +    end
 +  endtask
 +
@@ -556,6 +586,7 @@ diff -ruN -x __pycache__ -x .pytest_cache a/tb/acq_tb.sv b/tb/acq_tb.sv
 +    write_reg(REG_STATUS, STICKY_BITS);
 +    fade_start(fade_symbols, 1'b0, 1'b0);
 +    write_reg(REG_CTRL, TRACK_EN);
++    fade_first_sample = driver.sent;
 +    fork
 +      driver.send(0, SAMPLE_DEPTH, FADE_SPACING);
 +    join_none
@@ -682,12 +713,24 @@ diff -ruN -x __pycache__ -x .pytest_cache a/tb/acq_tb.sv b/tb/acq_tb.sv
 +  // fade_max
 +  // ==========================================================================
 +  task automatic run_fade_max();
-+    watchdog_cycles = core_cycle + 420000;
++    watchdog_cycles = core_cycle + 500000;
 +    fade_setup();
 +    set_lock_misses(15);
 +    check_reg(REG_HOLDOFF, 32'h000F_0000);
 +    fade_windows({"A", {15{"B"}}, "A", {16{"B"}}, "BAA"},
 +                 {"AA", {15{"B"}}, "A", {16{"B"}}, "BA"});
++
++    // Sums equal to the threshold count as below, held and then falling.
++    // The window above at -1 shows that zero input sums to 0.
++    set_lock_misses(1);
++    fade_input(1'b1);
++    fade_next(1'b1, 1'b1);
++    fade_next_at(32'h0, 32'h0, 1'b0, 1'b0);
++    fade_next_at(32'h0, 32'h0, 1'b0, 1'b0);
++    fade_next_at(32'hFFFF_FFFF, 32'hFFFF_FFFF, 1'b1, 1'b1);
++    fade_next_at(32'h0, 32'h0, 1'b0, 1'b0);
++    fade_next(1'b1, 1'b1);
++    fade_input(1'b0);
 +    fade_end();
 +    fade_stop();
 +  endtask
@@ -704,6 +747,8 @@ diff -ruN -x __pycache__ -x .pytest_cache a/tb/acq_tb.sv b/tb/acq_tb.sv
 +  task automatic run_fade_write();
 +    int          delay;
 +    int          offset;
++    int          accepted;
++    int          answered;
 +    int          target;
 +    int          newest_new;
 +    int          oldest_old;
@@ -756,7 +801,9 @@ diff -ruN -x __pycache__ -x .pytest_cache a/tb/acq_tb.sv b/tb/acq_tb.sv
 +      while (core_cycle < issue) @(posedge core_clk);
 +      write_reg_strobed(REG_HOLDOFF, 32'h0001_0000, 4'b0100);
 +      wait_symbol(end_symbol);
-+      offset = int'(write_cycle) - int'(symbol_cycle[end_symbol % CYCLE_RING]) - delay;
++      offset   = int'(write_cycle) - int'(symbol_cycle[end_symbol % CYCLE_RING]) - delay;
++      accepted = int'((address_cycle > write_cycle) ? address_cycle : write_cycle) - int'(symbol_cycle[end_symbol % CYCLE_RING]) - delay;
++      answered = int'(response_cycle) - int'(symbol_cycle[end_symbol % CYCLE_RING]) - delay;
 +
 +      fade_middle();
 +      held = sym_timing_lock;
@@ -765,7 +812,16 @@ diff -ruN -x __pycache__ -x .pytest_cache a/tb/acq_tb.sv b/tb/acq_tb.sv
 +      if (!held && timing_flag_delay(fade_window) != delay) begin
 +        fail($sformatf("timing flag fell %0d cycles after the 256th symbol of its window, %0d before", timing_flag_delay(fade_window), delay));
 +      end
-+      $display("fade_write: write taken %0d cycles from the window end's flag change, judged with LOCK_MISSES %0d", offset, fade_limit);
++      $display("fade_write: write taken %0d cycles from the window end's flag change (accepted %0d, bvalid %0d), judged with LOCK_MISSES %0d",
++               offset, accepted, answered, fade_limit);
++
++      // Only a window that ends between acceptance and bvalid may take
++      // either value. The flag changes one cycle after the window end, and
++      // the bench sees both sides one cycle late at most.
++      if (held && accepted >= 0) fail($sformatf("write accepted %0d cycles after the window end's flag change judged with the new value", accepted));
++      if (!held && answered <= -BVALID_MARGIN) begin
++        fail($sformatf("bvalid rose %0d cycles before the window end's flag change, but the window was judged with the old value", -answered));
++      end
 +      if (held && offset >= oldest_old) fail($sformatf("write at offset %0d judged with the new value, one at %0d with the old", offset, oldest_old));
 +      if (!held && offset <= newest_new) fail($sformatf("write at offset %0d judged with the old value, one at %0d with the new", offset, newest_new));
 +      if (held && offset > newest_new) newest_new = offset;
@@ -903,7 +959,7 @@ diff -ruN -x __pycache__ -x .pytest_cache a/tb/acq_tb.sv b/tb/acq_tb.sv
    // --------------------------------------------------------------------------
    // Watchdog and verdict
    // --------------------------------------------------------------------------
-@@ -2062,24 +2643,50 @@
+@@ -2062,24 +2699,50 @@
      $finish;
    endtask
  
