@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# compare_gds.py : metal-only change of a GDS against its start
+# compare_gds.py : metal or cell change of a GDS against its start
 # ============================================================================
 
 import argparse
@@ -23,6 +23,12 @@ NAME_PROPERTY = 1
 
 STACK_TYPES = {"ROUTING", "CUT"}
 
+# Instance changes that --cells-may-change accepts
+CELL_CHANGES = ("added", "removed", "another master")
+
+# Faults listed per layer for top shapes outside the changed instances
+OUTSIDE_LISTED = 20
+
 
 class CheckError(Exception):
     pass
@@ -38,6 +44,8 @@ def parse_arguments():
     parser.add_argument("--lowest", required=True, help="lowest layer that may change")
     parser.add_argument("--held", action="append", default=[], help="stack layer that must not change")
     parser.add_argument("--report", required=True, help="report file to write")
+    parser.add_argument("--cells-may-change", action="store_true",
+                        help="accept instances added, removed or given another master in place")
     return parser.parse_args()
 
 
@@ -201,6 +209,7 @@ class Layout:
         for index in self.layout.layer_indexes():
             info = self.layout.get_info(index)
             self.layers[index] = (info.layer, info.datatype)
+        self.layer_indexes = {number: index for index, number in self.layers.items()}
         self.sign_cells()
         self.read_top()
 
@@ -250,6 +259,7 @@ class Layout:
                 continue
             self.top_shapes[number] = collections.Counter(shape_key(shape) for shape in shapes.each())
         self.via_content = {}
+        self.via_cells = {}
         self.via_instances = collections.Counter()
         self.cell_instances = collections.Counter()
         self.instance_names = collections.defaultdict(list)
@@ -263,6 +273,7 @@ class Layout:
                 if content is None:
                     content = tuple(sorted(self.signatures[cell_index].items()))
                     self.via_content[cell_name] = content
+                    self.via_cells[content] = cell_index
                 for placement in placement_keys(instance):
                     self.via_instances[(content,) + placement] += 1
                 continue
@@ -395,6 +406,123 @@ def describe_instance(change, dbu):
 
 
 # ============================================================================
+# Cell changes
+# ============================================================================
+def placement_transform(placement):
+    if len(placement) == 4:
+        x, y, rotation, mirror = placement
+        return db.ICplxTrans(db.Trans(rotation, mirror, x, y))
+    return db.ICplxTrans.from_s(placement[2])
+
+
+def box_corners(box):
+    return (box.left, box.bottom, box.right, box.top)
+
+
+def shape_box(key):
+    kind = key[0]
+    if kind == "b":
+        return db.Box(*key[1:])
+    if kind == "p":
+        return db.Path.from_s(key[1]).bbox()
+    if kind == "g":
+        return db.Polygon.from_s(key[1]).bbox()
+    if kind == "e":
+        return db.Edge.from_s(key[1]).bbox()
+    if kind == "ep":
+        return db.EdgePair.from_s(key[1]).bbox()
+    if kind == "t":
+        point = db.Trans.from_s(key[2]).disp
+    else:
+        point = db.Point.from_s(key[1])
+    return db.Box(point, point)
+
+
+def cell_layer_changes(changes, new, start):
+    added = collections.Counter()
+    removed = collections.Counter()
+    boxes = []
+    for change in changes:
+        if change_kind(change) not in CELL_CHANGES:
+            continue
+        _, _, old_key, new_key = change
+        for key, layout, total in ((new_key, new, added), (old_key, start, removed)):
+            if key is None:
+                continue
+            cell = layout.layout.cell(key[0])
+            for number, count in layout.shape_counts[cell.cell_index()].items():
+                total[number] += count
+            boxes.append(cell.bbox().transformed(placement_transform(key[1:])))
+    return added, removed, boxes
+
+
+# Keyed by layer, direction, origin and box corners, counting repeats
+def fixed_top_changes(new, start, classes):
+    found = collections.Counter()
+    empty = collections.Counter()
+    for number in set(new.top_shapes) | set(start.top_shapes):
+        if classes.kind(number) != "fixed":
+            continue
+        more, fewer = counter_changes(new.top_shapes.get(number, empty), start.top_shapes.get(number, empty))
+        for changes, direction in ((more, "added"), (fewer, "removed")):
+            for key, repeat in changes.items():
+                found[(number, direction, "shape", box_corners(shape_box(key)))] += repeat
+
+    more, fewer = counter_changes(new.via_instances, start.via_instances)
+    for changes, layout, direction in ((more, new, "added"), (fewer, start, "removed")):
+        for key, repeat in changes.items():
+            content = key[0]
+            cell = layout.layout.cell(layout.via_cells[content])
+            transform = placement_transform(key[1:])
+            for number in layout.via_counts[content]:
+                if classes.kind(number) != "fixed":
+                    continue
+                box = cell.bbox(layout.layer_indexes[number]).transformed(transform)
+                found[(number, direction, "via placement", box_corners(box))] += repeat
+    return found
+
+
+# Boxes of zero area go as texts or edges, because a region drops them.
+def outside_boxes(found, boxes):
+    union = db.Region()
+    for box in boxes:
+        union.insert(box)
+    union.merge()
+
+    areas = db.Region()
+    areas.merged_semantics = False
+    points = db.Texts()
+    lines = db.Edges()
+    for corners in {key[3] for key in found}:
+        box = db.Box(*corners)
+        if box.width() > 0 and box.height() > 0:
+            areas.insert(box)
+        elif box.width() == 0 and box.height() == 0:
+            points.insert(db.Text("", db.Trans(box.p1)))
+        else:
+            lines.insert(db.Edge(box.p1, box.p2))
+
+    outside = set()
+    for polygon in areas.not_inside(union).each():
+        outside.add(box_corners(polygon.bbox()))
+    # Texts.not_interacting gives nothing against an empty region, so the
+    # points outside are taken as those that do not interact.
+    inside = {text.trans.disp for text in points.interacting(union).each()}
+    for text in points.each():
+        point = text.trans.disp
+        if point not in inside:
+            outside.add((point.x, point.y, point.x, point.y))
+    for edge in lines.not_inside(union).each():
+        outside.add(box_corners(edge.bbox()))
+    return outside
+
+
+def describe_box(corners, dbu):
+    left, bottom, right, top = (value * dbu for value in corners)
+    return f"({left:.3f}, {bottom:.3f})-({right:.3f}, {top:.3f})"
+
+
+# ============================================================================
 # Report
 # ============================================================================
 METHOD = [
@@ -410,6 +538,21 @@ METHOD = [
     "form counts as removed and added. Net and instance names are not",
     "compared.",
 ]
+
+
+def cell_method(lowest):
+    return [
+        "",
+        "Cells may change in this run. An instance added, removed or given",
+        "another master at the same place is accepted and listed, and its",
+        "master's shapes count per layer as added or removed, in rows of",
+        "origin \"in cells\". A moved instance is still a fault. Top shapes",
+        f"and via placements on layers below {lowest} must lie inside the union",
+        "of the bounding boxes of the accepted instances, taken from the new",
+        "file for added and resized ones and from the start file for removed",
+        "and resized ones. A shape other than a box is taken by its bounding",
+        "box.",
+    ]
 
 
 def write_report(path, lines):
@@ -433,6 +576,7 @@ def report_header(arguments):
         f"{'top cell':<10} {arguments.top}",
         f"{'lowest':<10} {arguments.lowest} (may change, and is named)",
         f"{'held':<10} {' '.join(arguments.held) or '-'}",
+    ] + ([f"{'cells':<10} may be added, removed or resized in place"] if arguments.cells_may_change else []) + [
         "",
     ]
 
@@ -456,7 +600,8 @@ def main():
     faults = []
     notes = []
     lines = report_header(arguments)
-    lines += ["Method", ""] + ["  " + text for text in METHOD] + [""]
+    method = METHOD + (cell_method(arguments.lowest) if arguments.cells_may_change else [])
+    lines += ["Method", ""] + [("  " + text if text else "") for text in method] + [""]
 
     # Files and top cells
     if new.dbu != start.dbu:
@@ -467,17 +612,38 @@ def main():
                 faults.append(f"the {label} file has a second top cell {name}")
 
     # Layers
+    cells_may_change = arguments.cells_may_change
     added, removed, via_change = compare_layers(new, start)
-    changed = sorted(number for number in set(added) | set(removed) if added[number] or removed[number])
+    changes = instance_changes(new, start)
+    rows = [(number, "top", added[number], removed[number])
+            for number in set(added) | set(removed) if added[number] or removed[number]]
+    if cells_may_change:
+        cell_added, cell_removed, cell_boxes = cell_layer_changes(changes, new, start)
+        rows += [(number, "in cells", cell_added[number], cell_removed[number])
+                 for number in set(cell_added) | set(cell_removed) if cell_added[number] or cell_removed[number]]
+    rows.sort(key=lambda row: (row[0], row[1] != "top"))
+    changed = sorted({row[0] for row in rows})
+    fixed_at_top = {}
     lines += ["Layers", ""]
-    lines.append(f"  {'layer':<36} {'class':<11} {'added':>9} {'removed':>9}")
-    for number in changed:
+    if cells_may_change:
+        lines.append(f"  {'layer':<36} {'class':<11} {'origin':<9} {'added':>9} {'removed':>9}")
+    else:
+        lines.append(f"  {'layer':<36} {'class':<11} {'added':>9} {'removed':>9}")
+    for number, origin, more, fewer in rows:
         kind = classes.kind(number)
         label = classes.name(number)
-        lines.append(f"  {label:<36} {kind:<11} {added[number]:>9} {removed[number]:>9}")
-        counts = f"{added[number]} added, {removed[number]} removed"
+        if cells_may_change:
+            lines.append(f"  {label:<36} {kind:<11} {origin:<9} {more:>9} {fewer:>9}")
+        else:
+            lines.append(f"  {label:<36} {kind:<11} {more:>9} {fewer:>9}")
+        counts = f"{more} added, {fewer} removed"
+        where = " in cells" if origin == "in cells" else ""
         if kind == "held":
-            faults.append(f"{label} changed ({counts}), and {label.split('.')[0]} is held")
+            faults.append(f"{label} changed{where} ({counts}), and {label.split('.')[0]} is held")
+        elif origin != "top":
+            continue
+        elif kind == "fixed" and cells_may_change:
+            fixed_at_top[number] = counts
         elif kind == "fixed":
             faults.append(f"{label} changed ({counts}), and only {arguments.lowest} and the layers above it may change")
         elif kind == "lowest":
@@ -485,6 +651,31 @@ def main():
     if not changed:
         lines.append("  (no layer changed)")
     lines += ["", f"  Via placements: {via_change[0]} added, {via_change[1]} removed.", ""]
+
+    # Fixed layers at the top
+    if cells_may_change:
+        found = fixed_top_changes(new, start, classes)
+        outside = outside_boxes(found, cell_boxes)
+        listed = collections.Counter()
+        unlisted = collections.Counter()
+        for key in sorted(found):
+            number, direction, origin, corners = key
+            if corners not in outside:
+                continue
+            if listed[number] == OUTSIDE_LISTED:
+                unlisted[number] += found[key]
+                continue
+            listed[number] += 1
+            repeat = f" ({found[key]} alike)" if found[key] > 1 else ""
+            faults.append(f"{classes.name(number)} {origin} {direction} at {describe_box(corners, start.dbu)}"
+                          f"{repeat}, outside every added, removed or resized instance")
+        for number in sorted(unlisted):
+            faults.append(f"{classes.name(number)}: {unlisted[number]} more shapes outside every added, "
+                          "removed or resized instance")
+        for number, counts in sorted(fixed_at_top.items()):
+            if not listed[number]:
+                notes.append(f"{classes.name(number)} changed at the top ({counts}), inside the added, "
+                             "removed or resized instances")
 
     # Cell definitions
     differences = compare_cells(new, start)
@@ -507,7 +698,6 @@ def main():
     lines.append("")
 
     # Instances
-    changes = instance_changes(new, start)
     lines += ["Instances", ""]
     lines.append(f"  {'instances of cells':<36} {sum(new.cell_instances.values()):>9} new "
                  f"{sum(start.cell_instances.values()):>9} start")
@@ -516,9 +706,17 @@ def main():
     kinds = collections.Counter(change_kind(change) for change in changes)
     for kind in ("moved", "another master", "moved, another master", "added", "removed"):
         lines.append(f"  {kind:<36} {kinds[kind]:>9}")
+    accepted = []
     for change in changes:
-        faults.append(describe_instance(change, start.dbu))
+        if cells_may_change and change_kind(change) in CELL_CHANGES:
+            accepted.append(describe_instance(change, start.dbu))
+        else:
+            faults.append(describe_instance(change, start.dbu))
     lines.append("")
+    if cells_may_change:
+        lines += ["Changed instances", ""]
+        lines += ["  " + text for text in accepted] or ["  (none)"]
+        lines.append("")
 
     # Verdict
     elapsed = time.time() - started
@@ -526,14 +724,22 @@ def main():
     lines.append(f"  read start {start.read_seconds:.1f} s, read new {new.read_seconds:.1f} s, "
                  f"whole check {elapsed:.1f} s")
     lines.append("")
-    for number in changed:
-        print(f"changed: {classes.name(number)}: {added[number]} added, {removed[number]} removed")
+    for number, origin, more, fewer in rows:
+        where = " in cells" if origin == "in cells" else ""
+        print(f"changed{where}: {classes.name(number)}: {more} added, {fewer} removed")
+    for text in accepted:
+        print(f"cell change: {text}")
     for text in notes:
         lines.append(f"note: {text}")
         print(f"note: {text}")
     for text in faults:
         lines.append(f"fault: {text}")
         print(f"fault: {text}")
+    if cells_may_change:
+        tally = (f"compare_gds: instances {kinds['added']} added, {kinds['removed']} removed, "
+                 f"{kinds['another master']} resized")
+        lines.append(tally)
+        print(tally)
     if faults:
         verdict = f"compare_gds: FAIL, {len(faults)} fault" + ("s" if len(faults) != 1 else "")
     elif changed:

@@ -165,6 +165,55 @@ def second_top(case):
     case.box(spare, "met1.drawing", 0.0, 0.0, 1.0, 1.0)
 
 
+# ============================================================================
+# Cell changes
+# ============================================================================
+def cell_added(case):
+    case.place(case.cells["top"], case.cells["gate"], 2.76, 5.44, "u_third", mirror=True)
+
+
+def cell_removed(case):
+    case.cells["top"].erase(instance_named(case.cells["top"], "u_first"))
+
+
+def moved_resized(case):
+    resized(case)
+    moved(case)
+
+
+def poly_added_cell(case):
+    cell_added(case)
+    case.box(case.cells["top"], "poly.drawing", 3.3, 3.0, 3.45, 5.0)
+
+
+# The poly box is inside neither box alone, only inside their union.
+def poly_across(case):
+    resized(case)
+    cell_added(case)
+    case.box(case.cells["top"], "poly.drawing", 3.3, 1.0, 3.45, 4.0)
+
+
+def poly_removed_cell(case):
+    cell_removed(case)
+    case.box(case.cells["top"], "poly.drawing", 0.9, 0.3, 1.05, 2.4)
+
+
+def poly_via(case):
+    via = draw_via(case, "VIA_L1PL_case", "poly.drawing", "licon1.drawing", "li1.drawing", 0.17)
+    case.place(case.cells["top"], via, 5.0, 4.0)
+
+
+def poly_label(case):
+    case.cells["top"].shapes(case.layer("poly.label")).insert(db.DText("gate", 1.0, 4.0))
+
+
+def met5_cell(case):
+    ring = case.layout.create_cell("case_ring")
+    case.box(ring, "met4.drawing", 0.0, 0.0, 1.6, 1.6)
+    case.box(ring, "met5.drawing", 0.0, 0.0, 1.6, 1.6)
+    case.place(case.cells["top"], ring, 4.0, 3.2, "u_ring")
+
+
 VARIANTS = {
     "same": None,
     "poly_top": poly_top,
@@ -177,6 +226,15 @@ VARIANTS = {
     "via_renamed": via_renamed,
     "li1": li1,
     "second_top": second_top,
+    "cell_added": cell_added,
+    "cell_removed": cell_removed,
+    "moved_resized": moved_resized,
+    "poly_added_cell": poly_added_cell,
+    "poly_across": poly_across,
+    "poly_removed_cell": poly_removed_cell,
+    "poly_via": poly_via,
+    "poly_label": poly_label,
+    "met5_cell": met5_cell,
 }
 
 
