@@ -19,6 +19,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description="List the spare cells of a DEF and check their ties, "
                                                  "or report their use against a start DEF.")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--added", help="settings of a change that adds islands and buffers to the base's")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", help="scan chain report of the same layout")
     parser.add_argument("--run", help="run named in the list and table")
@@ -68,6 +69,63 @@ def planned_islands(settings, masters):
     return kit, islands
 
 
+# Lists of a Tcl settings file, braces matched, for the few entries that
+# hold nested lists
+def tcl_list(text):
+    words = []
+    index = 0
+    while index < len(text):
+        if text[index].isspace():
+            index += 1
+        elif text[index] == "{":
+            depth = 0
+            for end in range(index, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            else:
+                raise ValueError("unbalanced braces in a settings list")
+            words.append(text[index + 1:end])
+            index = end + 1
+        else:
+            end = index
+            while end < len(text) and not text[end].isspace():
+                end += 1
+            words.append(text[index:end])
+            index = end
+    return words
+
+
+def tcl_setting(text, name):
+    match = re.search(r"^set\s+" + name + r"\s+", text, re.M)
+    if not match:
+        raise KeyError(name)
+    words = tcl_list(text[match.end():])
+    return words[0]
+
+
+def added_islands(path, masters, kit, islands):
+    text = open(path).read()
+    kits = {island: kit for island in islands}
+    strong = collections.Counter()
+    cells = tcl_list(tcl_setting(text, "all_strong_cells"))
+    for master, count in zip(cells[0::2], cells[1::2]):
+        strong[kind_of(master, masters)] += int(count)
+    regions = tcl_list(tcl_setting(text, "all_strong_regions"))
+    for island, region in islands.items():
+        if region in regions:
+            kits[island] = kit + strong
+    extra = collections.Counter()
+    cells = tcl_list(tcl_setting(text, "all_island_extra"))
+    for master, count in zip(cells[0::2], cells[1::2]):
+        extra[kind_of(master, masters)] += int(count)
+    entries = tcl_list(tcl_setting(text, "all_islands"))
+    for region in entries[0::3]:
+        islands[f"spare_{region}_0"] = region
+        kits[f"spare_{region}_0"] = kit + extra
+    return kits
+
+
 def island_of(name, islands):
     for prefix in sorted(islands, key=len, reverse=True):
         if name == f"{prefix}_tie" or name.startswith(f"{prefix}_"):
@@ -93,9 +151,10 @@ def check_kit(spares, masters, kit, islands):
     for name, (island, component) in spares.items():
         found[island][kind_of(component["master"], masters)] += 1
     for island in islands:
-        if found[island] != kit:
-            missing = kit - found[island]
-            extra = found[island] - kit
+        wanted = kit if isinstance(kit, collections.Counter) else kit[island]
+        if found[island] != wanted:
+            missing = wanted - found[island]
+            extra = found[island] - wanted
             fault(f"{island}: kit differs, missing {dict(missing)}, extra {dict(extra)}")
 
 
@@ -397,6 +456,8 @@ def main():
         settings = read_settings(arguments.settings)
         masters = read_lef([settings["tech_lef"], settings["cell_lef"]])
         kit, islands = planned_islands(settings, masters)
+        if arguments.added:
+            kit = added_islands(arguments.added, masters, kit, islands)
         design = read_layout(arguments.def_file)
         if arguments.start:
             start = read_layout(arguments.start)
