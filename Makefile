@@ -89,7 +89,7 @@ SCAN_NETLIST := build/flow/4_scan.v
 FINAL_GDS    := build/flow/6_final.gds
 
 include flow/flow.mk
-include eco/eco.mk eco/misses.mk eco/misses_checks.mk
+include eco/eco.mk eco/misses.mk eco/misses_checks.mk eco/misses_all.mk eco/misses_all_checks.mk
 
 # Scan flush and unknown-output simulations of the netlists.
 include scripts/checks.mk
@@ -121,34 +121,55 @@ model-test:
 CI_CHECKS   ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff signoff-early signoff-design
-# The levels of the lock miss change are judged after release 1.1's two,
-# and a failure of theirs does not stop the own checks of the others: the
-# target fails at its end instead.
-MISSES_CONFIG     := signoff/acq_misses.toml
-ECO_MISSES_CONFIG := signoff/acq_eco_misses.toml
+# Every level is judged, three side by side, and its verdict kept, so that a
+# failed level stops neither the others nor the own checks: the target
+# fails at its end instead. The metal-only lock miss levels stay open on
+# the electrical check.
+MISSES_CONFIG        := signoff/acq_misses.toml
+ECO_MISSES_CONFIG    := signoff/acq_eco_misses.toml
+SIGNOFF_LEVELS       := acq acq_eco acq_misses acq_eco_misses acq_misses_all acq_eco_misses_all
+SIGNOFF_SIDE_BY_SIDE ?= 3
+SIGNOFF_LEVEL_J      ?= -j 5
+SIGNOFF_STATUS       := build/signoff_status
 
 signoff: $(VIEW_STAMP) $(NETLIST) $(FINAL_GDS) $(ECO_DIR)/6_final.gds \
-    $(MISSES_NETLIST) $(MISSES_DIR)/base/6_final.gds $(MISSES_DIR)/eco/6_final.gds
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_J) $(SIGNOFF_FLAGS)
-	$(MAKE) checks-bad checks scan-shift-routed clock-report clock-report-bad handoff eco-handoff
-	$(MAKE) eco-clock clock-compare-bad
-	$(MAKE) spare-list-bad spare-list spare-use-bad spare-use-case gds-compare-bad
-	$(MAKE) handoff-timing-bad handoff-timing eco-handoff-timing
-	$(MAKE) abstract-check-bad abstract-check eco-abstract-check
-	$(MAKE) liberty-check-bad liberty-check eco-liberty-check
-	$(MAKE) ir-feed-bad ir-feed
-	$(MAKE) ir-feed IR_LAYOUT=$(ECO_DIR) IR_POWER=build/signoff/acq_eco/power/instances.tsv \
-	  IR_CONFIG=$(ECO_CONFIG) IR_OUT=build/ir_eco
+    $(MISSES_NETLIST) $(MISSES_DIR)/base/6_final.gds $(MISSES_DIR)/eco/6_final.gds \
+    $(MISSES_ALL_DIR)/base/6_final.gds $(MISSES_ALL_DIR)/eco/6_final.gds
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) -j $(SIGNOFF_SIDE_BY_SIDE) $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+	for level in $(SIGNOFF_LEVELS); do cat $(SIGNOFF_STATUS)/$$level.log; done
 	status=0; \
-	$(SIGNOFF) run $(MISSES_CONFIG) $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(ECO_MISSES_CONFIG) $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks-bad checks scan-shift-routed clock-report clock-report-bad handoff eco-handoff || status=1; \
+	$(MAKE) eco-clock clock-compare-bad || status=1; \
+	$(MAKE) spare-list-bad spare-list spare-use-bad spare-use-case gds-compare-bad || status=1; \
+	$(MAKE) handoff-timing-bad handoff-timing eco-handoff-timing || status=1; \
+	$(MAKE) abstract-check-bad abstract-check eco-abstract-check || status=1; \
+	$(MAKE) liberty-check-bad liberty-check eco-liberty-check || status=1; \
+	$(MAKE) ir-feed-bad ir-feed || status=1; \
+	$(MAKE) ir-feed IR_LAYOUT=$(ECO_DIR) IR_POWER=build/signoff/acq_eco/power/instances.tsv \
+	  IR_CONFIG=$(ECO_CONFIG) IR_OUT=build/ir_eco || status=1; \
 	$(MAKE) misses-start-check-bad misses-start-check misses-checks || status=1; \
 	$(MAKE) ir-feed IR_LAYOUT=$(MISSES_DIR)/base IR_POWER=build/signoff/acq_misses/power/instances.tsv \
 	  IR_CONFIG=$(MISSES_CONFIG) IR_OUT=build/ir_misses || status=1; \
 	$(MAKE) ir-feed IR_LAYOUT=$(MISSES_DIR)/eco IR_POWER=build/signoff/acq_eco_misses/power/instances.tsv \
 	  IR_CONFIG=$(ECO_MISSES_CONFIG) IR_OUT=build/ir_eco_misses || status=1; \
+	$(MAKE) misses-all-checks || status=1; \
+	$(MAKE) ir-feed IR_LAYOUT=$(MISSES_ALL_DIR)/base IR_POWER=build/signoff/acq_misses_all/power/instances.tsv \
+	  IR_CONFIG=signoff/acq_misses_all.toml IR_OUT=build/ir_misses_all || status=1; \
+	$(MAKE) ir-feed IR_LAYOUT=$(MISSES_ALL_DIR)/eco IR_POWER=build/signoff/acq_eco_misses_all/power/instances.tsv \
+	  IR_CONFIG=signoff/acq_eco_misses_all.toml IR_OUT=build/ir_eco_misses_all || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff $$level: $$(tail -n 1 $(SIGNOFF_STATUS)/$$level.log), exit $$(cat $(SIGNOFF_STATUS)/$$level.status)"; \
+	  test "$$(cat $(SIGNOFF_STATUS)/$$level.status)" = 0 || status=1; \
+	done; \
 	exit $$status
+
+# One level's run, its log and its exit status
+signoff-level-%:
+	status=0; $(SIGNOFF) run signoff/$*.toml $(SIGNOFF_LEVEL_J) $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/$*.log 2>&1 || status=$$?; \
+	echo $$status > $(SIGNOFF_STATUS)/$*.status; \
+	echo "signoff $*: $$(tail -n 1 $(SIGNOFF_STATUS)/$*.log)"
 
 signoff-design: $(VIEW_STAMP)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) --only $(CI_CHECKS) --out build/signoff-design
