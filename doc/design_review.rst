@@ -14,7 +14,8 @@ requirements alone, by working concrete cases through it. A second review
 worked further cases through the same plan, and its cases arrived once
 design work had begun. The lock miss change of release 1.2 was reviewed in
 the same way, from its specification and mapping plan, before its RTL was
-written. Each finding below gives the failing case, its severity, the fix or
+written. For release 1.3, the all-layer change and the checks of release
+1.2's lock miss levels were read once more, as sections 5 and 6 describe. Each finding below gives the failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. The design and
 interface specifications contain every fix. Runs named here are the bench
 runs of the verification plan (Hanko-ACQ verification plan, section 3) and
@@ -132,9 +133,9 @@ for the specification and mapping plan as first written.
 ===  =========================================  ========  ====================================  ===================================
 ID   Failing case                               Severity  Fix                                   Covered by
 ===  =========================================  ========  ====================================  ===================================
-L1   With a threshold of 0 and a fade of zero   low       A window below is one whose sum is    bench fade_one (zero input over two
-     input, each whole window of the fade sums            not above the threshold, so a sum     whole windows at a threshold of 0,
-     to exactly 0. Section 5.4 and note 1                 equal to it counts as below (section  both flags fall at the second)
+L1   With a threshold of 0 and a fade of zero   low       A window below is one whose sum is    bench fade_max (zero input at
+     input, each whole window of the fade sums            not above the threshold, so a sum     thresholds of 0 and -1, windows
+     to exactly 0. Section 5.4 and note 1                 equal to it counts as below (section  equal to the threshold, F2)
      count only windows below the threshold,              5.4 and note 1).
      so such a window neither counts nor keeps
      the flag, while the rule of section 5.4
@@ -203,3 +204,155 @@ L8   At 0.23 fF/um, several nets that the plan  medium    ``D`` goes through a b
      (sdfrtp_1) 0.80 ns (202 um), against 0.75
      ns.
 ===  =========================================  ========  ====================================  ===================================
+
+5 Review of the all-layer change
+================================
+
+Section 13 of the design specification, with the first text of section
+13.4, and the first version of the all-layer stage (its scripts, settings,
+make include and sign-off files) were worked through against the request
+for the change, together with that version's reports and final DEFs of
+both revisions. The stage had been written and run once by then, so the
+review read a running stage, not a plan alone. The DEFs were parsed for
+cells, fill, connections, wiring, scan links, leaves, islands and ties.
+Sign-off and the own checks were not run in the review. No release 1.1
+cell had moved or changed size, every removed fill cell lay under a new
+cell, met5 and via4 were unchanged, and the chain report agreed with the
+scan connections of both DEFs.
+
+The findings are listed in the following table. Each failing case holds
+for the first version, and the fix column gives what release 1.3 changed.
+
+====  ==============================================  ========  ============================================  ====================================
+ID    Failing case                                    Severity  Fix                                           Covered by
+====  ==============================================  ========  ============================================  ====================================
+A1    Held nets whose li1 or met1 wiring lay within   high      Only shapes on the same layer count, within   The stage's stop. The comparison of
+      0.14 um of a new cell's pin or obstruction                0.17 um. A new cell may not stand within      nets_changed.txt with
+      gave way whatever their layer and use. In both            that spacing of a held clock wire, and the    flops_added.rpt was made once on
+      revisions five clock nets that gained no flop             stage stops if a clock net would give way.    both revisions (run record of
+      were rerouted, one of them a ddc_clk leaf, and            The changed clock nets are now exactly the    release 1.3).
+      27 of 195 displaced nets came back with their             ten leaves that gained a flop in each
+      old wiring.                                               revision, and 58 and 59 nets give way.
+A2    Leaves were handed out in name order, three     high      Distance is taken to the leaf's nearest       The core_clk insertion and skew
+      new flops at most on one, by distance to the              sink, the flops nearest a leaf choose first,  comparison, within 20 ps at every
+      leaf's driver. 19 of 37 new flops were not on             and a leaf takes up to eight new flops.       corner.
+      their nearest leaf, one 103.9 um from its                 Every new flop now stands within 16.4 um of
+      leaf's driver.                                            a sink of its leaf, and flops_added.rpt
+                                                                gives the chosen and the nearest distance.
+A3    The next flop of a chain insertion was the      medium    A new flop goes ahead of the nearest chain    Sign-off's shift-mode hold at every
+      nearest chain flop on any leaf, so nine scan              flop on its own leaf where the leaf has one.  corner, and the scan flush.
+      hops joined flops on different trunks. An                 Hold buffers and chain heads are not checked
+      insertion ahead of a flop whose scan input                by the stage.
+      comes through a hold buffer or from the scan-
+      in port is not refused.
+A4    The goals bounded only cells moved and          medium    Goals bound cells added at the stage's 216    The goals check of both levels.
+      resized, and section 13.4 let a driver be                 and cells removed, moved and resized at
+      resized while the goal held resized cells at              zero. Section 13.4 states that no net of the
+      zero.                                                     change called for a new size.
+A5    A resized or buffered release 1.1 driver was    medium    Before the repair the stage reports slew and  The moved and resized goals at zero.
+      not listed with the report line that called               capacitance of every changed net that a
+      for it, and the report before repair used the             release 1.1 cell drives, and
+      bare limit while repair works to its margins.             cells_changed.rpt repeats those lines for
+                                                                each resized cell. No release 1.1 cell
+                                                                changed in either revision. No stage check
+                                                                fails on a resized cell without lines.
+A6    A release 1.1 flop that drives a changed scan   medium    Release 1.1 flops are held in the repair. A   The moved and resized goals.
+      net could be resized, which changes its clock             resized cell may still move, and would then
+      leaf's load. A resized cell is free in the                be listed and fail the moved goal.
+      second legalization.
+A7    The final databases carry no dont_touch,        medium    Not mended. Sign-off and the hand-off views   None. Listed in the run record.
+      because the finish step builds them from the              read the DEF and netlist. A later change on
+      DEF. A later repair on them could resize clock            these databases must set dont_touch on the
+      cells and spare gates.                                    clock cells and spares again.
+A8    The island check measured straight-line         low       The check uses Manhattan distance between     The stage's island check.
+      distance, while the stage uses Manhattan                  cell centres: 45.0, 44.0 and 40.6 um. The
+      distance, and each island's anchor is a single            anchors stay single flops, as section 10.1
+      flop.                                                     names them.
+A9    The buf_4 and buf_8 added to the east and       low       Not mended.                                   None. Listed in the run record.
+      corner islands end up to 60.5 um from their
+      tie cell, with no bound.
+A10   A new flop's reset may come from a net inside   low       Not mended. Repair buffered the nets that     Recovery and removal slack at sign-
+      the reset buffer tree, not a leaf. One such               needed it.                                    off.
+      net gained eight loads.
+A11   Adding the strong buffers touched both tie      low       A tie net is touched only when a pin joins    The stage's net list.
+      nets of each east and corner island, so 16                it.
+      tie-high nets were rerouted with no pin
+      changed.
+A12   Section 13.4 allowed diodes on new cells'       low       Section 13.4 states that bridges mend the     The antenna check of the make
+      inputs, which the stage cannot insert.                    antennas and no diode is inserted.            include.
+A13   flops_added.rpt gave chain positions at         low       Positions are written from the final chain    The report itself.
+      insertion time, which later insertions shift.             order.
+A14   The legalizer and the pin access step move new  low       Not mended.                                   Slew, capacitance and slack at sign-
+      cells up to about 95 um from the mean place of                                                          off.
+      what they connect to, with no report or bound.
+A15   A split moves every load of the old net, and    low       Not mended. The moved loads follow the        The equivalence check against the
+      the moved loads are listed nowhere. A load on             intent of section 13.1.                       patched synthesis.
+      a dont_touch cell or net would stop the stage.
+A16   Chain 1 grows from 1,391 to 1,420 flops and     low       Not rebalanced. The lengths are given in the  The scan flush, which reads the
+      chain 0 from 1,390 to 1,398, so the longest               run record.                                   lengths.
+      chain sets a longer shift.
+A17   The base's chain report was not a prerequisite  low       The report is now a prerequisite. No check    The scan flush of both levels.
+      of the stage, and the stage does not check it             against the database was added.
+      against the start database.
+A18   Determinism between runs was not shown.         low       Two runs of the base stage, with 8 and 7      None in make.
+                                                                session threads and the router's pinned 8,
+                                                                gave the same routed DEF (SHA-256
+                                                                88eb3361...). No make target repeats this.
+====  ==============================================  ========  ============================================  ====================================
+
+
+6 Second reading of the lock miss checks
+========================================
+
+The fade runs of the testbench and the model's lock miss tests were read
+in full against section 5.4 of the design specification and the interface
+specification (notes and the table of requests that meet), together with
+the make file of the lock miss levels' own checks and the rules that it
+calls. Three RTL mutants of the lock detector were run against every bench
+run of release 1.2. A late ``LOCK_MISSES`` (6 cycles) and a flag that
+holds only below the threshold passed all 16 runs, and ``>=`` for ``>``
+failed core_reset alone. The mended bench fails on the first two and
+passes on the patched RTL in both simulators. The proposed make-file
+guards were tried on the use lists and GDS reports of both levels and on
+bad inputs. ``handoff_timing.py``, ``check_abstract.py``,
+``compare_liberty.py``, ``check_liberty.tcl`` and ``scan_shift.sh`` were
+read only as far as their input checks.
+
+The findings are listed in the following table. The three weaknesses that
+release 1.2 listed were confirmed: fade_write does not check the exact
+cycle of section 5.4, no run makes a seed meet a window end, and the clock
+comparison labelled its columns base and eco for the start revision and
+the new level, which now read start and new.
+
+===  ==============================================  ========  ============================================  ====================================
+ID   Failing case                                    Severity  Fix                                           Covered by
+===  ==============================================  ========  ============================================  ====================================
+F1   fade_write moved a write of LOCK_MISSES across  medium    The bench records the core cycles of the      bench fade_write, which fails on the
+     a window end and checked only that the judged             write's acceptance and of the rise of         late mutant. The exact cycle of
+     value changes once. An RTL that applies the               s_axi_bvalid. A window judged with the new    section 5.4 stays unchecked at the
+     write 6 cycles late, after s_axi_bvalid has               value must end after the acceptance, and one  ports.
+     risen, passed every run.                                  judged with the old value before bvalid
+                                                               rises, with 3 cycles of margin.
+F2   No fade window summed to exactly its            medium    fade_max ends with zero input at LOCK_MISSES  bench fade_max, which fails on the
+     threshold. A detector that drops a set flag at            = 1 and thresholds of 0 and -1, so windows    mutant.
+     a window equal to its threshold passed all 16             equal to the threshold hold the flag and
+     runs, and row L1 named fade_one, which has no             then drop it. Row L1 names fade_max.
+     such window.
+F3   misses-gds passed a GDS equal to its start (no  medium    The report must name one or more changed      misses-checks-bad.
+     layer changed), so a stale or unchanged GDS of            layers, and misses-checks-bad compares the
+     a level passed the metal-only check.                      base's start GDS with itself, which must
+                                                               fail.
+F4   misses-spares passed with any set of used       low       The used spares must match the mapping's      misses-checks-bad.
+     spares, none included, and with spares of                 count of each cell (117), and no spare of
+     island east_1.                                            east_1 may be used. misses-checks-bad runs
+                                                               the use on the base's start against itself,
+                                                               which must fail on the counts.
+F5   misses-scan ran the four-state check of the     low       The four-state script takes the design file,  xcheck-bad (the forced unknown).
+     RTL from the checkout's design file, which                and the lock miss levels give the patched
+     names the RTL of release 1.1, so the patched              copy's.
+     RTL was never checked for unknown outputs.
+F6   spare-use checks the ties of free spares only,  low       Not mended, since the reset tree's nets       Gate simulation of fade_core_reset
+     so a used sdfrtp_1 whose RESET_B stayed on its            carry no common name to trace to.             on the final netlists at sign-off.
+     island's high tie passes it.
+===  ==============================================  ========  ============================================  ====================================
+

@@ -861,6 +861,26 @@ base, 1.2% of the 49,505 instances of run R (fill and taps excluded). The
 utilization of section 1.2 rises from 45.7% without them to 46.3% with
 them, both as the floorplan check measures it in run R.
 
+The all-layer levels of section 13.4 add three islands and stronger
+buffers, as listed in the following table.
+
+===============  ============================================  ============================
+Island           Anchor flop                                   Cells
+===============  ============================================  ============================
+``carrier_0``    carrier lock flag (``u_carrier_lock.lock``)   base island, buf_4, buf_8
+``timing_0``     timing lock flag (``u_timing_lock.lock``)     base island, buf_4, buf_8
+``regs_0``       ``u_registers.holdoff_q[0]``                  base island, buf_4, buf_8
+east and corner  the island's tie cell                         one buf_4 and one buf_8 each
+===============  ============================================  ============================
+
+The spares of those levels by kind and region, written by the same script
+(``make misses-all-spare-list-update``) from the final DEF of
+``acq_misses_all``, are listed in the following table. The levels use no
+spare, so every spare of both is free, and ``acq_eco_misses_all`` has the
+same spares in the same places.
+
+.. include:: generated/spares_all_by_region.rst
+
 11 Clock trees
 ==============
 
@@ -935,12 +955,18 @@ after the masks of the cell layers are fixed, so it is made in the metal
 layers alone, with the spare cells of section 10.1, on both revisions. The
 levels are listed in the following table.
 
-==================  ==================================  ======================
-Level               Start database                      Pins and budgets
-==================  ==================================  ======================
-``acq_misses``      release 1.1 base (run R)            as ``acq``
-``acq_eco_misses``  release 1.1 ECO revision (run R)    as ``acq_eco``
-==================  ==================================  ======================
+======================  ==================================  ======================
+Level                   Start database                      Pins and budgets
+======================  ==================================  ======================
+``acq_misses``          release 1.1 base (run R)            as ``acq``
+``acq_eco_misses``      release 1.1 ECO revision (run R)    as ``acq_eco``
+``acq_misses_all``      release 1.1 base (run R)            as ``acq``
+``acq_eco_misses_all``  release 1.1 ECO revision (run R)    as ``acq_eco``
+======================  ==================================  ======================
+
+The first two levels change the metal layers alone (sections 13.1 to
+13.3). The last two make the same change with new cells in every layer
+(section 13.4), for a chip whose base layers are not yet fixed.
 
 The frozen RTL, the flow scripts and ``eco/eco.tcl`` are not changed, so
 make still builds both release 1.1 databases. The RTL, model and testbench
@@ -1034,6 +1060,89 @@ release 1.1, and the islands stand 100 um or more apart and 80 um or more
 from the detectors, so these nets reach 0.8 to 1.6 ns of slew at the slow
 corner against 0.75 ns. Each island holds two buf_2, too few to repeat
 every such net. The item stays open for both levels.
+
+13.4 All-layer change
+---------------------
+
+The levels ``acq_misses_all`` and ``acq_eco_misses_all`` make the lock miss
+change with new cells in free sites, on the same two release 1.1
+databases. Their function, patched RTL, model and testbench are those of
+the metal-only levels, and so is the reference netlist of the equivalence
+check. The stage ``eco/misses_all/change.tcl`` builds both.
+
+The new logic is the gate list of section 13.1 (``eco/misses/map.tcl``)
+without its repeaters, each gate a new cell of its kind named ``misses_``
+and its function, 111 cells in all. The list was derived from the patched
+RTL's synthesis and changes only the seven release 1.1 nets that it
+splits, so the compare, flag and read logic of release 1.1 and its timing
+stay as they are. Copying the synthesis's own cones in full would have
+replaced the 32-bit compares and the read multiplexer of both detectors
+and the register file as well. Constant inputs take one new ``conb_1`` for
+each detector.
+
+Each new gate starts at the mean place of the cells that it connects to,
+found in six rounds, and the detailed placer then makes it legal while
+every release 1.1 cell is locked. The fill of release 1.1 is taken out
+first. Afterwards each fill cell that no new cell covers goes back under
+its own name, master and place, and the gaps beside the new cells get new
+fill (prefix ``misses_fill_``). The wiring of release 1.1 is held, so a new
+cell must not stand where held li1 or met1 wiring, or a via on either,
+covers every point of one of its pins, since the router would then find no
+way onto that pin. It must not stand within the layer's spacing of a held
+clock wire either, since clock nets keep their wiring. A new cell in such a
+place moves to the nearest place that is free and open, within 20 rows and
+60 um. Other held nets whose li1 or met1 wiring then lies within 0.17 um of
+a new cell's pin or obstruction on the same layer give way: their wires
+are removed and they are routed again with the changed nets. The nets with
+wiring in one area west of the register file (x from 3,228 to 3,236 um, y
+from 505 to 510 um) give way as well, clock nets excepted, because every
+route round there left a net of the ``LOCK_MISSES`` register shorted to its
+repair buffer's output on met1.
+
+New flops take ``core_clk`` from the free leaf (a ``clknet_leaf_*`` net
+below a trunk tap, not below a clock gate) with the nearest sink, at most
+eight new flops on one leaf, and no clock cell is added. The flops nearest
+a leaf choose first. Each new flop joins a ``core_clk`` chain ahead of the
+nearest chain flop on its own leaf, or on any leaf where its leaf holds
+none. It takes that flop's scan input and scan enable, and its ``Q`` drives
+that flop's scan input. The stage writes the new chain report, which the
+scan flush reads. Resets come from the net of the core reset's buffer tree
+nearest each flop, as in section 13.1.
+
+The changed nets are repaired for slew, capacitance and fanout with every
+other net, every clock net, every release 1.1 flop and every cell that
+drives none of them held, so that only new cells and the drivers of
+changed nets can change. The margins are 35% of the slew limit and 20% of
+the capacitance limit, above the flow's 20% and 10%, because the routes of
+the changed nets must detour round the held wiring. Before the repair the
+stage reports the slew and capacitance of every changed net that a release
+1.1 cell drives, and each release 1.1 cell that is resized or moved is
+listed in ``cells_changed.rpt`` with those lines. The changed nets, those
+that give way and the tie nets that gained a pin are then routed as in
+section 13.2, with every other net held, in up to three rounds with
+seeds 0, 1 and 2 until no marker is left. Clock nets keep their wiring,
+apart from the leaves that gained a flop. met5 and via4 are not used.
+Antenna violations on the new wires are mended by metal bridges, and the
+antenna check of the make include must find none. No diode was needed, so
+the stage inserts none.
+
+Section 10.1's islands stood too far from the logic of this change and
+held too few and too weak buffers, so these levels also add spares in
+free sites, placed by the same stage without moving a cell: an island of
+the base's kind with one ``buf_4`` and one ``buf_8`` beside each lock
+detector and beside the register file, each cell within 50 um of its
+anchor flop (Manhattan distance between cell centres), and one ``buf_4``
+and one ``buf_8`` beside the tie cell of every east and corner island.
+The spare flops of the new islands take a clock leaf and a chain place as
+the new flops do. The islands and the spares by kind and region of these
+levels are listed in section 10.1.
+
+The sign-off configurations hold the clock tree (the new flops excepted),
+the pins, their order, the outline, met5 and via4. Their goals bound the
+cells added at the stage's count, and the release 1.1 cells removed,
+moved and resized at zero, since no net of the change called for a new
+size. The figures of both levels are given in the run record of release
+1.3.
 
 14 Integration
 ==============

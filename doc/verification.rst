@@ -293,7 +293,11 @@ fade_one         ``LOCK_MISSES`` = 1, read back as ``0x00010000``: a fade of
                  hold-off loaded at the delayed fall runs out before the peak,
                  which then seeds
 fade_max         ``LOCK_MISSES`` = 15: fades of 15 windows hold both flags, a
-                 fade of 16 makes them fall at the 16th window's end
+                 fade of 16 makes them fall at the 16th window's end. It
+                 ends with zero input at ``LOCK_MISSES`` = 1: windows equal
+                 to a threshold of 0 hold a set flag once and drop it at the
+                 second, one at a threshold of -1 sets it again, and one
+                 more at 0 holds it
 fade_write       Writes during a running count: a new value above the count
                  keeps the flag and the count; one equal to or below it makes
                  the flag fall at the next window below. A write of
@@ -301,7 +305,9 @@ fade_write       Writes during a running count: a new value above the count
                  across the end of a timing window below, and the judged value
                  must change once, from the new to the old, as the write moves
                  later; the run reports the last cycle judged with the new
-                 value
+                 value. A window judged with the new value must end after
+                 the write's acceptance, and one judged with the old value
+                 before ``s_axi_bvalid`` rises, with 3 cycles of margin
 fade_seed        ``LOCK_MISSES`` = 4 and a seed request during a fade of four
                  windows on the carrier detector and three on the timing
                  detector: the seed clears both counts and keeps both flags,
