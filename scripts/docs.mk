@@ -86,6 +86,15 @@ $(MISSES_DIR)/base/misses.png: $(MISSES_DIR)/base/6_final.def $(FLOW_DIR)/6_fina
 .PHONY: misses-picture
 misses-picture: $(MISSES_DIR)/base/misses.png
 
+# New cells and wiring of the all-layer change on the base, for
+# runs/lock_misses_all.png
+$(MISSES_ALL_DIR)/base/misses_all.png: $(MISSES_ALL_DIR)/base/6_final.def $(FLOW_DIR)/6_final.def scripts/draw_misses.py
+	python3 scripts/draw_misses.py --cells --def $(MISSES_ALL_DIR)/base/6_final.def --start $(FLOW_DIR)/6_final.def \
+	  $(foreach macro,$(MACROS),--lef $(VIEW_DIR)/$(macro).lef) --scale 0.8 --out $@
+
+.PHONY: misses-all-picture
+misses-all-picture: $(MISSES_ALL_DIR)/base/misses_all.png
+
 # ============================================================================
 # Spare cells
 # ============================================================================

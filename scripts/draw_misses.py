@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
-# draw_misses.py : PNG of a metal-only change against its start DEF
+# draw_misses.py : PNG of a lock miss change against its start DEF
 # ============================================================================
 # Draws the wiring of every net whose NETS entry differs from the start DEF,
 # by layer (met1 blue, met2 red, met3 green, met4 orange), the spares whose
 # pins the change uses (black) and the other spares (grey), over the macros,
-# in the box that holds the changed wiring.
+# in the box that holds the changed wiring. With --cells, the cells that the
+# change added are drawn instead: logic black, spares violet.
 
 import argparse
 import re
@@ -67,6 +68,24 @@ def read_components(path, units):
     return spares
 
 
+def read_placed(path, units):
+    """Returns each cell's place and master, fill left out, by instance name."""
+    cells = {}
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as handle:
+        inside = False
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = pattern.match(line)
+                if match and "__fill_" not in match.group(2):
+                    cells[match.group(1)] = (int(match.group(3)) / units, int(match.group(4)) / units)
+    return cells
+
+
 def segments(entry, units):
     """Yields (layer, x0, y0, x1, y1) for each wire of a NETS entry."""
     for part in re.split(r"\b(?:ROUTED|NEW)\b", entry)[1:]:
@@ -91,6 +110,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--scale", type=float, default=1.0, help="pixels per um")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--cells", action="store_true", help="draw the cells added to the start")
     args = parser.parse_args()
 
     units, new_nets = read_nets(args.def_path)
@@ -142,13 +162,26 @@ def main():
         count = max(1, int(length * args.scale * 2))
         for step in range(count + 1):
             put(x0 + (x1 - x0) * step / count, y0 + (y1 - y0) * step / count, COLOURS[layer])
-    for name, (x, y) in spares.items():
-        colour = (0, 0, 0) if name in used else (150, 150, 150)
-        box(x, y, x + 3.0, y + 3.0, colour)
+    if args.cells:
+        before = read_placed(args.start, units)
+        added = {name: place for name, place in read_placed(args.def_path, units).items() if name not in before}
+        if not added:
+            fail("no cell was added to the start DEF")
+        for name, (x, y) in spares.items():
+            if name not in added:
+                box(x, y, x + 3.0, y + 3.0, (150, 150, 150))
+        for name, (x, y) in added.items():
+            colour = (140, 40, 200) if name.startswith("spare_") else (0, 0, 0)
+            box(x, y, x + 3.0, y + 3.0, colour)
+        used = set(added)
+    else:
+        for name, (x, y) in spares.items():
+            colour = (0, 0, 0) if name in used else (150, 150, 150)
+            box(x, y, x + 3.0, y + 3.0, colour)
 
     write_png(args.out, width, height, pixels)
     print(f"draw_misses: {len(changed)} nets changed, {len(wires)} wire segments, "
-          f"{len(used)} spares used, {width} x {height} pixels, box ({left:.0f}, {bottom:.0f}) to "
+          f"{len(used)} {'cells added' if args.cells else 'spares used'}, {width} x {height} pixels, box ({left:.0f}, {bottom:.0f}) to "
           f"({right:.0f}, {top:.0f}) um, wrote {args.out}")
 
 
