@@ -47,6 +47,22 @@ acq_eco_misses,setup_slack_ns,0.276237
 acq_eco_misses,synth_cells,39354
 acq_eco_misses,timed_endpoints,47815
 acq_eco_misses,wire_length_um,3.06013e+06
+acq_eco_misses_all,bench_search_cycles,28824
+acq_eco_misses_all,bench_search_passes,7
+acq_eco_misses_all,cell_area_um2,621975
+acq_eco_misses_all,core_area_um2,4.11221e+06
+acq_eco_misses_all,die_area_um2,4.21308e+06
+acq_eco_misses_all,excepted_endpoints,11052
+acq_eco_misses_all,exceptions,12
+acq_eco_misses_all,hold_slack_ns,0.173599
+acq_eco_misses_all,max_delays_ns,23.333
+acq_eco_misses_all,period_ns,13.333
+acq_eco_misses_all,power_mw,173.982
+acq_eco_misses_all,search_overhead_cycles,152
+acq_eco_misses_all,setup_slack_ns,0.36853
+acq_eco_misses_all,synth_cells,39354
+acq_eco_misses_all,timed_endpoints,47889
+acq_eco_misses_all,wire_length_um,3.04837e+06
 acq_misses,bench_search_cycles,28824
 acq_misses,bench_search_passes,7
 acq_misses,cell_area_um2,619340
@@ -63,3 +79,19 @@ acq_misses,setup_slack_ns,0.308432
 acq_misses,synth_cells,39354
 acq_misses,timed_endpoints,47815
 acq_misses,wire_length_um,3.05818e+06
+acq_misses_all,bench_search_cycles,28824
+acq_misses_all,bench_search_passes,7
+acq_misses_all,cell_area_um2,621776
+acq_misses_all,core_area_um2,4.11221e+06
+acq_misses_all,die_area_um2,4.21308e+06
+acq_misses_all,excepted_endpoints,11052
+acq_misses_all,exceptions,12
+acq_misses_all,hold_slack_ns,0.173599
+acq_misses_all,max_delays_ns,23.333
+acq_misses_all,period_ns,13.333
+acq_misses_all,power_mw,173.98
+acq_misses_all,search_overhead_cycles,152
+acq_misses_all,setup_slack_ns,0.357574
+acq_misses_all,synth_cells,39354
+acq_misses_all,timed_endpoints,47889
+acq_misses_all,wire_length_um,3.04657e+06
