@@ -541,10 +541,31 @@ flops) and the four-state run of both netlists. Run on the databases of
 the record run of release 1.2, every check passed on both levels: 170
 pins and 423 pin shapes equal to the DEF's, 861 Liberty arcs within 15 ps
 of the flat timing, and the plain SDC within 1 ps of the flow's timing
-with the clock reconvergence credit off. A chip that takes release 1.2
-uses ``acq_misses`` where it placed the base revision (decoder to the
-south) and ``acq_eco_misses`` where it placed the ECO revision (decoder
-at the east end of the strip).
+with the clock reconvergence credit off. Both levels fail sign-off's
+electrical check, so they stand as listed misses with their figures
+(section 13.3 of the design specification), and no chip takes them.
+
+The all-layer levels of release 1.3, ``acq_misses_all`` on the base and
+``acq_eco_misses_all`` on the ECO revision (section 13.4 of the design
+specification), have the same outline, pins, pin orders, straps and clock
+tree as their start revisions, with 37 more flops on existing core_clk
+leaves. ``make misses-all-checks`` writes their views to
+``build/misses_all/base/handoff/`` and ``build/misses_all/eco/handoff/``
+and runs the same checks on them, with the chain report that the change
+writes (chains 0 and 1 hold 1,398 and 1,420 flops, 8,663 flops in all).
+A tapeout takes a signed-off level only, as listed in the following
+table.
+
+==========================  ===========================  ===========================
+Decoder placement           Base layers frozen           Base layers open
+==========================  ===========================  ===========================
+South (base revision)       ``acq`` (release 1.1)        ``acq_misses_all``
+East end (ECO revision)     ``acq_eco`` (release 1.1)    ``acq_eco_misses_all``
+==========================  ===========================  ===========================
+
+Where the base layers are frozen, the chip keeps release 1.1's function
+without ``HOLDOFF.LOCK_MISSES``, whose field then reads 0, because the
+metal-only levels are not signed off.
 
 9.1 Liberty views against the flat timing
 -----------------------------------------
