@@ -103,12 +103,40 @@ V base and V ECO are the layouts of ``acq_misses`` and ``acq_eco_misses``
 in release 1.2, and their sign-off column comes from the whole sign-off of
 the record run.
 
+1.2 All-layer runs of release 1.3
+---------------------------------
+
+The runs of the all-layer lock miss change start from run R's routed
+databases and add new cells in free sites (record "lock miss change in
+every layer"). They are listed in the following table. WNS and hold are
+the flow's report on the final database, nets those that the stage
+routed, and DRC the router's markers after its last round.
+
+======  ======  ========  =======  ======  ======  ========  ====  ===
+Run     Start   Commit    Stage    WNS     Hold    Sign-off  Nets  DRC
+                          reached  (ns)    (ns)    setup
+======  ======  ========  =======  ======  ======  ========  ====  ===
+W1      R base  --        route    --      --      --        --    --
+W2      R base  --        route    --      --      --        215   24
+W3      R base  --        GDS      +0.195  +0.174  +0.387    449   0
+W3 ECO  R ECO   --        GDS      +0.196  +0.174  +0.389    449   0
+W4      R base  --        route    --      --      --        268   1
+W5      R base  --        route    --      --      --        268   1
+W base  R base  d25a4c0   GDS      +0.170  +0.174  +0.358    295   0
+W ECO   R ECO   d25a4c0   GDS      +0.169  +0.174  +0.369    296   0
+======  ======  ========  =======  ======  ======  ========  ====  ===
+
+Runs W1 to W5 ran on versions of the stage that were not committed, and
+W1 stopped in the router on pins without an access point. Runs W base and
+W ECO are the layouts of ``acq_misses_all`` and ``acq_eco_misses_all`` in
+release 1.3.
+
 2 Run records
 =============
 
 The records are listed in the following table, oldest first.
 ``signoff.csv`` holds the figures of the last recorded whole sign-off,
-written by ``make signoff SIGNOFF_FLAGS=--record`` for all four levels, and
+written by ``make signoff SIGNOFF_FLAGS=--record`` for all six levels, and
 ``layout.png`` is the routed layout of run R. ``congestion.png``,
 ``congestion_run_k.png`` and ``congestion_run_e.png`` draw the gcell edges
 over the adjusted capacity after global routing of runs R, K and E, over
@@ -117,6 +145,10 @@ over) to red (eight or more). ``lock_misses.png``, written by ``make misses-pict
 east part of run V's base: the wiring of the 172 nets that the lock miss
 change rerouted (met1 blue, met2 red, met3 green, met4 orange), the 117
 spares it uses (black) and the free spares (grey), over the macros.
+``lock_misses_all.png``, written by ``make misses-all-picture``, draws the
+same part of run W's base: the wiring of the 294 nets that the all-layer
+change rerouted, the 216 cells it added (logic black, spares violet) and
+the other spares (grey).
 
 =====================================  ====================================================
 Record                                 Decision
@@ -141,5 +173,9 @@ Record                                 Decision
 2026-12-23_lock_misses.rst             lock miss change on spares in metal alone, both
                                        revisions (runs V1, V2, V); slew open
 2026-12-23_release_1_2.rst             whole sign-off of all four levels from clean
+                                       checkouts, record and release bars
+2026-12-23_lock_misses_all.rst         lock miss change in every layer with new cells,
+                                       both revisions (runs W1 to W5, W); signed off
+2026-12-23_release_1_3.rst             whole sign-off of all six levels from clean
                                        checkouts, record and release bars
 =====================================  ====================================================

@@ -1,5 +1,81 @@
 # Hanko-ACQ
 
+## Release 1.3
+
+Release 1.3 is commit `6483a91`, which holds the record of
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+`8eb9ac1` beside the locked files (`runs/signoff.csv`). `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of `6483a91` gave
+`SIGNOFF PASS` for `acq` (30 passed), `acq_eco` (31 passed),
+`acq_misses_all` and `acq_eco_misses_all` (31 passed each, electrical and
+record included), and `SIGNOFF FAIL` for release 1.2's `acq_misses` and
+`acq_eco_misses` on the electrical check alone, since the release bars
+allow no open item; every own check of all six levels passed, and the
+target exits with an error for those two levels
+(`runs/2026-12-23_release_1_3.rst`). The figures below come from those
+two runs, and later commits change only documents and records. The
+previous release is release 1.2, commit `4959fb0`.
+
+Changes since release 1.2:
+
+- The lock miss change is also made in every layer, with new cells, on
+  both routed databases of release 1.1: `acq_misses_all` on the base and
+  `acq_eco_misses_all` on the ECO revision (`doc/specification.rst`,
+  section 13.4; `runs/2026-12-23_lock_misses_all.rst`). Both are
+  **signed off**, electrical included, with no pending row. Each adds 216
+  cells in free sites (111 of the change beside the lock detectors and the
+  register file, 2 ties, 98 spares, 5 repair buffers) and reroutes 294 and
+  295 nets. No release 1.1 cell is moved, resized or removed, 422 fill
+  cells give way, met5 and via4 are unchanged, and core_clk insertion and
+  skew are within 6 ps of release 1.1 at every corner. The 37 new flops
+  join existing core_clk leaves and the scan chains (8,663 flops).
+- These levels add spares: an island beside each lock detector and beside
+  the register file (within 50 um), and a buf_4 and a buf_8 in every east
+  and corner island (`doc/specification.rst`, section 10.1).
+- A second reading of release 1.2's fade runs and lock miss checks found
+  six weaknesses; the bench's fade_write and fade_max and three make-file
+  checks were mended (`doc/design_review.rst`, sections 5 and 6).
+- The own GDS comparison has a mode for a change in every layer, which
+  fails on any base-layer change outside the added, removed and resized
+  cells and on any change of met5 or via4.
+- `make signoff` judges all six levels, three side by side, and fails at
+  its end if any level fails.
+
+A tapeout takes a signed-off level only:
+
+| Decoder placement | Base layers frozen | Base layers open |
+|---|---|---|
+| South (base revision) | `acq` (release 1.1) | `acq_misses_all` |
+| East end of the strip (ECO revision) | `acq_eco` (release 1.1) | `acq_eco_misses_all` |
+
+With frozen base layers the chip keeps release 1.1's function, without
+`HOLDOFF.LOCK_MISSES`. The metal-only levels `acq_misses` and
+`acq_eco_misses` of release 1.2 stay listed misses: they fail sign-off's
+electrical check (slow corner 164 pins on 39 nets over 0.75 ns, worst
+1.605 and 1.668 ns), and no chip takes them.
+
+Still open or weak in release 1.3:
+
+- The metal-only levels, as above.
+- The all-layer stage takes the gate list of the metal-only change, which
+  was derived from the patched RTL's synthesis, rather than copying the
+  synthesis's cones one for one, so release 1.1's compare and read logic
+  stays; sign-off's equivalence check compares the result with that
+  synthesis.
+- Besides the nets whose pins changed, 58 and 59 held nets give way to
+  the new cells and are rerouted in full (the clock nets among the
+  rerouted ones are only the ten leaves that took new flops).
+- The final databases of the new levels carry no dont_touch, the strong
+  spare buffers stand up to about 60 um from their island's tie, chain 1
+  grows to 1,420 flops, and the stage does not check chain insertions
+  against hold buffers (design review, section 5; sign-off passes).
+- The review of the all-layer change read a stage that had already run
+  once, not a plan alone.
+- fade_write still does not check the exact cycle of section 5.4, and a
+  used spare flop's reset is not traced to the core reset (design review,
+  section 6).
+- Release 1.1's open items below.
+
 ## Release 1.2
 
 Release 1.2 is commit `4959fb0`, which holds the record of
@@ -46,11 +122,9 @@ Changes since release 1.1:
   compares them with the committed ones, so a clean checkout stays clean
   after it.
 
-A chip team takes `acq_misses` (`build/misses/base/`) where it placed the
-base revision, with the decoder to the south, and `acq_eco_misses`
-(`build/misses/eco/`) where it placed the ECO revision, with the decoder
-at the east end of the strip. Their hand-off views are in the `handoff/`
-folder of each (`make misses-checks`).
+Release 1.2 named `acq_misses` and `acq_eco_misses` as the levels a chip
+team takes for each decoder placement, although neither is signed off. A
+tapeout takes a signed-off level only (release 1.3 above).
 
 Still open in release 1.2: both new levels are **not signed off**.
 Sign-off's electrical check fails on slew at the slow corner (164 pins on
@@ -145,6 +219,13 @@ the lock miss change on each (run V), and gave `SIGNOFF OPEN` for
 each, open on the electrical check alone (`signoff/pending`). The
 project's own checks passed on all four levels.
 
+The record run of release 1.3, `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit `8eb9ac1`, rebuilt all six levels with the
+figures of releases 1.1 and 1.2 unchanged and gave `SIGNOFF PASS` for
+`signoff/acq_misses_all.toml` and `signoff/acq_eco_misses_all.toml` (30
+passed each, the record not yet written), and the project's own checks
+passed on all six levels.
+
 The ECO revision moves the soft symbols and lock flags to the east edge
 (`eco/pin_order.txt`) and tightens the sample and symbol budgets to 12.5
 and 7.3 ns. `eco/eco.tcl` makes it on the routed base database: 21
@@ -152,35 +233,37 @@ instances moved (the 15 port buffers among them), 12 resized and 31
 buffers added on the rerouted nets, none removed, with the clock tree and
 the logic unchanged.
 
-The figures of release 1.0 (run K), release 1.1 (run R) and release 1.2
-(run V, from the record run of commit `82c54cf`) are listed in the
-following table. The result column judges release 1.2 where it differs.
+The figures of release 1.0 (run K), release 1.1 (run R), release 1.2
+(run V, from the record run of commit `82c54cf`) and release 1.3 (run W,
+from the record run of commit `8eb9ac1`) are listed in the following
+table. The result column judges release 1.3's all-layer levels where they
+differ, and the electrical row names release 1.2's metal-only levels too.
 
-| Target | Specification | Release 1.0 (run K) | Release 1.1 (run R) | Release 1.2 (run V) | Source | Result |
-|---|---|---|---|---|---|---|
-| Core clock | 75 MHz at ss_100C_1v60, 5% OCV, 0.4 ns | setup slack +0.420 ns | +0.508 ns (base), +0.510 ns (ECO) | +0.308 ns (`acq_misses`), +0.276 ns (`acq_eco_misses`) | sign-off slack | met |
-| Hold | fast corner, 50 ps | hold slack +0.140 ns | +0.174 ns (base and ECO) | +0.174 ns (both) | sign-off slack | met |
-| core_clk insertion | at most 3.5 ns at every corner | 3.277, 1.844, 1.240 ns | 3.209, 1.817, 1.234 ns | 3.213, 1.819, 1.235 ns (base); 3.211, 1.818, 1.235 ns (ECO) | `make clock-report` | met |
-| core_clk skew | at most 0.6 ns at every corner | 0.346, 0.276, 0.209 ns | 0.306, 0.233, 0.182 ns | 0.310, 0.236, 0.183 ns (base); 0.308, 0.235, 0.183 ns (ECO) | `make clock-report` | met |
-| ECO clock tree | insertion and skew within 20 ps of the base | +0 ps | +0 ps at every corner | within 4 ps of release 1.1 at every corner, both levels | `make eco-clock` | met |
-| ECO changes | at most 3% of instances | 0.07% | 21 moved, 12 resized, 31 added (0.13%) | no cell added, removed, moved or resized; 172 nets rerouted in each | sign-off frozen | met |
-| Port budgets, drivers, loads | 10.0 / 5.3 / 13.3 ns, buf_2, 30 fF | port skew 0.252 ns | port skew 0.186 ns | port skew 0.190 ns | sign-off sdc, clocks | met |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no pin over | no pin over | 164 pins on 39 nets over 0.75 ns (slow), 21 (typical), 1 pin over capacitance | sign-off electrical | met (1.0, 1.1), open (1.2) |
-| Signal layers | met1 to met4 | no met5 signal wire | no met5 signal wire | no met5 signal wire; met5 and via4 unchanged | sign-off routing | met |
-| Global-route overflow | none at justified adjustments | 4,008 tracks | 4,014 tracks | not routed again; run R's stands | flow log | open |
-| Static IR drop | 3% per rail, 10 mW a macro | 0.066%, straps fed over their length | 0.741% (sign-off), 1.27% (layout tool), fed at the strap ends (estimates) | 0.741% (sign-off), 1.27% (layout tool), estimates | sign-off ir, `make ir-feed` | met |
-| Power | workload at tt_025C_1v80 | 172.6 mW | 173.8 mW, 120.6 mW of it in the macros (estimate) | 173.8 mW (estimate) | sign-off power | reported |
-| Spare cells | 1 to 2% of instances, every region | none | 580 in 29 islands, 1.2% | 117 used (71 corner, 46 east), 463 free | `make spare-list` | met |
-| Utilization | 46% of the free rows, fixed at freeze | 45.7% | 45.7%, 46.3% with the spares | as release 1.1 | floorplan check | met |
-| Outline | about 3:1, die area 4,200,000 to 4,214,000 um2 | 4,213,076 um2 | 4,213,076 um2 | 4,213,076 um2 | sign-off goals | met |
-| Search passes, 32 bins | at most 8 | 7 | 7 | 7 | bench workload | met |
-| Search overhead | at most 256 cycles | 152 | 152 | 152 | bench workload | met |
-| Cells | about 38,000 | 38,914 synthesized | 38,914 synthesized, cell area 619,340 um2 | 39,354 synthesized (patched copy), cell area as release 1.1 | sign-off size | met |
-| DRC, LVS, antennas | clean | clean | clean | clean | sign-off drc, lvs, antenna | met |
-| Coverage | 90% of lines and branches | 99.33%, 99.18% | 99.33%, 99.18% | 99.335%, 99.188% | sign-off coverage | met |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants | met |
-| Sample FIFO link-up | exact first-sample edge after each reset | core_reset, ddc_reset | core_reset, ddc_reset, also at gate level | core_reset, ddc_reset, also at gate level | bench, sign-off gatesim | met |
-| Scan flush | every chain | 8 chains, 8,481 flops | 8 chains, 8,626 flops | 8 chains, 8,626 flops, both levels | `scripts/scan_shift.sh` | met |
+| Target | Specification | Release 1.0 (run K) | Release 1.1 (run R) | Release 1.2 (run V) | Release 1.3 (run W) | Source | Result |
+|---|---|---|---|---|---|---|---|
+| Core clock | 75 MHz at ss_100C_1v60, 5% OCV, 0.4 ns | setup slack +0.420 ns | +0.508 ns (base), +0.510 ns (ECO) | +0.308 ns (`acq_misses`), +0.276 ns (`acq_eco_misses`) | +0.358 ns (`acq_misses_all`), +0.369 ns (`acq_eco_misses_all`) | sign-off slack | met |
+| Hold | fast corner, 50 ps | hold slack +0.140 ns | +0.174 ns (base and ECO) | +0.174 ns (both) | +0.174 ns (both) | sign-off slack | met |
+| core_clk insertion | at most 3.5 ns at every corner | 3.277, 1.844, 1.240 ns | 3.209, 1.817, 1.234 ns | 3.213, 1.819, 1.235 ns (base); 3.211, 1.818, 1.235 ns (ECO) | 3.212, 1.819, 1.235 ns (base); 3.215, 1.820, 1.236 ns (ECO) | `make clock-report` | met |
+| core_clk skew | at most 0.6 ns at every corner | 0.346, 0.276, 0.209 ns | 0.306, 0.233, 0.182 ns | 0.310, 0.236, 0.183 ns (base); 0.308, 0.235, 0.183 ns (ECO) | 0.309, 0.236, 0.183 ns (base); 0.312, 0.237, 0.184 ns (ECO) | `make clock-report` | met |
+| ECO clock tree | insertion and skew within 20 ps of the base | +0 ps | +0 ps at every corner | within 4 ps of release 1.1 at every corner, both levels | within 6 ps of release 1.1 at every corner, both levels | `make eco-clock` | met |
+| ECO changes | at most 3% of instances | 0.07% | 21 moved, 12 resized, 31 added (0.13%) | no cell added, removed, moved or resized; 172 nets rerouted in each | 216 cells added, none removed, moved or resized; 294 and 295 nets rerouted | sign-off frozen | met |
+| Port budgets, drivers, loads | 10.0 / 5.3 / 13.3 ns, buf_2, 30 fF | port skew 0.252 ns | port skew 0.186 ns | port skew 0.190 ns | port skew 0.188 ns | sign-off sdc, clocks | met |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | no pin over | no pin over | 164 pins on 39 nets over 0.75 ns (slow), 21 (typical), 1 pin over capacitance | no pin over | sign-off electrical | met (1.0, 1.1, 1.3), open (1.2) |
+| Signal layers | met1 to met4 | no met5 signal wire | no met5 signal wire | no met5 signal wire; met5 and via4 unchanged | no met5 signal wire; met5 and via4 unchanged | sign-off routing | met |
+| Global-route overflow | none at justified adjustments | 4,008 tracks | 4,014 tracks | not routed again; run R's stands | not routed again; run R's stands | flow log | open |
+| Static IR drop | 3% per rail, 10 mW a macro | 0.066%, straps fed over their length | 0.741% (sign-off), 1.27% (layout tool), fed at the strap ends (estimates) | 0.741% (sign-off), 1.27% (layout tool), estimates | 0.741% (sign-off), estimates | sign-off ir, `make ir-feed` | met |
+| Power | workload at tt_025C_1v80 | 172.6 mW | 173.8 mW, 120.6 mW of it in the macros (estimate) | 173.8 mW (estimate) | 174.0 mW (estimate) | sign-off power | reported |
+| Spare cells | 1 to 2% of instances, every region | none | 580 in 29 islands, 1.2% | 117 used (71 corner, 46 east), 463 free | 678 in 32 islands, none used | `make spare-list` | met |
+| Utilization | 46% of the free rows, fixed at freeze | 45.7% | 45.7%, 46.3% with the spares | as release 1.1 | as release 1.1, with 216 cells more | floorplan check | met |
+| Outline | about 3:1, die area 4,200,000 to 4,214,000 um2 | 4,213,076 um2 | 4,213,076 um2 | 4,213,076 um2 | 4,213,076 um2 | sign-off goals | met |
+| Search passes, 32 bins | at most 8 | 7 | 7 | 7 | 7 | bench workload | met |
+| Search overhead | at most 256 cycles | 152 | 152 | 152 | 152 | bench workload | met |
+| Cells | about 38,000 | 38,914 synthesized | 38,914 synthesized, cell area 619,340 um2 | 39,354 synthesized (patched copy), cell area as release 1.1 | 39,354 synthesized (patched copy), cell area 621,776 um2 | sign-off size | met |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | sign-off drc, lvs, antenna | met |
+| Coverage | 90% of lines and branches | 99.33%, 99.18% | 99.33%, 99.18% | 99.335%, 99.188% | 99.335%, 99.188% | sign-off coverage | met |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants | met |
+| Sample FIFO link-up | exact first-sample edge after each reset | core_reset, ddc_reset | core_reset, ddc_reset, also at gate level | core_reset, ddc_reset, also at gate level | core_reset, ddc_reset, also at gate level | bench, sign-off gatesim | met |
+| Scan flush | every chain | 8 chains, 8,481 flops | 8 chains, 8,626 flops | 8 chains, 8,626 flops, both levels | 8 chains, 8,663 flops, both levels | `scripts/scan_shift.sh` | met |
 
 Open items, stated plainly:
 
@@ -231,10 +314,12 @@ sky130_sram_macros, found through `PDK_ROOT` and `FLOW_HOME`.
 | `make bench` | every testbench run in Verilator and in the project simulator |
 | `make synth` | the synthesized netlist in `build/synth/` |
 | `make place` | the layout through detailed placement in `build/flow/` |
-| `make signoff` | both revisions and both lock miss levels from a clean checkout to GDS, the four whole sign-offs, the own checks and the hand-off views of all four (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both revisions and the four lock miss levels from a clean checkout to GDS, the six whole sign-offs (three side by side), the own checks and the hand-off views of all six (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make misses-src` | the patched copy of the sources for the lock miss change in `build/misses/src/` |
 | `make misses misses-gds` | the lock miss change on both routed databases of release 1.1, in `build/misses/base/` and `build/misses/eco/` |
-| `make misses-checks` | the own checks and hand-off views of both lock miss levels |
+| `make misses-checks` | the own checks and hand-off views of both metal-only lock miss levels |
+| `make misses-all misses-all-gds` | the all-layer lock miss change on both routed databases of release 1.1, in `build/misses_all/base/` and `build/misses_all/eco/` |
+| `make misses-all-checks` | the own checks and hand-off views of both all-layer lock miss levels |
 | `make clock-report` | core_clk insertion and skew at the three corners in `build/flow/reports/` |
 | `make prove-mutant-104` | the equivalence proof of the surviving mutant, outside CI |
 | `make eco` | the ECO revision's database in `build/eco/` from the routed base |
