@@ -53,7 +53,12 @@ if {$lanes eq "-"} {
   read_rtl -top acq -parameter LANES=$lanes {*}$sources
 }
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# SYNTH_SDC names the constraints of another grade (default: 75 MHz).
+set synth_sdc constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+  set synth_sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $synth_sdc
 
 # The clock gates are instantiated by hand, one for each lane and column.
 set gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *]
