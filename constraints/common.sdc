@@ -49,8 +49,11 @@ set_false_path -hold -from $reset_ports
 # ----------------------------------------------------------------------------
 # Every crossing is bounded by one core_clk period, the shorter of the two.
 # The bits of one Gray pointer then reach their synchronizers within one
-# period of either clock, so the receiver never sees two codes mixed.
-set cdc_bound 13.333
+# period of either clock, so the receiver never sees two codes mixed. The
+# 90 MHz grade's constraints set the bound to its own period first.
+if {![info exists cdc_bound]} {
+  set cdc_bound 13.333
+}
 
 # The patterns name the flops by their own names, which are unique in the
 # design, so they hold whether or not the units stay apart as modules.

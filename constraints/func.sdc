@@ -5,7 +5,12 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name core_clk -period 13.333 [get_ports core_clk]
+# The 90 MHz grade's constraints set their own period and budgets before
+# sourcing this file.
+if {![info exists core_period_ns]} {
+  set core_period_ns 13.333
+}
+create_clock -name core_clk -period $core_period_ns [get_ports core_clk]
 
 # axi_aclk is core_clk divided by 2 outside the block, rising with a rising
 # core_clk edge.
@@ -44,6 +49,16 @@ if {![info exists sample_input_ns]} {
 if {![info exists symbol_output_ns]} {
   set symbol_output_ns 5.3
 }
+# AXI4-Lite ports and the scan ports of the core and AXI chains
+if {![info exists axi_port_ns]} {
+  set axi_port_ns 13.3
+}
+if {![info exists core_scan_port_ns]} {
+  set core_scan_port_ns 5.3
+}
+if {![info exists axi_scan_port_ns]} {
+  set axi_scan_port_ns 10.7
+}
 
 # Sample input
 set ddc_outside [at_mean_arrival ddc_clk]
@@ -61,9 +76,9 @@ set_output_delay {*}$core_outside -min 0.0 $symbol_outputs
 set axi_outside [at_mean_arrival axi_aclk]
 set axi_inputs  [get_ports -filter "direction == input" s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_input_delay  {*}$axi_outside -max 13.3 $axi_inputs
+set_input_delay  {*}$axi_outside -max $axi_port_ns $axi_inputs
 set_input_delay  {*}$axi_outside -min 0.0  $axi_inputs
-set_output_delay {*}$axi_outside -max 13.3 $axi_outputs
+set_output_delay {*}$axi_outside -max $axi_port_ns $axi_outputs
 set_output_delay {*}$axi_outside -min 0.0  $axi_outputs
 
 # Scan ports
@@ -72,14 +87,14 @@ set_output_delay {*}$axi_outside -min 0.0  $axi_outputs
 # period outside, the same share as the functional ports.
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay  {*}$core_outside -max 5.3 $core_scan_in
+set_input_delay  {*}$core_outside -max $core_scan_port_ns $core_scan_in
 set_input_delay  {*}$core_outside -min 0.0 $core_scan_in
-set_output_delay {*}$core_outside -max 5.3 $core_scan_out
+set_output_delay {*}$core_outside -max $core_scan_port_ns $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 
-set_input_delay  {*}$axi_outside -max 10.7 [get_ports {scan_in[6]}]
+set_input_delay  {*}$axi_outside -max $axi_scan_port_ns [get_ports {scan_in[6]}]
 set_input_delay  {*}$axi_outside -min 0.0  [get_ports {scan_in[6]}]
-set_output_delay {*}$axi_outside -max 10.7 [get_ports {scan_out[6]}]
+set_output_delay {*}$axi_outside -max $axi_scan_port_ns [get_ports {scan_out[6]}]
 set_output_delay {*}$axi_outside -min 0.0  [get_ports {scan_out[6]}]
 
 set_input_delay  {*}$ddc_outside -max 10.0 [get_ports {scan_in[7]}]

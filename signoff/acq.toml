@@ -2,7 +2,7 @@
 # acq.toml : sign-off configuration of the base revision
 # ============================================================================
 
-include = ["signoff/acq.limits.toml", "signoff/acq_common.toml"]
+include = ["signoff/acq.limits.toml", "signoff/acq_common.toml", "signoff/acq_scan_ports.toml"]
 design  = "design.json"
 
 [files]

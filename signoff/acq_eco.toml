@@ -2,7 +2,7 @@
 # acq_eco.toml : sign-off configuration of the ECO revision
 # ============================================================================
 
-include = ["signoff/acq_eco.limits.toml", "signoff/acq.limits.toml", "signoff/acq_common.toml"]
+include = ["signoff/acq_eco.limits.toml", "signoff/acq.limits.toml", "signoff/acq_common.toml", "signoff/acq_scan_ports.toml"]
 design  = "design.json"
 
 [files]

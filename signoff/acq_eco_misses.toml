@@ -2,7 +2,7 @@
 # acq_eco_misses.toml : sign-off configuration of the lock miss change, ECO
 # ============================================================================
 
-include = ["signoff/acq_eco.limits.toml", "signoff/acq.limits.toml", "signoff/acq_common.toml",
+include = ["signoff/acq_eco.limits.toml", "signoff/acq.limits.toml", "signoff/acq_common.toml", "signoff/acq_scan_ports.toml",
            "signoff/misses_goals.toml"]
 design  = "build/misses/src/design.json"
 

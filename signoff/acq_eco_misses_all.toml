@@ -2,7 +2,7 @@
 # acq_eco_misses_all.toml : sign-off of the all-layer lock miss change, ECO
 # ============================================================================
 
-include = ["signoff/acq_eco.limits.toml", "signoff/acq.limits.toml", "signoff/acq_common.toml",
+include = ["signoff/acq_eco.limits.toml", "signoff/acq.limits.toml", "signoff/acq_common.toml", "signoff/acq_scan_ports.toml",
            "signoff/misses_all_goals.toml"]
 design  = "build/misses/src/design.json"
 

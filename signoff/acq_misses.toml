@@ -2,7 +2,7 @@
 # acq_misses.toml : sign-off configuration of the lock miss change, base
 # ============================================================================
 
-include = ["signoff/acq.limits.toml", "signoff/acq_common.toml", "signoff/misses_goals.toml"]
+include = ["signoff/acq.limits.toml", "signoff/acq_common.toml", "signoff/acq_scan_ports.toml", "signoff/misses_goals.toml"]
 design  = "build/misses/src/design.json"
 
 [files]
