@@ -91,6 +91,9 @@ FINAL_GDS    := build/flow/6_final.gds
 include flow/flow.mk
 include eco/eco.mk eco/misses.mk eco/misses_checks.mk eco/misses_all.mk eco/misses_all_checks.mk
 
+# The 90 MHz grade and its ECO revision, in a make of their own
+include fast.mk
+
 # Scan flush and unknown-output simulations of the netlists.
 include scripts/checks.mk
 include formal/formal.mk
@@ -171,11 +174,14 @@ signoff-level-%:
 	echo $$status > $(SIGNOFF_STATUS)/$*.status; \
 	echo "signoff $*: $$(tail -n 1 $(SIGNOFF_STATUS)/$*.log)"
 
+SIGNOFF_DESIGN_OUT ?= build/signoff-design
+SIGNOFF_EARLY_OUT  ?= build/signoff-early
+
 signoff-design: $(VIEW_STAMP)
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) --only $(CI_CHECKS) --out build/signoff-design
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) --only $(CI_CHECKS) --out $(SIGNOFF_DESIGN_OUT)
 
 signoff-early: $(VIEW_STAMP)
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) --early $(SCAN_DEF) --out build/signoff-early
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) --early $(SCAN_DEF) --out $(SIGNOFF_EARLY_OUT)
 
 # ============================================================================
 # Continuous integration
@@ -190,3 +196,5 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan-bad check-floorplan clock-compare-bad pin-table-bad sram-slew-bad
 	$(MAKE) spare-list-bad spare-use-bad spare-use-case abstract-check-bad handoff-timing-bad
+	$(MAKE) fast-scan
+	$(MAKE) fast-check-floorplan fast-signoff-early

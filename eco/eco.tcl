@@ -5,7 +5,12 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/antenna.tcl
-source eco/settings.tcl
+# The 90 MHz grade names its own settings file, which sources this one.
+if {[info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne ""} {
+  source $::env(ECO_SETTINGS)
+} else {
+  source eco/settings.tcl
+}
 
 file mkdir $eco_dir $eco_report_dir
 read_db $eco_base_odb

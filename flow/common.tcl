@@ -2,7 +2,12 @@
 # common.tcl : steps shared by the layout stages
 # ============================================================================
 
-source flow/settings.tcl
+# The 90 MHz grade names its own settings file, which sources this one.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 if {[info exists ::env(FLOW_SDC)]} {
   set timing_sdc $::env(FLOW_SDC)
 }
@@ -140,6 +145,61 @@ proc save_stage {name} {
   write_def     $build_dir/$name.def
   write_verilog $build_dir/$name.v
   puts "saved $build_dir/$name.odb, .def and .v"
+}
+
+# dont_touch on the clock network and the spare cells, so that a later
+# change by repair or ECO leaves them as routed. The clock network is
+# traced from the clock ports through buffers, inverters and clock gates
+# to the register and macro clock pins.
+proc hold_clock_and_spares {ports spare_prefix} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "hold: no net on clock port $port"
+    }
+    lappend nets [$bterm getNet]
+  }
+  set clock_nets 0
+  set clock_cells 0
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    $net setDoNotTouch 1
+    incr clock_nets
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set gate [expr {[$master findMTerm GCLK] ne "NULL"}]
+      set flop [expr {!$gate && [$master findMTerm CLK] ne "NULL"}]
+      if {$flop} continue
+      set outputs {}
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend outputs [$out getNet]
+        }
+      }
+      if {[llength $outputs] != 1} continue
+      $inst setDoNotTouch 1
+      incr clock_cells
+      lappend nets [lindex $outputs 0]
+    }
+  }
+  set spare_cells 0
+  foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr spare_cells
+    }
+  }
+  puts "hold: dont_touch on $clock_nets clock nets, $clock_cells clock cells and $spare_cells spare cells"
+  return [list $clock_nets $clock_cells $spare_cells]
 }
 
 proc load_stage {name} {

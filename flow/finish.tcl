@@ -16,6 +16,12 @@ global_connect
 check_placement -verbose
 check_supplies
 
+# The 90 MHz grade keeps dont_touch on its clock network and spares in the
+# final database.
+if {[info exists finish_hold_clock_and_spares] && $finish_hold_clock_and_spares} {
+  hold_clock_and_spares $finish_hold_clock_ports spare_
+}
+
 # The database is written before extraction, which drops the router's
 # patches.
 flow_hook finish_done

@@ -10,12 +10,13 @@ FLOW_LOGS     := $(FLOW_DIR)/logs
 FLOW_NETLIST  ?= build/synth/acq.v
 FLOW_SDC      ?= constraints/func.sdc
 FLOW_HOOKS    ?= $(PNR_HOOKS)
+FLOW_SETTINGS ?= flow/settings.tcl
 OPENROAD      ?= openroad
 PYTHON        ?= python3
 
-export FLOW_NETLIST FLOW_SDC FLOW_HOOKS OPENROAD
+export FLOW_NETLIST FLOW_SDC FLOW_HOOKS FLOW_SETTINGS OPENROAD
 
-FLOW_COMMON   := flow/common.tcl flow/settings.tcl $(FLOW_HOOKS)
+FLOW_COMMON   := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_HOOKS)
 FLOW_SDC_ALL  := $(wildcard constraints/*.sdc)
 
 # Runs one stage, keeps its log and shows the end of it on a failure.
@@ -68,7 +69,7 @@ picture:      $(FLOW_DIR)/layout.png
 # ============================================================================
 # Floorplan and scan check
 # ============================================================================
-CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl
+CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS)
 FLOORPLAN_BAD   := tests/cases/floorplan
 
 .PHONY: check-floorplan check-floorplan-bad
@@ -88,6 +89,13 @@ check-floorplan-bad: scripts/check_floorplan.py
 	  grep -qF "$$fault" $(FLOW_LOGS)/check_floorplan_bad.log \
 	    || { echo "check_floorplan missed: $$fault"; exit 1; }; done
 	@echo "check_floorplan: bad case failed as expected"
+	@if $(PYTHON) scripts/check_floorplan.py --settings $(FLOORPLAN_BAD)/bound_settings.tcl \
+	    --def $(FLOORPLAN_BAD)/bad.def --netlist-def $(FLOORPLAN_BAD)/bad.def \
+	    --chains $(FLOORPLAN_BAD)/bad_chains.rpt > $(FLOW_LOGS)/check_floorplan_bound_bad.log 2>&1; then \
+	  echo "check_floorplan passed a utilization over its bound"; exit 1; fi
+	@grep -qF "utilization: 0.0016, above the bound 0.001" $(FLOW_LOGS)/check_floorplan_bound_bad.log \
+	  || { echo "check_floorplan missed the utilization bound"; exit 1; }
+	@echo "check_floorplan: utilization over the grade's bound failed as expected"
 
 # ============================================================================
 # CI: synthesis through scan stitching

@@ -45,6 +45,30 @@ foreach {region columns rows} $spare_grid {
   }
 }
 
+# Islands beside anchor cells (the 90 MHz grade: each lock detector and the
+# register file), each centred at an offset in um from its anchor's place
+# after global placement. None in the 75 MHz grade's settings.
+foreach name {spare_anchor_islands spare_anchor_extra spare_strong_regions spare_strong_cells} {
+  if {![info exists $name]} {
+    set $name {}
+  }
+}
+if {![info exists spare_anchor_limit_um]} {
+  set spare_anchor_limit_um 50.0
+}
+set anchors [dict create]
+foreach {region anchor_name offset} $spare_anchor_islands {
+  set anchor [$block findInst $anchor_name]
+  if {$anchor eq "NULL"} {
+    error "spares: no anchor cell $anchor_name"
+  }
+  set box [$anchor getBBox]
+  set x [expr {[um [expr {([$box xMin] + [$box xMax]) / 2}]] + [lindex $offset 0]}]
+  set y [expr {[um [expr {([$box yMin] + [$box yMax]) / 2}]] + [lindex $offset 1]}]
+  lappend islands [list $region 0 $x $y]
+  dict set anchors $region $anchor
+}
+
 # ============================================================================
 # Cells and ties
 # ============================================================================
@@ -80,7 +104,16 @@ foreach island $islands {
   [$tie findITerm LO] connect $low
   set cells [list $tie]
 
-  foreach {master_name count} $spare_island {
+  # Anchor islands take the extra cells, and islands of the strong regions
+  # a stronger buffer kit, beside the base kit
+  set kit $spare_island
+  if {[dict exists $anchors $region]} {
+    set kit [concat $kit $spare_anchor_extra]
+  }
+  if {$region in $spare_strong_regions} {
+    set kit [concat $kit $spare_strong_cells]
+  }
+  foreach {master_name count} $kit {
     set kind [string map {sky130_fd_sc_hd__ ""} $master_name]
     for {set index 0} {$index < $count} {incr index} {
       set inst [spare_inst ${prefix}_${kind}_$index $master_name]
@@ -134,6 +167,33 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
 legalize
 check_placement -verbose
 
+# Every cell of an anchor island must lie within the limit of its anchor,
+# in Manhattan distance between the cells' centres
+proc centre_um {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set anchor_lines {}
+set far {}
+dict for {region anchor} $anchors {
+  lassign [centre_um $anchor] ax ay
+  set farthest 0.0
+  foreach entry $created {
+    lassign $entry inst entry_region
+    if {$entry_region ne $region} continue
+    lassign [centre_um $inst] cx cy
+    set distance [expr {abs($cx - $ax) + abs($cy - $ay)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+    }
+  }
+  lappend anchor_lines [format "anchor island spare_%s_0: %s, farthest cell %.1f um" \
+    $region [$anchor getName] $farthest]
+  if {$farthest > $spare_anchor_limit_um} {
+    lappend far spare_${region}_0
+  }
+}
+
 # ============================================================================
 # Report
 # ============================================================================
@@ -169,7 +229,13 @@ puts $report [format "cell area without spares %.0f um2, with spares %.0f um2, r
   $base_area $cell_area $row_area]
 puts $report [format "row utilization without spares %.4f, with spares %.4f" \
   [expr {$base_area / $row_area}] [expr {$cell_area / $row_area}]]
+foreach line $anchor_lines {
+  puts $report $line
+}
 close $report
+if {[llength $far]} {
+  error "spares: islands beyond $spare_anchor_limit_um um of their anchor: [join $far {, }]"
+}
 puts [format "spares: %d cells in %d islands, %.0f um2, see %s" [llength $created] [llength $islands] \
   $spare_area $spare_report]
 

@@ -5,7 +5,12 @@
 # ANTENNA_REPORT the report to write. The layout tool's own check passes
 # nets that this one, which sign-off uses, fails.
 
-source flow/settings.tcl
+# The 90 MHz grade names its own settings file, which sources this one.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 
 foreach name {ANTENNA_DEF ANTENNA_REPORT} {
   if {![info exists ::env($name)]} {

@@ -27,16 +27,24 @@ def clean(name):
 # ============================================================================
 # Settings
 # ============================================================================
-def read_settings(path):
-    values = {}
+def read_settings(path, values=None):
+    if values is None:
+        values = {}
     text = open(path).read()
+    # A grade's settings file sources the base settings first
+    for match in re.finditer(r"^source\s+(\S+)\s*$", text, re.M):
+        read_settings(match.group(1), values)
     for match in re.finditer(r"^set\s+(\w+)\s+(\{.*?\}|\S+)", text, re.M | re.S):
         name, value = match.group(1), match.group(2)
         if value.startswith("{"):
-            value = value[1:-1]
-        values[name] = value
+            values[name] = ("literal", value[1:-1])
+        else:
+            values[name] = ("word", value)
 
     def expand(value):
+        kind, value = value if isinstance(value, tuple) else ("word", value)
+        if kind == "literal":
+            return value
         value = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ[m.group(1)], value)
         return re.sub(r"\$(\w+)", lambda m: expand(values[m.group(1)]), value)
 
@@ -285,11 +293,19 @@ def check(settings, design, netlist, masters, chains_path, pin_order_path):
     for row in rows:
         free += (row[2] - row[0]) * (row[3] - row[1]) - sum(overlap(row, soft) for soft in design["soft"])
     utilization = cell_area / free if free > 0 else 0.0
-    target = get("floor_utilization")
-    tolerance = get("check_utilization_points") / 100.0
-    print(f"utilization {utilization:.4f} of {free:.0f} um2 (target {target:.2f})")
-    if abs(utilization - target) > tolerance:
-        fault(f"utilization: {utilization:.4f}, target {target:.2f} within {tolerance:.3f}")
+    # A grade on a fixed outline is held below a bound instead of to the
+    # start utilization
+    if "check_utilization_max" in settings:
+        bound = get("check_utilization_max")
+        print(f"utilization {utilization:.4f} of {free:.0f} um2 (at most {bound:.3f})")
+        if utilization > bound:
+            fault(f"utilization: {utilization:.4f}, above the bound {bound:.3f}")
+    else:
+        target = get("floor_utilization")
+        tolerance = get("check_utilization_points") / 100.0
+        print(f"utilization {utilization:.4f} of {free:.0f} um2 (target {target:.2f})")
+        if abs(utilization - target) > tolerance:
+            fault(f"utilization: {utilization:.4f}, target {target:.2f} within {tolerance:.3f}")
 
     # Pins
     die = design["die"]

@@ -2,7 +2,12 @@
 # check_liberty.tcl : port timing at one corner, flat or by model
 # ============================================================================
 
-source flow/settings.tcl
+# The 90 MHz grade names its own settings file, which sources this one.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {

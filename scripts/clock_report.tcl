@@ -2,7 +2,12 @@
 # clock_report.tcl : clock insertion delay and skew at one corner
 # ============================================================================
 
-source flow/settings.tcl
+# The 90 MHz grade names its own settings file, which sources this one.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

@@ -102,7 +102,7 @@ misses-all-picture: $(MISSES_ALL_DIR)/base/misses_all.png
 # check of every island's kit, ties, clock and chain. spare-list writes them
 # under build and fails on any difference from the committed copies, which
 # only spare-list-update writes.
-SPARE_LIST      := $(PYTHON) scripts/spare_list.py
+SPARE_LIST      := $(PYTHON) scripts/spare_list.py --settings $(FLOW_SETTINGS)
 SPARE_BUILD     ?= build/spares
 SPARE_FILES     := spares.csv spares_by_region.rst
 SPARE_BAD_DIR   ?= build/checks/spares_bad

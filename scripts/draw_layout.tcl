@@ -2,7 +2,12 @@
 # draw_layout.tcl : small PNG of a placed layout
 # ============================================================================
 
-source flow/settings.tcl
+# The 90 MHz grade names its own settings file, which sources this one.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 
 read_lef $tech_lef
 read_lef $cell_lef

@@ -4,7 +4,12 @@
 # Run by the layout tool from the project's root, after scripts/ir_feed.py
 # has written the instance powers and the supply settings into IR_OUT.
 
-source flow/settings.tcl
+# The 90 MHz grade names its own settings file, which sources this one.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 
 proc fail {message} {
   puts "ir_feed: $message"

@@ -104,22 +104,30 @@ def tcl_setting(text, name):
     return words[0]
 
 
-def added_islands(path, masters, kit, islands):
+# Names of the additions in a change's settings, and in the layout settings
+# of a grade whose spare stage makes them
+CHANGE_NAMES = {"strong_cells": "all_strong_cells", "strong_regions": "all_strong_regions",
+                "island_extra": "all_island_extra", "islands": "all_islands"}
+FLOW_NAMES = {"strong_cells": "spare_strong_cells", "strong_regions": "spare_strong_regions",
+              "island_extra": "spare_anchor_extra", "islands": "spare_anchor_islands"}
+
+
+def added_islands(path, masters, kit, islands, names=CHANGE_NAMES):
     text = open(path).read()
     kits = {island: kit for island in islands}
     strong = collections.Counter()
-    cells = tcl_list(tcl_setting(text, "all_strong_cells"))
+    cells = tcl_list(tcl_setting(text, names["strong_cells"]))
     for master, count in zip(cells[0::2], cells[1::2]):
         strong[kind_of(master, masters)] += int(count)
-    regions = tcl_list(tcl_setting(text, "all_strong_regions"))
+    regions = tcl_list(tcl_setting(text, names["strong_regions"]))
     for island, region in islands.items():
         if region in regions:
             kits[island] = kit + strong
     extra = collections.Counter()
-    cells = tcl_list(tcl_setting(text, "all_island_extra"))
+    cells = tcl_list(tcl_setting(text, names["island_extra"]))
     for master, count in zip(cells[0::2], cells[1::2]):
         extra[kind_of(master, masters)] += int(count)
-    entries = tcl_list(tcl_setting(text, "all_islands"))
+    entries = tcl_list(tcl_setting(text, names["islands"]))
     for region in entries[0::3]:
         islands[f"spare_{region}_0"] = region
         kits[f"spare_{region}_0"] = kit + extra
@@ -458,6 +466,8 @@ def main():
         kit, islands = planned_islands(settings, masters)
         if arguments.added:
             kit = added_islands(arguments.added, masters, kit, islands)
+        elif settings.get("spare_anchor_islands", "").strip():
+            kit = added_islands(arguments.settings, masters, kit, islands, FLOW_NAMES)
         design = read_layout(arguments.def_file)
         if arguments.start:
             start = read_layout(arguments.start)

@@ -4,7 +4,12 @@
 # Run in openroad from the project's root, one corner a session, with
 # SLEW_CORNER set to slow, typical or fast.
 
-source flow/settings.tcl
+# The 90 MHz grade names its own settings file, which sources this one.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 
 proc fail {message} {
   puts "sram_pin_slew: $message"

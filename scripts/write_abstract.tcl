@@ -2,7 +2,12 @@
 # write_abstract.tcl : LEF abstract of the block with open supply straps
 # ============================================================================
 
-source flow/settings.tcl
+# The 90 MHz grade names its own settings file, which sources this one.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 
 # ABSTRACT_LAYOUT_DIR and ABSTRACT_LEF take another revision or layout,
 # ABSTRACT_STAGE another stage of it

@@ -1,0 +1,79 @@
+# ============================================================================
+# settings.tcl : layout settings of the 90 MHz grade
+# ============================================================================
+# The grade keeps the 75 MHz grade's outline, edges, pin sides, power grid,
+# scan, clock gates and clock tree plan, so it starts from that grade's
+# settings and changes only what follows from its own period, its own build
+# folder and the spares designed into the spare stage.
+
+source flow/settings.tcl
+
+# ============================================================================
+# Design and views
+# ============================================================================
+set build_dir                 build/fast/flow
+set report_dir                $build_dir/reports
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The band stays at the 75 MHz grade's 247.26 um, so that the die is the
+# same 3552.58 x 1185.92 um outline. Utilization then follows from the
+# grade's netlist, and the floorplan check bounds it from above instead of
+# holding it to the 46% start (specification, section "Budgets of the
+# 90 MHz grade").
+set check_utilization_max     0.55
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# The islands of the 75 MHz grade, and the additions that its all-layer lock
+# miss change (release 1.3) had to make after routing, designed in here: one
+# island beside each lock detector and beside the register file, within
+# 50 um of its anchor, with a base kit and a buf_4 and a buf_8, and a buf_4
+# and a buf_8 in every east and corner island.
+set spare_anchor_islands {
+  carrier  {u_track_loop.u_carrier_lock.lock$_DFFE_PP0P_}         {0 -30}
+  timing   {u_track_loop.u_timing_lock.lock$_DFFE_PP0P_}          {0 -30}
+  regs     {u_axi_regs.u_registers.holdoff_q[0]$_DFFE_PP0P_}       {20 -20}
+}
+set spare_anchor_extra {
+  sky130_fd_sc_hd__buf_4      1
+  sky130_fd_sc_hd__buf_8      1
+}
+set spare_anchor_limit_um     50.0
+set spare_strong_regions      {east corner}
+set spare_strong_cells {
+  sky130_fd_sc_hd__buf_4      1
+  sky130_fd_sc_hd__buf_8      1
+}
+
+# ============================================================================
+# Reports that name the build folder
+# ============================================================================
+set scan_report               $report_dir/scan_chains.rpt
+set spare_report              $report_dir/spares.rpt
+set cts_report                $report_dir/clock_tree.rpt
+set grt_congestion_report     $report_dir/congestion.rpt
+set route_drc_report          $report_dir/route_drc.rpt
+set route_antenna_report      $report_dir/route_antenna.rpt
+
+# ============================================================================
+# Timing
+# ============================================================================
+set timing_sdc                constraints/func_fast.sdc
+
+# ============================================================================
+# Finish
+# ============================================================================
+# dont_touch on the clock network and the spares in the final database, so
+# that an ECO on it leaves them alone (design review finding A7)
+set finish_hold_clock_and_spares  1
+set finish_hold_clock_ports       {core_clk axi_aclk ddc_clk}
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+set handoff_sdc               constraints/func_fast.sdc
+set handoff_dir               $build_dir/handoff
+set handoff_sdc_dir           $build_dir/views_sdc
