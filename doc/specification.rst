@@ -1151,3 +1151,273 @@ The rules for placing the block on the chip are given in the integration
 notes (Hanko-ACQ integration notes): orientation, keep-out, supply straps
 and IR budget, clocks and resets at the pins, port budgets, edge pin
 orders, test and the hand-off views of both revisions.
+
+15 90 MHz grade
+===============
+
+The block is also offered in a faster grade, ``acq_fast``, for a chip whose
+core clock runs at 90 MHz. The grade has the function of release 1.1 (the
+frozen RTL, without the lock miss change of section 13), the outline of
+section 1.2, and the macros, regions, edges and pin sides of section 10.
+``axi_aclk`` stays ``core_clk`` divided by 2, ``ddc_clk`` stays at 40 MHz
+and asynchronous, and scan shift stays at 25 MHz. Its ECO revision,
+``acq_fast_eco``, moves the soft symbols and lock flags to the east edge as
+section 12 does. The grade is constrained by ``constraints/func_fast.sdc``,
+``constraints/func_fast_eco.sdc`` and ``constraints/shift_fast.sdc``, and
+signed off by ``signoff/acq_fast.toml`` and ``signoff/acq_fast_eco.toml``.
+
+15.1 Clocks and search time
+---------------------------
+
+The periods of both grades are listed in the following table. The SDC
+derives ``axi_aclk`` from ``core_clk`` by a division by 2, so static timing
+takes its period as twice the core period, 26.666 ns in the 75 MHz grade
+rather than the 26.667 ns of section 7.1.
+
+==========  ============  ============  ==========
+Clock       75 MHz (ns)   90 MHz (ns)   Shift (ns)
+==========  ============  ============  ==========
+core_clk    13.333        11.111        40.0
+axi_aclk    26.666        22.222        40.0
+ddc_clk     25.0          25.0          40.0
+==========  ============  ============  ==========
+
+The RTL is the same, so every count in cycles stands. A 32-bin search takes
+7 passes of 4,096 cycles and 152 cycles of overhead in the bench's workload
+run, 28,824 cycles in all, which is 320 us at 11.111 ns against 384 us at
+75 MHz. The bound of section 4.6, 28,928 cycles, gives 321 us. A fill at
+8 Msample/s takes 512 us, or 46,080 cycles at 90 MHz, so the search keeps
+ahead of the fill with more room than at 75 MHz (38,400 cycles). At
+8 Msample/s the tracking loop sees a sample every 11.25 cycles on average,
+against 9.375, and the 8-cycle spacing of section 5.1 is met with more room
+as well. Each active macro is taken as 12 mW for IR drop, the 10 mW of
+section 9 scaled with the access rate.
+
+15.2 Reads, crossings and resets
+--------------------------------
+
+The macros give read data after the falling edge of their clock, and the
+read register captures it at the next rising edge (section 9). A read
+therefore has half a period, 5.556 ns at 90 MHz against 6.667 ns, which is
+1.111 ns less. The scaled slow views give the 512-word macro a minimum
+period of 3.55 ns and a minimum pulse width of 1.77 ns, both estimates,
+well inside 11.111 ns and 5.556 ns.
+
+The crossings between ``ddc_clk`` and ``core_clk`` are bounded by one
+period of the faster clock, so that the bits of a Gray pointer reach their
+synchronizers within one period of either clock. ``core_clk`` is still the
+faster clock, and the grade's constraints set the bound to its period,
+11.111 ns, in both modes.
+
+The reset pins are bounded by a 10.0 ns ``set_max_delay`` in
+``constraints/common.sdc``. The bound stands at 90 MHz, because no
+``core_clk`` period enters it. In functional mode it covers only the path
+from each pin to the first flop of its ``reset_sync``, which samples an
+asynchronous input and resolves it in its own domain. In shift mode
+``test_mode`` passes the pins straight to every register's clear, and the
+bound keeps that tree within a quarter of the 40 ns shift period, which the
+grade keeps. The internal resets leave their synchronizers on a clock edge
+and are timed as recovery and removal in their own domain, so inside
+``core_clk`` they lose the same 2.222 ns as any other path (section 15.5).
+
+15.3 NCO update and loop round trip
+-----------------------------------
+
+The NCO update of section 5.3 computes rate into frequency into phase at
+32 bits, with a carry-save stage and one prefix adder, in one cycle. The
+carrier loop's round trip is the matched filter's group delay of 8 samples
+plus at most 7 cycles, against a limit of the group delay plus 10 cycles.
+Neither may be pipelined away. At 90 MHz the NCO update must therefore
+complete within one cycle of 11.111 ns, 2.222 ns less than at 75 MHz, and
+the round trip keeps its 7 cycles (77.8 ns) within the limit of 10 cycles
+(111.1 ns). The RTL is unchanged, so the grade has the same register stages
+and the same margin of 3 cycles. No stage may be added to either path to
+meet the shorter period, and both must close by synthesis and layout alone.
+
+15.4 Port budgets
+-----------------
+
+The port budgets keep the shares of the 75 MHz grade and are listed in the
+following table. The delay is the share of the period taken outside the
+block, counted from the mean clock arrival at the port registers, and the
+time inside is the period less that delay, before uncertainty. The ECO rows
+apply to ``acq_eco`` and ``acq_fast_eco``.
+
+==========================  =====  ===================  ===================  ============  ============
+Ports                       Mode   75 MHz delay, share  90 MHz delay, share  Inside 75     Inside 90
+                                                                             MHz (ns)      MHz (ns)
+==========================  =====  ===================  ===================  ============  ============
+``ddc_*`` input             func   10.0 of 25.0, 40%    10.0 of 25.0, 40%    15.0          15.0
+``ddc_*`` input, ECO        func   12.5 of 25.0, 50%    12.5 of 25.0, 50%    12.5          12.5
+``sym_*`` output            func   5.3 of 13.333,       4.44 of 11.111,      8.033         6.671
+                                   39.75%               39.96%
+``sym_*`` output, ECO       func   7.3 of 13.333,       6.11 of 11.111,      6.033         5.001
+                                   54.75%               54.99%
+``s_axi_*`` in and out      func   13.3 of 26.666,      11.1 of 22.222,      13.366        11.122
+                                   49.88%               49.95%
+``scan_*[0..5]``            func   5.3 of 13.333,       4.44 of 11.111,      8.033         6.671
+                                   39.75%               39.96%
+``scan_*[6]``               func   10.7 of 26.666,      8.88 of 22.222,      15.966        13.342
+                                   40.13%               39.96%
+``scan_*[7]``               func   10.0 of 25.0, 40%    10.0 of 25.0, 40%    15.0          15.0
+every port                  shift  16.0 of 40.0, 40%    16.0 of 40.0, 40%    24.0          24.0
+reset pins                  both   10.0 ns bound        10.0 ns bound        10.0          10.0
+==========================  =====  ===================  ===================  ============  ============
+
+At 90 MHz the soft-symbol and scan shares are rounded down to 10 ps and the
+AXI share to 0.1 ns. At 75 MHz the soft-symbol and AXI shares were rounded
+down to 0.1 ns, and the ``axi_aclk`` chain's scan budget (10.7 ns for
+10.667 ns) was rounded up, so the shares differ slightly between the
+grades. The scan ports are held off by ``scan_en`` in functional mode, and
+only the scan inputs stay timed there, into their chains' first flops.
+
+15.5 Time lost by clock relation
+--------------------------------
+
+The time that each clock relation loses from 75 MHz to 90 MHz is listed in
+the following table. The window is the time between the launching and the
+capturing edge, less the delays outside the block, or the bound where a
+``set_max_delay`` sets it. The loss is the difference of the two windows.
+
+=======================================  ==========  ==========  =========
+Relation                                 75 MHz      90 MHz      Loss (ns)
+                                         (ns)        (ns)
+=======================================  ==========  ==========  =========
+``core_clk`` to ``core_clk``             13.333      11.111      2.222
+Inside ``axi_aclk``                      26.666      22.222      4.444
+``core_clk`` and ``axi_aclk`` crossings  13.333      11.111      2.222
+AXI inputs and outputs                   13.366      11.122      2.244
+Soft-symbol outputs, base revision       8.033       6.671       1.362
+Soft-symbol outputs, ECO revision        6.033       5.001       1.032
+Half-cycle SRAM reads                    6.6665      5.5555      1.111
+Inside ``ddc_clk``                       25.0        25.0        0
+Sample inputs, both revisions            15.0, 12.5  15.0, 12.5  0
+``ddc_clk`` and ``core_clk`` crossings   13.333      11.111      2.222
+Reset pins                               10.0        10.0        0
+Scan ports, ``core_clk`` chains          8.033       6.671       1.362
+Scan ports, ``axi_aclk`` chain           15.966      13.342      2.624
+Scan ports, ``ddc_clk`` chain            15.0        15.0        0
+Shift mode, every path and port          40.0, 24.0  40.0, 24.0  0
+=======================================  ==========  ==========  =========
+
+A synchronous crossing between ``core_clk`` and ``axi_aclk`` has one core
+period between its edges in both directions, so it loses what a path inside
+``core_clk`` loses. A port loses less than the period of its clock,
+because the delay outside shrinks with the period. The AXI ports lose
+(26.666 - 13.3) - (22.222 - 11.1) = 13.366 - 11.122 = 2.244 ns, not the
+2.222 ns of a core period, and with the 26.667 ns of section 7.1 the figure
+would be 2.245 ns. The soft-symbol outputs lose
+(13.333 - 5.3) - (11.111 - 4.44) = 8.033 - 6.671 = 1.362 ns in the base
+revision and (13.333 - 7.3) - (11.111 - 6.11) = 6.033 - 5.001 = 1.032 ns in
+the ECO revision. The ``axi_aclk`` chain's scan ports lose
+(26.666 - 10.7) - (22.222 - 8.88) = 2.624 ns, more than the other ports,
+because of the 75 MHz grade's rounding up.
+
+15.6 Paths of run R against the grade's budgets
+-----------------------------------------------
+
+The paths of run R that would keep less than 0.5 ns at 90 MHz are listed in
+the following table, by unit (the top-level instance of the endpoint) and
+by relation. An endpoint is listed when its slack at the slow corner lies
+below its relation's loss of section 15.5 plus 0.5 ns, and its expected
+slack at 90 MHz is the slack at 75 MHz less the loss. The table is written
+by ``make budget-paths`` (``scripts/budget.mk``) from run R's final DEF, its
+slow-corner SPEF and the sign-off's slow views, with ``constraints/func.sdc``
+and propagated clocks, as run R was closed. Each endpoint is judged on the
+worst path of each launching clock and edge and of the input ports
+separately, so that an endpoint reached in two relations is listed in each
+where it falls short. The SRAM figures rest on the scaled typical views and
+are estimates.
+
+.. include:: generated/fast_budget_paths.rst
+
+Every listed endpoint lies on a path inside ``core_clk`` or on the crossing
+from ``axi_aclk`` into ``core_clk``. No half-cycle read, port, bounded
+crossing, reset or ``ddc_clk`` path comes within 0.5 ns of its budget at
+90 MHz. The ECO revision's soft-symbol outputs, +3.719 ns at 7.3 ns in the
+flow's extraction (section 12), are expected at +2.687 ns.
+
+15.7 Plan by unit
+-----------------
+
+The first placement of the grade, synthesized at 11.111 ns, has 41,770
+cells against 38,923 at 75 MHz, and a placed slow-corner slack of
++0.110 ns, its worst path in ``u_track_loop.u_filter_i``, the matched
+filter. The plan for each unit and relation of section 15.6 is listed in
+the following table. No unit gets an RTL change, because the grade keeps
+the frozen RTL and its function.
+
+=======================  ================  ========================================  ============================================
+Unit                     Relation          Paths in run R                            Plan
+=======================  ================  ========================================  ============================================
+``g_lane[0..4].u_lane``  ``core_clk`` to   Matched filter adder trees, derotator     Synthesis at the grade's clock, then sizing
+                         ``core_clk``      products, the 32-bit lane phase, squares  in the flow's repair. Placement stays,
+                                           and phase sums                            because the lanes are the most crowded part
+                                                                                     of the global route.
+``u_track_loop``         ``core_clk`` to   Matched filter, derotator, timing         Synthesis at the grade's clock, then sizing
+                         ``core_clk``      interpolator, carrier detector and the    and placement in the corner region. The NCO
+                                           NCO update (``u_nco.omega[31]``, +1.413   update and the loop keep their stages
+                                           ns, expected -0.809 ns)                   (section 15.3).
+``u_capture_ctrl``       ``core_clk`` to   Bank address and gate-enable registers,   Sizing, with repeaters on these nets along
+                         ``core_clk``      which stand with their banks, loaded      the band. The registers stay with their
+                                           from ``CTRL``, ``pass_start`` and         banks.
+                                           ``replay_bank`` in the east
+``u_search_ctrl``        ``core_clk`` to   Running-sum words, peak compare, 32-bit   Synthesis at the grade's clock.
+                         ``core_clk``      frequency sums, lane enables
+``u_axi_regs``           ``axi_aclk`` to   Write strobe from the AXI channel in the  Sizing, with repeaters across the band, and
+                         ``core_clk``      west region to the register file in the   the clock tree. The ``axi_aclk`` pin delay
+                                           east region, about 6 ns of repeated wire  chain puts the channel's registers 0.78 ns
+                                           with 0.7 ns of uncertainty                after ``core_clk`` at the register file, and
+                                                                                     the grade's tree must balance them. The
+                                                                                     floorplan stays (section 15.8).
+``u_replay_bus``         ``core_clk`` to   Replay read counter and its enable        Synthesis at the grade's clock.
+                         ``core_clk``
+``u_sample_cdc``         ``core_clk`` to   32-bit sample counter                     Synthesis at the grade's clock.
+                         ``core_clk``
+``u_axi_regs``           ``core_clk`` to   Register-file writes from the write       Synthesis at the grade's clock.
+                         ``core_clk``      acknowledgement
+=======================  ================  ========================================  ============================================
+
+The first placement of the grade is timed with ideal clocks and estimated
+wires. Its positive slack shows that synthesis at the grade's clock
+recovers the paths inside the units, but it does not yet hold the skew that
+the tree adds to the crossing from ``axi_aclk``. The routed figures decide
+whether sizing and the clock tree close that crossing.
+
+15.8 Floorplan and utilization
+------------------------------
+
+The grade keeps the outline of section 1.2 (3552.58 x 1185.92 um,
+4.213 mm2), the macros and their orientations, the regions of section 10
+and the pin sides and orders of both revisions. None of the paths of
+section 15.6 calls for a move. The only one that crosses the band is the
+write strobe from the AXI channel to the register file. Moving the channel
+east would put the same 6 ns of wire on the AXI inputs, whose worst path is
+expected at +6.209 ns, and leave them about 0.2 ns, below the 0.5 ns aim.
+The regions therefore stay, and sizing and the clock tree close the
+crossing (section 15.7).
+
+On the fixed outline utilization follows from the netlist, so the 46% of
+section 1.2, which sized the outline, does not bind the grade. The
+floorplan check bounds it from above at 47%, the upper edge of the range
+that the 75 MHz grade's check accepts (46% within 1 point). Run R, the
+densest database routed on this outline, measures 45.7% in the check
+(512,891.90 um2 after scan replacement in 1,123,142.97 um2 of free rows)
+and grew by a factor of 1.207 to 619,098 um2 after repair, 55.1% of the
+rows, with a global route 4,014 tracks over the adjusted capacity, no edge
+short of tracks and no marker after detailed routing. A netlist at the
+bound that grows as run R's did reaches 56.7%, 1.6 points above anything
+routed on this outline, so a grade above run R's 45.7% must also show its
+routability in its own global route, no more over capacity than run R's
+and no edge short of tracks, before detailed routing starts.
+
+The grade's netlist measures 46.3% (520,151.37 um2) and grew by a factor
+of 1.187 to 617,547 um2 after repair in run T (section 15.9), below run
+R's area. Its global route ended 4,015 tracks over the adjusted capacity,
+one more than run R's, with no edge short of tracks, and detailed routing
+ended with no marker.
+
+The west pins take the same met3 tracks as in the 75 MHz grade (562.70 to
+654.50 um), so both grades fit the same slot with every pin in place. Left
+to the pin placer, the group landed 31.28 um higher on the grade's
+netlist.
