@@ -356,3 +356,179 @@ F6   spare-use checks the ties of free spares only,  low       Not mended, since
      island's high tie passes it.
 ===  ==============================================  ========  ============================================  ====================================
 
+
+7 Review of the 90 MHz grade
+============================
+
+Section 15 of the design specification was worked through against the
+requirements, with the grade's constraints, sign-off configurations and
+locked limits, its design file, layout and ECO settings, its make include
+and the generated table of run R's paths against the grade's budgets. The
+testbench, the model's case generator and the four-state and scan benches
+with their scripts were read for anything tied to the 75 MHz clock. Run F
+of section 15.8 was read from its flow reports and logs. Its ECO revision
+had no final database yet, so none was read. The sign-off runs of
+``acq_fast`` and ``acq_fast_eco`` judge the earlier layout in
+``build/fast`` and had written no report yet, so only their bench logs,
+timing reports and IR results were read.
+
+Static timing of run F's final DEF with its own extracted wires, at the
+slow corner with maximum RC and the fast corner with minimum RC, gave
++0.584 ns of setup slack and +0.142 ns of hold slack in ``func``, with the
+crossing from ``axi_aclk`` at +0.81 ns and the soft symbols at +3.86 ns.
+``shift`` met at both corners (+1.294 ns setup, on the 10 ns bound of the
+reset pins). The sign-off's bench of ``acq_fast`` was run for sum and
+overrun at 13.333 ns and 11.111 ns, and the case generator's model was run
+in a scratch copy at 90/40 core cycles a DDC cycle. ``make xcheck`` was run
+on the grade's synthesized netlist, ``make scan-shift-routed`` on run F's
+netlist (10 of 10 passed, 8,641 flops in eight chains at 40 ns, the shift
+period of both grades) and ``make ir-feed`` on ``build/fast`` with the
+power file of ``acq_fast``'s sign-off. Sign-off itself, gate simulation,
+coverage and mutants at 11.111 ns, the ECO revision's timing and run F's IR
+drop were not run. SRAM figures rest on scaled typical views and are
+estimates.
+
+The findings are listed in the following table.
+
+====  ==============================================  ========  ============================================  ====================================
+ID    Failing case                                    Severity  Fix                                           Covered by
+====  ==============================================  ========  ============================================  ====================================
+G1    The model times each sample at 75/40 core       high      The model takes the core period. The          Sign-off benches of acq_fast and
+      cycles a DDC cycle, and its hand-over reading             spacing-1 streams of sum and overrun are      acq_fast_eco, which fail. None in
+      (any latency from 2 to 6 cycles gives the same            made again so that no sample arrives within   CI.
+      results) holds only while the sample after a              the hand-over at either period, by ending a
+      full capture comes within 2 cycles. At 11.111             step at each capture's last sample or by
+      ns it comes 2 or 3 cycles later. The                      spacing 2 in those steps. The generator's
+      sign-off's bench of acq_fast fails sum (step              stamp assertions follow, and the case files
+      12, PEAK_STAMP 0x1301c for 0x13020) and                   land only after both periods pass.
+      overrun (step 1, PEAK_VALUE 0xef46b for
+      0xef3c7), and the same binary passes both at
+      13.333 ns. The model at 90/40 with a 2-cycle
+      hand-over gives 0x13000, so at spacing 1 the
+      outcome follows the DDC phase. acq_fast_eco
+      fails the same two runs, so gate simulation
+      and the mutants check, which repeat them,
+      cannot pass either.
+G2    make fast-bench runs scripts/run_bench.sh,      medium    CI adds the grade's sign-off with --only      None.
+      which passes no period, so both simulators run            lock,design,bench. run_bench.sh passes the
+      the bench at its default 13.333 ns and pass.              first clock's period of the design file that
+      CI takes the grade through scan, its floorplan            fast.mk names.
+      check and the early sign-off alone. No landing
+      runs the bench at 11.111 ns, and G1 shows only
+      in a whole sign-off.
+G3    Section 15 scales the macro power to 12 mW but  medium    Section 15 gives the grade's drop, supply     make fast-ir-feed in make signoff.
+      derives no IR drop. make ir-feed on the                   current and chip share, and the integration   None in CI.
+      grade's layout in build/fast with the power               notes list them. Run F's drop is computed
+      file of acq_fast's sign-off (201.21 mW, 111.8             once its sign-off has a power file. A layout
+      mA a rail) gives 26.64 mV (1.480%) on VDD at              past 1.50% takes wider met5 straps, since
+      the supply pins of g_bank[2].bank_a, against              the outline and the feed points are fixed.
+      the block's share of 1.50% (27.0 mV). That
+      leaves 0.36 mV, where run R had 22.9 mV. The
+      check then stopped, because sign-off had not
+      yet written its power total. The integration
+      notes still give the chip 1.73% and 96.6 mA a
+      rail, which become 1.52% and 111.8 mA. Every
+      figure is an estimate.
+G4    Section 15.8 holds the west pins to run R's     medium    The grade's floorplan check compares each     None.
+      met3 tracks so that both grades fit one slot,             pin's edge, layer and place with run R's
+      but only the floorplan stage sets them. The               final DEF and fails on any difference.
+      floorplan check holds pins to the band, not to            build/fast is built again with the pin span
+      run R's tracks, and no other check compares               before its sign-off counts.
+      them. In build/fast, the layout that sign-off
+      is judging and the ECO's frozen start,
+      core_clk stands at y = 640.90 um against
+      609.62 um in run R and run F, 31.28 um off,
+      and every check passes it.
+G5    fast.mk moves every folder with FAST_BUILD,     medium    The configurations take the build folder      None.
+      but acq_fast.toml and acq_fast_eco.toml name              from a [vars] entry that fast.mk sets with
+      build/fast in their files and in the frozen               -D, and the IR power file follows the same
+      start, and fast-ir-feed always takes the power            folder. Until then run F's figures are
+      file of build/signoff/acq_fast. Run F was                 marked as not signed off.
+      built with FAST_BUILD=build/fast_pins, so no
+      configuration of the project can sign it off.
+      Its ECO revision would be held against
+      build/fast's start, and its IR check would
+      pair run F's instances with another netlist's
+      power.
+G6    tb/xcheck_tb.sv fixes CORE_HALF at 6.6665 ns,   low       The four-state bench takes its half period    None at 11.111 ns.
+      and xcheck.sh reads only the RTL list from the            from a plusarg that xcheck.sh reads from the
+      design file. make xcheck on the grade's                   design file's first clock, as a change of
+      netlist with design_fast.json passed 22 of 22             the locked testbench.
+      at 13.333 ns. The run never meets the grade's
+      2.25 core cycles a DDC cycle, so the grade has
+      no four-state result of its own.
+G7    Section 15.8 asks a grade above run R's 45.7%   low       The grade's global-route step fails above     None.
+      to show a global route no more over capacity              4,014 tracks or on a short edge, or section
+      than run R's 4,014 tracks, with no edge short,            15.8 states a tolerance and its reason.
+      before detailed routing. Run F measures 46.3%,
+      ended 4,015 tracks over, and was routed in
+      detail. No script holds the rule.
+G8    shift_fast.sdc sets the crossing bound to       low       Shift takes one bound in both grades, with a  Sign-off shift timing of acq_fast,
+      11.111 ns, which section 15.2 derives from the            reason written for shift mode.                which meets the bound.
+      faster clock, but every clock runs at 40 ns in
+      shift mode. The same shift mode is bounded at
+      13.333 ns in acq and at 11.111 ns in acq_fast.
+      In run F's shift timing the DDC up-flag
+      synchronizer must settle by 10.41 ns on a 40
+      ns clock. The bound only tightens, but its
+      written reason does not hold in shift.
+G9    Section 15.4 keeps the 75 MHz grade's shares,   low       8.92 ns in the grade's scan port budgets and  Sign-off port check, met at either
+      but scan_in[6] and scan_out[6] fall from                  section 15.4, or section 15.4 states that     value (+10.556 ns expected on that
+      40.13% (10.7 of 26.666 ns) to 39.96% (8.88 of             the 75 MHz round-up is not kept.              chain's input).
+      22.222 ns), the only ports whose outside share
+      shrinks. A budget of 8.92 ns keeps the share.
+G10   Section 15.8 gives run F's figures and cites    low       The grade's run takes a letter of its own, a  None.
+      section 15.9, which does not exist. The                   run record and a table row, and section 15.9
+      grade's run has no run record and no row in               gives its routed figures.
+      the run table, and run F already names a 75
+      MHz run (Run record: routing overflow and
+      clock-skew margin). The routed answer to
+      section 15.7's open question, the crossing
+      from axi_aclk, is +0.81 ns in run F but is
+      recorded nowhere.
+G11   The hand-off documents describe the 75 MHz      low       Each of these documents gives the grade's     None.
+      grade alone. The interface specification gives            figures beside the 75 MHz ones, as section
+      75 MHz and 5.3 ns of 13.333 ns, the                       15.4 does for the port budgets.
+      integration notes give the 75 MHz port budgets
+      and IR split, and the SRAM assumptions give a
+      6.667 ns read and 10 mW a macro. Section 7.3's
+      0.25 to 0.32 us and 10 to 12 samples lost
+      after a core reset become about 0.21 to 0.28
+      us and 8 to 11 samples at 90 MHz, and section
+      15 does not restate them.
+====  ==============================================  ========  ============================================  ====================================
+
+The points on the grade's limits are judged in the following table.
+
+====  ==============================  ========================================================  ========================================
+ID    Point                           Judgement                                                 Covered by
+====  ==============================  ========================================================  ========================================
+L1    Soft-symbol budget of 4.44 ns,  Right. 40% and 55% of 11.111 ns are 4.444 and 6.111 ns.   Sign-off sdc and port checks of acq_fast
+      6.11 ns in the ECO revision     Rounding the outside delay down to 10 ps takes 4 ps and   and acq_fast_eco, which read 4.44 and
+                                      1 ps from the decoder, but the shares of 39.96% and       6.11 ns (no verdict yet). Run F's
+                                      54.99% stay above those of the required 5.3 ns (39.75%)   outputs meet 4.44 ns by +3.86 ns.
+                                      and 7.3 ns (54.75%), so no target is relaxed.
+L2    AXI budget of 11.1 ns           Right. Half of 22.222 ns is 11.111 ns, rounded down to    Sign-off sdc check of acq_fast. Run F's
+                                      0.1 ns as 13.3 ns was for 13.333 ns, a share of 49.95%    AXI inputs +5.29 ns, outputs +9.02 ns.
+                                      against 49.88%. The step is coarser than the soft
+                                      symbols' 10 ps, but 11.11 ns would change no result.
+L3    Loss by clock relation          Right. Every row was worked again. Both crossings         make budget-paths on run R, and the
+      (section 15.5)                  between core_clk and axi_aclk have one core period, the   timing of run F in this review, in which
+                                      half-cycle reads lose 1.111 ns because the macro views    every relation met.
+                                      launch dout0 on the falling edge, and no AXI port
+                                      reaches a core_clk register directly, so no relation is
+                                      missing.
+L4    design_fast.json at 11.111 and  Right. The periods match func_fast.sdc and the locked     Sign-off design and bench checks of
+      22.222 ns, design.json at       limits, and the released levels keep design.json. The     acq_fast.
+      13.333 ns                       bench that the grade's file drives fails at 11.111 ns
+                                      (G1).
+L5    Frozen start of the ECO         Right. acq_fast_eco.toml starts from the grade's own      Frozen check of acq_fast_eco, whose
+      revision                        routed DEF, not the 75 MHz base. The path is fixed to     start log reads
+                                      build/fast (G5), and that layout's pins are off (G4).     build/fast/flow/6_final.def.
+L6    Utilization bound of 47%        Right as a bound. It is the top of the 75 MHz grade's     make fast-check-floorplan in CI, and run
+      (section 15.8)                  accepted 46% within 1 point, and run F measures 46.31%    F's floorplan report.
+                                      (520,151.37 um2 in 1,123,142.97 um2 of rows). Alone it
+                                      admits a netlist that section 15.8 expects at 56.7%
+                                      after repair, so it rests on the global-route rule that
+                                      no script holds (G7).
+====  ==============================  ========================================================  ========================================
