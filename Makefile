@@ -107,6 +107,9 @@ include scripts/handoff.mk scripts/abstract.mk scripts/ir.mk scripts/liberty.mk
 # Metal-only change of a GDS against its start
 include scripts/gds_compare.mk
 
+# Paths of run R against the 90 MHz grade's budgets
+include scripts/budget.mk
+
 # ============================================================================
 # Testbench and model
 # ============================================================================
@@ -130,14 +133,15 @@ CI_CHECKS   ?= lock,design,bench,coverage,mutants
 # the electrical check.
 MISSES_CONFIG        := signoff/acq_misses.toml
 ECO_MISSES_CONFIG    := signoff/acq_eco_misses.toml
-SIGNOFF_LEVELS       := acq acq_eco acq_misses acq_eco_misses acq_misses_all acq_eco_misses_all
+SIGNOFF_LEVELS       := acq acq_eco acq_misses acq_eco_misses acq_misses_all acq_eco_misses_all \
+                        acq_fast acq_fast_eco
 SIGNOFF_SIDE_BY_SIDE ?= 3
 SIGNOFF_LEVEL_J      ?= -j 5
 SIGNOFF_STATUS       := build/signoff_status
 
 signoff: $(VIEW_STAMP) $(NETLIST) $(FINAL_GDS) $(ECO_DIR)/6_final.gds \
     $(MISSES_NETLIST) $(MISSES_DIR)/base/6_final.gds $(MISSES_DIR)/eco/6_final.gds \
-    $(MISSES_ALL_DIR)/base/6_final.gds $(MISSES_ALL_DIR)/eco/6_final.gds
+    $(MISSES_ALL_DIR)/base/6_final.gds $(MISSES_ALL_DIR)/eco/6_final.gds fast-layouts
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) -j $(SIGNOFF_SIDE_BY_SIDE) $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
@@ -162,6 +166,10 @@ signoff: $(VIEW_STAMP) $(NETLIST) $(FINAL_GDS) $(ECO_DIR)/6_final.gds \
 	  IR_CONFIG=signoff/acq_misses_all.toml IR_OUT=build/ir_misses_all || status=1; \
 	$(MAKE) ir-feed IR_LAYOUT=$(MISSES_ALL_DIR)/eco IR_POWER=build/signoff/acq_eco_misses_all/power/instances.tsv \
 	  IR_CONFIG=signoff/acq_eco_misses_all.toml IR_OUT=build/ir_eco_misses_all || status=1; \
+	$(MAKE) fast-checks fast-scan-shift-routed fast-clock-report fast-handoff fast-eco-handoff || status=1; \
+	$(MAKE) fast-eco-clock fast-check-floorplan fast-spare-list fast-pin-compare-bad fast-pin-compare || status=1; \
+	$(MAKE) fast-handoff-timing fast-eco-handoff-timing fast-abstract-check fast-eco-abstract-check || status=1; \
+	$(MAKE) fast-liberty-check fast-eco-liberty-check fast-ir-feed fast-ir-feed-eco || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff $$level: $$(tail -n 1 $(SIGNOFF_STATUS)/$$level.log), exit $$(cat $(SIGNOFF_STATUS)/$$level.status)"; \
 	  test "$$(cat $(SIGNOFF_STATUS)/$$level.status)" = 0 || status=1; \
@@ -197,4 +205,4 @@ ci:
 	$(MAKE) check-floorplan-bad check-floorplan clock-compare-bad pin-table-bad sram-slew-bad
 	$(MAKE) spare-list-bad spare-use-bad spare-use-case abstract-check-bad handoff-timing-bad
 	$(MAKE) fast-scan
-	$(MAKE) fast-check-floorplan fast-signoff-early
+	$(MAKE) fast-check-floorplan fast-signoff-early fast-pin-compare-bad

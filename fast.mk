@@ -53,7 +53,7 @@ FAST_VARS  := \
   SPARE_BUILD=$(FAST_BUILD)/spares \
   SPARE_BAD_DIR=$(FAST_BUILD)/checks/spares_bad \
   SPARE_CASE_DIR=$(FAST_BUILD)/checks/spares_use \
-  'SPARE_RUN=run F' \
+  'SPARE_RUN=run T' \
   SIGNOFF_DESIGN_OUT=$(FAST_BUILD)/signoff-design \
   SIGNOFF_EARLY_OUT=$(FAST_BUILD)/signoff-early
 
@@ -65,3 +65,42 @@ fast-%:
 .PHONY: fast
 fast:
 	$(MAKE) $(FAST_VARS) $(FAST)
+
+# Both layouts of the grade, for the sign-off target
+.PHONY: fast-layouts fast-ir-feed-eco
+fast-layouts:
+	$(MAKE) $(FAST_VARS) $(FAST_BUILD)/flow/6_final.gds $(FAST_BUILD)/eco/6_final.gds
+
+# Strap-end IR analysis of the ECO revision
+fast-ir-feed-eco:
+	$(MAKE) $(FAST_VARS) ir-feed IR_LAYOUT=$(FAST_BUILD)/eco \
+	  IR_POWER=build/signoff/acq_fast_eco/power/instances.tsv \
+	  IR_CONFIG=signoff/acq_fast_eco.toml IR_OUT=$(FAST_BUILD)/ir_eco
+
+# ============================================================================
+# Pins against the 75 MHz grade
+# ============================================================================
+# Every pin of both revisions must sit where the 75 MHz grade's pin tables
+# put it. The tables are compared below their generated header. The bad
+# case moves core_clk by 31.28 um, as the pin placer did when the west
+# group was left free, and must fail on that line alone.
+FAST_PIN_BAD := tests/cases/pins_grade/pins_base_moved.rst
+
+pin_body = sed 1,6d $(1)
+
+.PHONY: fast-pin-compare fast-pin-compare-bad
+fast-pin-compare:
+	@for table in pins_base.rst pins_eco.rst; do \
+	  diff <($(call pin_body,doc/generated/$$table)) <($(call pin_body,doc/generated/fast/$$table)) \
+	    || { echo "pins: doc/generated/fast/$$table differs from the 75 MHz grade's"; exit 1; }; \
+	done
+	@echo "pins: both revisions of the grade have every pin of the 75 MHz grade in place"
+
+fast-pin-compare-bad:
+	@mkdir -p $(FAST_BUILD)
+	@if diff <($(call pin_body,doc/generated/pins_base.rst)) $(FAST_PIN_BAD) > $(FAST_BUILD)/pin_compare_bad.diff; then \
+	  echo "pins: the comparison passed a moved core_clk"; exit 1; fi
+	@test "$$(grep -c '^[<>]' $(FAST_BUILD)/pin_compare_bad.diff)" = 2 \
+	  && grep -q '^> ``core_clk``  *met3   0.400   640.900' $(FAST_BUILD)/pin_compare_bad.diff \
+	  || { cat $(FAST_BUILD)/pin_compare_bad.diff; echo "pins: the comparison failed, but not on core_clk alone"; exit 1; }
+	@echo "pins: moved core_clk failed as expected"

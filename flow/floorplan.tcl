@@ -245,6 +245,12 @@ array set spans [list \
   band       [list left  [expr {$band_bottom + 5}] [expr {$band_top - 5}]] \
 ]
 
+# A grade that must keep another grade's west pins holds the group to the
+# same tracks
+if {[info exists floor_band_pin_span_um]} {
+  set spans(band) [list left {*}$floor_band_pin_span_um]
+}
+
 set pin_file [open $floor_pin_order]
 set placed_pins {}
 while {[gets $pin_file line] >= 0} {

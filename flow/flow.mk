@@ -58,7 +58,16 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/5_place.odb scripts/draw_layout.tcl
 	  || { tail -n 20 $(FLOW_LOGS)/picture.log; exit 1; }
 	@test -s $@ || { echo "layout: no picture written"; exit 1; }
 
-.PHONY: floorplan place_global spares scan place picture
+# The routed layout, as committed for a grade's layout of record
+$(FLOW_DIR)/layout_routed.png: $(FLOW_DIR)/6_final.odb scripts/draw_layout.tcl
+	@echo "layout: routed picture"
+	@LAYOUT_DEF=$(FLOW_DIR)/6_final.def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/draw_layout.tcl > $(FLOW_LOGS)/picture_routed.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/picture_routed.log; exit 1; }
+	@test -s $@ || { echo "layout: no picture written"; exit 1; }
+
+.PHONY: floorplan place_global spares scan place picture routed-picture
+routed-picture: $(FLOW_DIR)/layout_routed.png
 floorplan:    $(FLOW_DIR)/2_scan_replace.odb
 place_global: $(FLOW_DIR)/3_place_global.odb
 spares:       $(FLOW_DIR)/3_spares.odb

@@ -8,5 +8,12 @@ source eco/settings.tcl
 
 set eco_base_odb              build/fast/flow/6_final.odb
 set eco_dir                   build/fast/eco
-set eco_report_dir            build/fast/eco/reports
+# A trial run may take other folders (make FAST_BUILD=...)
+if {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne ""} {
+  set eco_base_odb $::env(FLOW_DIR)/6_final.odb
+}
+if {[info exists ::env(ECO_DIR)] && $::env(ECO_DIR) ne ""} {
+  set eco_dir $::env(ECO_DIR)
+}
+set eco_report_dir            $eco_dir/reports
 set eco_sdc                   constraints/func_fast_eco.sdc

@@ -12,6 +12,10 @@ source flow/settings.tcl
 # Design and views
 # ============================================================================
 set build_dir                 build/fast/flow
+# A trial run may take another folder (make FAST_BUILD=...)
+if {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne ""} {
+  set build_dir $::env(FLOW_DIR)
+}
 set report_dir                $build_dir/reports
 
 # ============================================================================
@@ -20,9 +24,15 @@ set report_dir                $build_dir/reports
 # The band stays at the 75 MHz grade's 247.26 um, so that the die is the
 # same 3552.58 x 1185.92 um outline. Utilization then follows from the
 # grade's netlist, and the floorplan check bounds it from above instead of
-# holding it to the 46% start (specification, section "Budgets of the
-# 90 MHz grade").
-set check_utilization_max     0.55
+# holding it to the 46% start (specification, section "Floorplan and
+# utilization" of the 90 MHz grade).
+set check_utilization_max     0.47
+
+# The west pins take exactly the tracks of the 75 MHz grade (run R: 562.70
+# to 654.50 um, 136 pins one met3 track apart), so that both grades drop
+# into the same slot. Left free, the pin placer put the group 31.28 um
+# higher on the grade's netlist.
+set floor_band_pin_span_um    {562.60 654.60}
 
 # ============================================================================
 # Spare cells
