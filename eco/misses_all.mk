@@ -25,9 +25,14 @@ $(MISSES_ALL_DIR)/$(1)/6_final.odb: $(MISSES_ALL_DIR)/$(1)/6_0_routed.def
 	@echo "misses_all $(1): splice, database and parasitics"
 	@$(PYTHON) scripts/splice_def.py --patched $(MISSES_ALL_DIR)/$(1)/6_0_patched.def --routed $$< \
 	  --nets $(MISSES_ALL_DIR)/$(1)/reports/nets_changed.txt --out $(MISSES_ALL_DIR)/$(1)/6_final.def
-	@MISSES_START=$(2) MISSES_OUT=$(MISSES_ALL_DIR)/$(1) MISSES_SDC=$(3) \
+	@sha256sum < $(MISSES_ALL_DIR)/$(1)/6_final.def > $(MISSES_ALL_DIR)/$(1)/reports/def_before_hold.sha256
+	@MISSES_START=$(2) MISSES_OUT=$(MISSES_ALL_DIR)/$(1) MISSES_SDC=$(3) MISSES_HOLD=1 \
 	  $(PNR) $(PNR_FLAGS) eco/misses/finish.tcl > $(MISSES_ALL_DIR)/$(1)/logs/finish.log 2>&1 \
 	  || { tail -n 20 $(MISSES_ALL_DIR)/$(1)/logs/finish.log; rm -f $$@; exit 1; }
+	@sha256sum < $(MISSES_ALL_DIR)/$(1)/6_final.def | cmp -s - $(MISSES_ALL_DIR)/$(1)/reports/def_before_hold.sha256 \
+	  || { echo "misses_all $(1): the final DEF changed while the database was written"; rm -f $$@; exit 1; }
+	@grep "^hold: " $(MISSES_ALL_DIR)/$(1)/logs/finish.log \
+	  || { echo "misses_all $(1): no dont_touch set in the final database"; rm -f $$@; exit 1; }
 	@for corner in slow typical fast; do test -s $(MISSES_ALL_DIR)/$(1)/6_final_$$$$corner.spef \
 	  || { echo "misses_all $(1): 6_final_$$$$corner.spef not written"; rm -f $$@; exit 1; }; done
 	@grep "^misses_final: setup" $(MISSES_ALL_DIR)/$(1)/logs/finish.log

@@ -15,6 +15,12 @@ source $platform_dir/setRC.tcl
 check_placement -verbose
 check_supplies
 
+# The all-layer levels keep dont_touch on the clock network and the spares
+# in their final database. The DEF is the spliced one and is not rewritten.
+if {[info exists ::env(MISSES_HOLD)] && $::env(MISSES_HOLD)} {
+  hold_clock_and_spares {core_clk axi_aclk ddc_clk} spare_
+}
+
 write_db      $misses_out/6_final.odb
 write_verilog $misses_out/6_final.v
 
