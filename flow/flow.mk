@@ -48,6 +48,10 @@ $(FLOW_DIR)/3_spares.odb: $(FLOW_DIR)/3_place_global.odb flow/spares.tcl flow/re
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_spares.odb flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call run_stage,scan_stitch)
 
+# The scan stage writes the chain report beside its database.
+$(FLOW_DIR)/reports/scan_chains.rpt: $(FLOW_DIR)/4_scan.odb
+	@test -s $@ || { echo "layout: $@ not written by the scan stage"; exit 1; }
+
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb flow/place_detail.tcl $(FLOW_COMMON)
 	$(call run_stage,place_detail)
 
