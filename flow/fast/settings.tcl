@@ -74,6 +74,14 @@ set route_antenna_report      $report_dir/route_antenna.rpt
 set timing_sdc                constraints/func_fast.sdc
 
 # ============================================================================
+# Detailed route
+# ============================================================================
+# The routed repair keeps 20% of the slew and capacitance limits in hand,
+# not 10%. In run T the flow's extraction read an SRAM address pin at
+# 0.652 ns where sign-off read 0.774 ns against 0.75, a gap of 16%.
+set route_repair_slew_margin  20
+
+# ============================================================================
 # Finish
 # ============================================================================
 # dont_touch on the clock network and the spares in the final database, so
