@@ -61,3 +61,27 @@ budget-paths-bad: scripts/budget_paths.tcl scripts/budget_paths.py
 	  echo "budget_paths.py bad case: $$output"; \
 	done
 	@echo "budget_paths: bad cases failed as expected"
+
+# ============================================================================
+# The 90 MHz grade's own paths
+# ============================================================================
+# The same list on the grade's final database with its own constraints,
+# and its worst slack by unit and relation. An empty list must fail.
+FAST_UNIT_DIR := build/fast/budget
+
+.PHONY: fast-unit-paths fast-unit-paths-bad
+fast-unit-paths: scripts/budget_paths.tcl scripts/unit_paths.py
+	@mkdir -p $(FAST_UNIT_DIR)
+	BUDGET_DEF=build/fast/flow/6_final.def BUDGET_SPEF=build/fast/flow/6_final_slow.spef \
+	  BUDGET_SDC=constraints/func_fast.sdc BUDGET_OUT=$(FAST_UNIT_DIR)/paths.tsv \
+	  $(BUDGET_TCL) > $(FAST_UNIT_DIR)/paths.log 2>&1 \
+	  || { tail -n 20 $(FAST_UNIT_DIR)/paths.log; echo "budget_paths: see $(FAST_UNIT_DIR)/paths.log"; exit 1; }
+	$(PYTHON) scripts/unit_paths.py --paths $(FAST_UNIT_DIR)/paths.tsv | tee $(FAST_UNIT_DIR)/units.txt
+
+fast-unit-paths-bad: scripts/unit_paths.py
+	@mkdir -p $(FAST_UNIT_DIR)
+	@printf '%s\n' "# empty" > $(FAST_UNIT_DIR)/empty.tsv
+	@if output=$$($(PYTHON) scripts/unit_paths.py --paths $(FAST_UNIT_DIR)/empty.tsv 2>&1); then \
+	  echo "unit_paths passed an empty list"; exit 1; fi; \
+	  grep -qF "no endpoint" <<< "$$output" || { echo "$$output"; echo "unit_paths failed without naming the empty list"; exit 1; }; \
+	  echo "unit_paths bad case: $$output"
