@@ -168,6 +168,7 @@ signoff: $(VIEW_STAMP) $(NETLIST) $(FINAL_GDS) $(ECO_DIR)/6_final.gds \
 	  IR_CONFIG=signoff/acq_eco_misses_all.toml IR_OUT=build/ir_eco_misses_all || status=1; \
 	$(MAKE) fast-checks fast-scan-shift-routed fast-clock-report fast-handoff fast-eco-handoff || status=1; \
 	$(MAKE) fast-eco-clock fast-check-floorplan fast-spare-list fast-pin-compare-bad fast-pin-compare || status=1; \
+	$(MAKE) fast-bench fast-bench-bad || status=1; \
 	$(MAKE) fast-handoff-timing fast-eco-handoff-timing fast-abstract-check fast-eco-abstract-check || status=1; \
 	$(MAKE) fast-liberty-check fast-eco-liberty-check fast-ir-feed fast-ir-feed-eco || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -206,3 +207,4 @@ ci:
 	$(MAKE) spare-list-bad spare-use-bad spare-use-case abstract-check-bad handoff-timing-bad
 	$(MAKE) fast-scan
 	$(MAKE) fast-check-floorplan fast-signoff-early fast-pin-compare-bad
+	$(MAKE) fast-bench fast-bench-bad

@@ -104,3 +104,39 @@ fast-pin-compare-bad:
 	  && grep -q '^> ``core_clk``  *met3   0.400   640.900' $(FAST_BUILD)/pin_compare_bad.diff \
 	  || { cat $(FAST_BUILD)/pin_compare_bad.diff; echo "pins: the comparison failed, but not on core_clk alone"; exit 1; }
 	@echo "pins: moved core_clk failed as expected"
+
+# ============================================================================
+# Testbench at the grade's period
+# ============================================================================
+# Every run in both simulators at 11.111 ns. test=sum and test=overrun fail
+# there on case files written at the 75 MHz clock ratio (listed misses in
+# signoff/pending). The target passes when exactly those two runs fail in
+# each simulator, so that a new failure, or a mended one, shows.
+FAST_BENCH_MISSES := sum overrun
+
+.PHONY: fast-bench fast-bench-judge fast-bench-bad
+fast-bench:
+	@mkdir -p $(FAST_BUILD)/bench
+	@BENCH_PERIOD_NS=11.111 BENCH_BUILD=$(FAST_BUILD)/bench/run scripts/run_bench.sh \
+	  > $(FAST_BUILD)/bench/bench.log 2>&1 || true
+	@cat $(FAST_BUILD)/bench/bench.log
+	@$(MAKE) --no-print-directory fast-bench-judge
+
+fast-bench-judge:
+	@grep -q "^verilator  all runs" $(FAST_BUILD)/bench/bench.log \
+	  || { echo "bench at 11.111 ns: no Verilator runs in $(FAST_BUILD)/bench/bench.log"; exit 1; }
+	@for simulator in verilator simulator; do \
+	  failed=$$(awk -v s=$$simulator '$$1 == s && $$3 == "FAIL" { print $$2 }' $(FAST_BUILD)/bench/bench.log | sort | paste -sd ' '); \
+	  expected=$$(echo $(FAST_BENCH_MISSES) | tr ' ' '\n' | sort | paste -sd ' '); \
+	  test "$$failed" = "$$expected" \
+	    || { echo "bench at 11.111 ns: $$simulator failed '$$failed', the listed misses are '$$expected'"; exit 1; }; \
+	done
+	@echo "bench at 11.111 ns: only the listed misses $(FAST_BENCH_MISSES) fail"
+
+# The same log judged against a list without test=overrun must fail.
+fast-bench-bad:
+	@if $(MAKE) --no-print-directory fast-bench-judge FAST_BENCH_MISSES=sum > $(FAST_BUILD)/bench/bad.log 2>&1; then \
+	  echo "bench at 11.111 ns: a failing run outside the list passed"; exit 1; fi
+	@grep -q "failed 'overrun sum', the listed misses are 'sum'" $(FAST_BUILD)/bench/bad.log \
+	  || { cat $(FAST_BUILD)/bench/bad.log; echo "bench at 11.111 ns: failed without naming test=overrun"; exit 1; }
+	@echo "bench at 11.111 ns: a failure outside the list failed as expected"

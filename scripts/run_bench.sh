@@ -7,7 +7,13 @@ set -u
 cd "$(dirname "$0")/.."
 
 runs="workload track_exact span sum core_reset axi_reset ddc_reset overrun holdoff regs"
-build=build/bench/run
+build=${BENCH_BUILD:-build/bench/run}
+
+# Another grade's core period, as sign-off adds it (default: the bench's own)
+period=""
+if [ -n "${BENCH_PERIOD_NS:-}" ]; then
+  period=+period_ns=$BENCH_PERIOD_NS
+fi
 logs=$build/logs
 passed=0
 failed=0
@@ -51,7 +57,7 @@ if verilator --binary --timing -Wno-fatal -j 4 --top-module acq_tb \
   for run in $runs; do
     log=$logs/verilator_$run.log
     start=$(date +%s%N)
-    "$build/verilator/acq_tb" +test=$run +verilator+error+limit+1000 +verilator+quiet > "$log" 2>&1
+    "$build/verilator/acq_tb" +test=$run $period +verilator+error+limit+1000 +verilator+quiet > "$log" 2>&1
     status=$?
     judge verilator "$run" "$status" "$log" "$(elapsed "$start" "$(date +%s%N)")"
   done
@@ -74,7 +80,7 @@ fi
 for run in $runs; do
   log=$logs/simulator_$run.log
   start=$(date +%s%N)
-  $SIM -f tb/acq_tb.f --top acq_tb --seed 1 --threads 1 +test=$run > "$log" 2>&1
+  $SIM -f tb/acq_tb.f --top acq_tb --seed 1 --threads 1 +test=$run $period > "$log" 2>&1
   status=$?
   judge simulator "$run" "$status" "$log" "$(elapsed "$start" "$(date +%s%N)")"
 done
