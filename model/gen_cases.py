@@ -636,6 +636,10 @@ def write_notice(cases_dir, names):
         "The ``misses_start`` folder holds the checksums of release 1.1's final",
         "DEFs with one digit changed, which ``make misses-start-check-bad``",
         "must see fail.",
+        "",
+        "The ``pins_grade`` folder holds a pin table of the base revision with",
+        "``core_clk`` moved, which the 90 MHz grade's pin comparison",
+        "(``make fast-pin-compare-bad``) must see fail.",
     ]
     write_lines(os.path.join(cases_dir, "README.rst"), lines)
 
