@@ -372,6 +372,11 @@ had no final database yet, so none was read. The sign-off runs of
 ``build/fast`` and had written no report yet, so only their bench logs,
 timing reports and IR results were read.
 
+The layout that this section calls run F is the one that the run table
+names run T2 (west pins held, routed repair at 10%). The letter F already
+names a 75 MHz run, and the grade's runs were named T1, T2 and T after
+this reading.
+
 Static timing of run F's final DEF with its own extracted wires, at the
 slow corner with maximum RC and the fast corner with minimum RC, gave
 +0.584 ns of setup slack and +0.142 ns of hold slack in ``func``, with the
@@ -532,3 +537,14 @@ L6    Utilization bound of 47%        Right as a bound. It is the top of the 75 
                                       after repair, so it rests on the global-route rule that
                                       no script holds (G7).
 ====  ==============================  ========================================================  ========================================
+
+After this reading, the layout of the grade was built again as run T
+(routed repair at 20%, pins held), and four findings were mended: G2 by
+``make fast-bench``, which runs every testbench run at 11.111 ns in both
+simulators and passes only when exactly test=sum and test=overrun fail
+(in CI), G4 by ``make fast-pin-compare``, which compares both revisions'
+pin tables with the 75 MHz grade's, G5 because run T stands in
+``build/fast``, which the sign-off configurations name, and G10 by the run
+record "layout of the 90 MHz grade", section 15.9 of the specification and
+the run names. G1, G3, G6 to G9 and G11 stay open, and G1 keeps the grade
+from sign-off.

@@ -748,3 +748,56 @@ mode, where the flow's SPEF gives +0.574 ns.
 ====================================
 
 .. include:: sram_assumptions.rst
+
+11 90 MHz grade
+===============
+
+The block is also delivered in a 90 MHz grade (design specification,
+section 15) for a chip whose ``core_clk`` runs at 11.111 ns. Its two
+revisions, ``acq_fast`` (soft symbols south) and ``acq_fast_eco`` (soft
+symbols east), have the outline, straps, pin sides, pin orders and pin
+places of the 75 MHz grade's two revisions: ``make fast-pin-compare``
+finds every pin of both revisions where sections 7.1 and 7.2 put it. The
+cell name stays ``acq``, so a chip takes one revision of one grade. The
+grade carries release 1.1's function, without ``HOLDOFF.LOCK_MISSES``.
+
+The clocks at the pins follow section 4.1, with ``core_clk`` at 90 MHz
+and ``axi_aclk`` at 45 MHz (22.222 ns), still ``core_clk`` divided by 2
+within 0 to +0.3 ns of its edge. ``ddc_clk`` stays at 40 MHz and shift at
+25 MHz. The port budgets that change are listed in the following table.
+Every other budget of section 6 stands.
+
+===============================  ==========  ====  ===========  ==========
+Ports                            Clock       Dir   Outside,     Outside,
+                                                   base (ns)    ECO (ns)
+===============================  ==========  ====  ===========  ==========
+sym_*                            core_clk    out   4.44         6.11
+s_axi_* inputs and outputs       axi_aclk    both  11.1         11.1
+scan_in[0..5], scan_out[0..5]    core_clk    both  4.44         4.44
+scan_in[6], scan_out[6]          axi_aclk    both  8.88         8.88
+===============================  ==========  ====  ===========  ==========
+
+The ``core_clk`` tree of the grade's layout (run T) is listed in the
+following table, from ``make fast-clock-report``. The ECO revision equals
+it at every corner (``make fast-eco-clock``).
+
+================  =========  ==========  =========
+Corner            Insertion  Skew        Earliest
+                  (ns)       (ns)        sink (ns)
+================  =========  ==========  =========
+ss_100C_1v60      3.432      0.371       3.061
+tt_025C_1v80      1.935      0.280       1.655
+ff_n40C_1v95      1.312      0.217       1.095
+Limit             3.5        0.6
+================  =========  ==========  =========
+
+The chains hold 1,393 flops each in chains 0 to 4, 1,394 in chain 5, 104
+in chain 6 and 178 in chain 7 (8,641 flops with 160 spare flops). The
+hand-off views of both revisions are written by ``make fast-handoff`` and
+``make fast-eco-handoff`` to ``build/fast/flow/handoff/`` and
+``build/fast/eco/handoff/``, with the plain SDC at the grade's periods,
+and pass the checks of section 9.
+
+A tapeout takes a signed-off level only. The grade's levels are not signed
+off while the testbench fails two runs at its period (design review,
+section 7, finding G1), so no chip takes them yet.

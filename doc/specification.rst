@@ -1412,7 +1412,7 @@ routability in its own global route, no more over capacity than run R's
 and no edge short of tracks, before detailed routing starts.
 
 The grade's netlist measures 46.3% (520,151.37 um2) and grew by a factor
-of 1.187 to 617,547 um2 after repair in run T (section 15.9), below run
+of 1.188 to 617,691 um2 after repair in run T (section 15.9), below run
 R's area. Its global route ended 4,015 tracks over the adjusted capacity,
 one more than run R's, with no edge short of tracks, and detailed routing
 ended with no marker.
@@ -1421,3 +1421,31 @@ The west pins take the same met3 tracks as in the 75 MHz grade (562.70 to
 654.50 um), so both grades fit the same slot with every pin in place. Left
 to the pin placer, the group landed 31.28 um higher on the grade's
 netlist.
+
+15.9 Results
+------------
+
+Run T is the grade's layout (run record "layout of the 90 MHz grade").
+Synthesis at 11.111 ns, with no RTL patch, sizing, floorplan or placement
+change, closed every path that section 15.6 lists. The routed repair of
+the grade keeps 20% of the slew and capacitance limits in hand, not 10%,
+because the flow's extraction read one SRAM address pin 16% below
+sign-off. The sign-off figures of the record run of release 1.4 are
+listed in the following table.
+
+==============================  ============  ==================  ==================
+Figure                          Target        ``acq_fast``        ``acq_fast_eco``
+==============================  ============  ==================  ==================
+Setup slack, ss_100C_1v60 (ns)  0 or more     +0.717              +0.717
+Hold slack, ff_n40C_1v95 (ns)   0 or more     +0.142              +0.142
+core_clk insertion, slow (ns)   3.5           3.432               3.432
+core_clk skew, slow (ns)        0.6           0.371               0.371
+IR drop (estimate)              3%            0.860%              0.860%
+Power (mW, estimate)            reported      201.0               201.0
+Changed instances               3%            --                  16 (0.03%)
+==============================  ============  ==================  ==================
+
+The clock figures come from ``make fast-clock-report`` (one corner a
+session, no derates, as section 11). The testbench fails two runs at the
+grade's period on case files written at the 75 MHz clock ratio, so the
+grade is not signed off (design review, section 7, finding G1).

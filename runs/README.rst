@@ -131,12 +131,35 @@ W1 stopped in the router on pins without an access point. Runs W base and
 W ECO are the layouts of ``acq_misses_all`` and ``acq_eco_misses_all`` in
 release 1.3.
 
+1.3 Runs of the 90 MHz grade
+----------------------------
+
+The runs of the 90 MHz grade take release 1.1's RTL from synthesis at
+11.111 ns to GDS on the 75 MHz grade's outline (record "layout of the
+90 MHz grade"). They are listed in the following table. Placed is the
+slack before the clock tree, and setup and hold are the flow's report on
+the final database.
+
+======  ========  =======  ======  ======  ======  ========  ========  ===  ========
+Run     Commit    Stage    Placed  WNS     Hold    Sign-off  Overflow  DRC  Area
+                  reached  (ns)    (ns)    (ns)    setup                    (um2)
+======  ========  =======  ======  ======  ======  ========  ========  ===  ========
+T1      f42a442   GDS      +0.110  +0.590  +0.147  +0.71     3,545     0    617,332
+T2      702b500   GDS      +0.208  +0.583  +0.142  --        4,015     0    617,547
+T       342364c   GDS      +0.208  +0.583  +0.142  +0.717    4,015     0    617,691
+======  ========  =======  ======  ======  ======  ========  ========  ===  ========
+
+Run T1 left the west pins to the pin placer, and run T2 broke sign-off's
+slew limit on one SRAM address pin. Run T is the layout of ``acq_fast``
+and ``acq_fast_eco`` in release 1.4, and its sign-off column comes from
+the record run.
+
 2 Run records
 =============
 
 The records are listed in the following table, oldest first.
 ``signoff.csv`` holds the figures of the last recorded whole sign-off,
-written by ``make signoff SIGNOFF_FLAGS=--record`` for all six levels, and
+written by ``make signoff SIGNOFF_FLAGS=--record`` for all eight levels, and
 ``layout.png`` is the routed layout of run R. ``congestion.png``,
 ``congestion_run_k.png`` and ``congestion_run_e.png`` draw the gcell edges
 over the adjusted capacity after global routing of runs R, K and E, over
@@ -148,7 +171,8 @@ spares it uses (black) and the free spares (grey), over the macros.
 ``lock_misses_all.png``, written by ``make misses-all-picture``, draws the
 same part of run W's base: the wiring of the 294 nets that the all-layer
 change rerouted, the 216 cells it added (logic black, spares violet) and
-the other spares (grey).
+the other spares (grey). ``layout_fast.png``, written by ``make
+fast-routed-picture``, is the routed layout of run T, the 90 MHz grade.
 
 =====================================  ====================================================
 Record                                 Decision
@@ -178,4 +202,8 @@ Record                                 Decision
                                        both revisions (runs W1 to W5, W); signed off
 2026-12-23_release_1_3.rst             whole sign-off of all six levels from clean
                                        checkouts, record and release bars
+2026-12-23_fast_grade.rst              layout of the 90 MHz grade (runs T1, T2, T); bench
+                                       fault at 11.111 ns open
+2026-12-24_record_1_4.rst              record run of all eight levels from a clean
+                                       checkout; no release run
 =====================================  ====================================================

@@ -1,5 +1,121 @@
 # Hanko-ACQ
 
+## Release 1.4
+
+Release 1.4 adds a 90 MHz grade of the block, `acq_fast` (soft symbols
+south) and its ECO revision `acq_fast_eco` (soft symbols east), on the
+outline, edges, pin sides and pin places of the 75 MHz grade, with
+release 1.1's function (the frozen RTL, without `HOLDOFF.LOCK_MISSES`).
+Its record is `runs/signoff.csv` in commit `628a6b9`, written by `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit `342364c` beside the locked files, all eight levels, four side by
+side (`runs/2026-12-24_record_1_4.rst`). `make signoff
+SIGNOFF_FLAGS=--release` on the record commit was not run, so release
+1.4 has a record run only. The previous release is release 1.3, commit
+`6483a91`.
+
+The verdicts of the record run are listed in the following table.
+
+| Level | Grade, revision | Verdict | Open |
+|---|---|---|---|
+| `acq` | 75 MHz, base | PASS (29 passed) | none |
+| `acq_eco` | 75 MHz, ECO | PASS (30 passed) | none |
+| `acq_misses` | 75 MHz, metal-only lock misses | OPEN (29 passed, second run of the level) | electrical |
+| `acq_eco_misses` | 75 MHz, metal-only lock misses, ECO | OPEN (29 passed) | electrical |
+| `acq_misses_all` | 75 MHz, all-layer lock misses | PASS (30 passed) | none |
+| `acq_eco_misses_all` | 75 MHz, all-layer lock misses, ECO | PASS (30 passed) | none |
+| `acq_fast` | 90 MHz, base | OPEN (25 passed) | bench, gate simulation, coverage, mutants |
+| `acq_fast_eco` | 90 MHz, ECO | OPEN (26 passed) | bench, gate simulation, coverage, mutants |
+
+The 90 MHz grade meets every layout and timing target, but it is **not
+signed off**. The testbench, which is frozen for this release, fails
+test=sum and test=overrun at 11.111 ns, because its case files were
+written by the reference model at the 75 MHz ratio of 1.875 core cycles a
+sample (step 12 of sum expects `PEAK_STAMP` 00013020 and reads 0001301c,
+step 1 of overrun expects `PEAK_VALUE` 000ef3c7 and reads 000ef46b). Every
+check that runs the bench lists these two runs in `signoff/pending`
+(design review, section 7, finding G1), and `make fast-bench` shows that
+no other run fails at the grade's period in either simulator. The case
+files must be written again at 2.25 cycles a sample, and the bench must
+choose them by its period, before the grade can be signed off.
+
+The targets of both grades against their measured results are listed in
+the following table. The 75 MHz figures are those of `acq` and `acq_eco`
+(run R), the 90 MHz figures those of `acq_fast` and `acq_fast_eco` (run
+T), all from the record run.
+
+| Target | 75 MHz grade | 90 MHz grade |
+|---|---|---|
+| Setup slack, ss_100C_1v60, 5% OCV, 0.4 ns | +0.508 ns, +0.510 ns (ECO) | +0.717 ns (both) |
+| Hold slack, ff_n40C_1v95, 50 ps | +0.174 ns | +0.142 ns |
+| core_clk insertion, at most 3.5 ns (`make clock-report`) | 3.209, 1.817, 1.234 ns | 3.432, 1.935, 1.312 ns |
+| core_clk skew, at most 0.6 ns | 0.306, 0.233, 0.182 ns | 0.371, 0.280, 0.217 ns |
+| ECO clock tree within 20 ps of the base | +0 ps | +0 ps |
+| ECO changes, at most 3% | 21 moved, 12 resized, 31 added | 15 moved, 1 resized (0.03%) |
+| Port budgets (sample in / symbols out / AXI) | 10.0 / 5.3 / 13.3 ns (ECO 12.5 / 7.3) | 10.0 / 4.44 / 11.1 ns (ECO 12.5 / 6.11) |
+| Slew, capacitance, fanout | no pin over | no pin over |
+| Static IR drop, 3% a rail (estimates) | 0.741% (sign-off), 1.269% strap-end | 0.860% (sign-off), 1.479% strap-end, of the block's 1.50% (12 mW a macro) |
+| Power, workload at tt_025C_1v80 (estimate) | 173.8 mW | 201.0 mW, 142.7 mW of it in the macros |
+| Synthesized cells | 38,914 (sign-off count) | 41,761 (sign-off count), 41,770 by synthesis |
+| Cell area after scan replacement, utilization | 512,892 um2, 45.7% | 520,151 um2, 46.3% (bound 47%) |
+| Standard-cell area after routing | 619,340 um2 | 617,826 um2 |
+| Global-route overflow | 4,014 tracks | 4,015 tracks |
+| Spares | 580 in 29 islands | 678 in 32 islands, with release 1.3's additions |
+| Search, 32 bins | 7 passes, 152 cycles overhead, 384 us | 7 passes, 152 cycles overhead, 320 us |
+| Die area | 4,213,076 um2 | 4,213,076 um2 |
+| DRC, LVS, antennas | clean | clean |
+| Bench, coverage, mutants | pass | open (bench fault) |
+
+Sign-off's own figure of clock latency, with the constraints' derates and
+the SRAM clock pins, is 3.420 ns on run R and 3.697 ns on run T. The
+project's target is judged by `make clock-report` without derates, as in
+the earlier releases (design specification, section 11).
+
+A tapeout takes a signed-off level only, as listed in the following table.
+
+| Grade | Decoder placement | Base layers frozen | Base layers open |
+|---|---|---|---|
+| 75 MHz | South (base revision) | `acq` (release 1.1) | `acq_misses_all` |
+| 75 MHz | East end (ECO revision) | `acq_eco` (release 1.1) | `acq_eco_misses_all` |
+| 90 MHz | South or east | none signed off yet: `acq_fast`, `acq_fast_eco` are the layouts | none |
+
+Changes since release 1.3:
+
+- The 90 MHz grade: its budgets and plan in the design specification,
+  section 15, a review of that plan (design review, section 7), its own
+  design file (`design_fast.json`), constraints
+  (`constraints/func_fast.sdc`, `func_fast_eco.sdc`, `shift_fast.sdc`),
+  layout settings (`flow/fast/settings.tcl`) and make include
+  (`fast.mk`, `make fast-TARGET`), and the run record
+  `runs/2026-12-23_fast_grade.rst`. Synthesis at 11.111 ns closed every
+  path that run R's database put under 0.5 ns at 90 MHz. No RTL patch,
+  sizing, floorplan or placement change was needed.
+- The grade's spare stage designs in release 1.3's additions, and its
+  final database keeps dont_touch on the clock network and the spares.
+  The all-layer levels' final databases keep them too, with their DEFs
+  unchanged (design review finding A7).
+- `make signoff` judges all eight levels, and the grade's own checks
+  (scan flush, four-state run, clock report and ECO comparison, spare
+  list, floorplan check, pin comparison, hand-off views and their checks,
+  strap-end IR, the bench at the grade's period). CI takes the grade
+  through scan stitching, its floorplan check, its early sign-off and its
+  bench.
+
+Still open or weak in release 1.4:
+
+- The grade is not signed off (bench fault above), and no `--release`
+  run was made.
+- The four-state testbench keeps its 13.333 ns core period, so the
+  grade's four-state run does not use its clock ratio (finding G6).
+- Run T's global route ends one track over run R's 4,014, which section
+  15.8 of the specification sets as the bound before detailed routing.
+- The grade's figures for power, IR and SRAM timing rest on the stated
+  12 mW a macro and scaled typical views, so they are estimates.
+- `acq_misses` was judged twice in the record run: its first run lost
+  its routing check to the machine's memory, and its second run, in the
+  same checkout, gives its record.
+- The findings of design review section 7 that are not mended (G3, G6 to
+  G9, G11) and release 1.3's open items below.
+
 ## Release 1.3
 
 Release 1.3 is commit `6483a91`, which holds the record of
@@ -314,7 +430,11 @@ sky130_sram_macros, found through `PDK_ROOT` and `FLOW_HOME`.
 | `make bench` | every testbench run in Verilator and in the project simulator |
 | `make synth` | the synthesized netlist in `build/synth/` |
 | `make place` | the layout through detailed placement in `build/flow/` |
-| `make signoff` | both revisions and the four lock miss levels from a clean checkout to GDS, the six whole sign-offs (three side by side), the own checks and the hand-off views of all six (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both grades' revisions and the four lock miss levels from a clean checkout to GDS, the eight whole sign-offs (`SIGNOFF_SIDE_BY_SIDE`, default three, side by side), the own checks and the hand-off views of all eight (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make fast-TARGET` | any target above for the 90 MHz grade, in `build/fast/` (`make fast FAST=PATH` for a file target) |
+| `make fast-bench` | every testbench run at 11.111 ns in both simulators, passing when only the listed misses fail |
+| `make budget-paths` | run R's paths against the 90 MHz budgets (`doc/generated/fast_budget_paths.rst`) |
+| `make fast-unit-paths` | the 90 MHz grade's worst slack by unit and relation |
 | `make misses-src` | the patched copy of the sources for the lock miss change in `build/misses/src/` |
 | `make misses misses-gds` | the lock miss change on both routed databases of release 1.1, in `build/misses/base/` and `build/misses/eco/` |
 | `make misses-checks` | the own checks and hand-off views of both metal-only lock miss levels |
