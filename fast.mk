@@ -34,9 +34,9 @@ FAST_VARS  := \
   XCHECK_NETLIST=$(FAST_BUILD)/synth/acq.v \
   XCHECK_DESIGN=design_fast.json \
   HANDOFF_SDC_LOGS=$(FAST_BUILD)/handoff_sdc/base \
-  'HANDOFF_SDC_MODES=func=constraints/func_fast.sdc shift=constraints/shift_fast.sdc' \
+  'HANDOFF_SDC_MODES=func=constraints/func_fast.sdc shift=constraints/shift.sdc' \
   ECO_HANDOFF_SDC_LOGS=$(FAST_BUILD)/handoff_sdc/eco \
-  'ECO_HANDOFF_SDC_MODES=func=constraints/func_fast_eco.sdc shift=constraints/shift_fast.sdc' \
+  'ECO_HANDOFF_SDC_MODES=func=constraints/func_fast_eco.sdc shift=constraints/shift.sdc' \
   LIBERTY_SDC=constraints/func_fast.sdc \
   LIBERTY_OUT=$(FAST_BUILD)/liberty/base \
   ECO_LIBERTY_SDC=constraints/func_fast_eco.sdc \

@@ -13,6 +13,11 @@ create_generated_clock -name axi_aclk -source [get_ports core_clk] -divide_by 1 
 
 create_clock -name ddc_clk -period 40.0 [get_ports ddc_clk]
 
+# Every clock runs at 40 ns in shift, in both grades, so both take this one
+# file and one crossing bound. It stays at the 75 MHz core period: a third
+# of a shift cycle, far inside the 40 ns that the synchronizers may settle in.
+set cdc_bound 13.333
+
 source [file join [file dirname [info script]] common.sdc]
 
 # ----------------------------------------------------------------------------

@@ -19,4 +19,4 @@ sdc  = ["constraints/func_fast.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift_fast.sdc"]
+sdc  = ["constraints/shift.sdc"]

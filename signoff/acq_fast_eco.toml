@@ -31,4 +31,4 @@ sdc  = ["constraints/func_fast_eco.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift_fast.sdc"]
+sdc  = ["constraints/shift.sdc"]
