@@ -157,33 +157,44 @@ sign-off's ``ir`` check takes the same feed points from ``[power]`` of the
 sign-off configuration. Both feed 84 points on ``VDD`` and 86 on ``VSS``,
 squares as wide as the strap at its two ends. Both take the power of each
 instance in the workload at tt_025C_1v80 and 10 mW more for each SRAM
-macro, 173.80 mW (96.6 mA a rail) in all. Both take the sheet resistance
-of each metal from the technology LEF and the kit's resistance for each
-cut, from 9.3 ohm for mcon to 0.38 ohm for via4. Every figure is an
-estimate, because the SRAM power is that of their typical Liberty plus
-10 mW for each macro.
+macro, 173.80 mW (96.6 mA a rail) in all. In the 90 MHz grade (section 11)
+they take 12 mW more for each macro, 201.00 mW (111.7 mA a rail) in all
+on run T. Each rail carries the whole power at 1.80 V, so its current is
+173.80 / 1.80 = 96.6 mA and 201.00 / 1.80 = 111.7 mA. Both take the sheet
+resistance of each metal from the technology LEF and the kit's resistance
+for each cut, from 9.3 ohm for mcon to 0.38 ohm for via4. Every figure is
+an estimate, because the SRAM power is that of their typical Liberty plus
+10 mW (12 mW in the 90 MHz grade) for each macro.
 
-The results of both analyses on the base layout of release 1.1 (run R) are
-listed in the following table. Sign-off's figures come from its power and
-ir checks, and the layout tool's from ``make ir-feed`` with the power file
-of that sign-off run.
+The results of both analyses on the base layout of release 1.1 (run R)
+and on the 90 MHz grade's base layout (run T) are listed in the following
+table, from the record run of release 1.4. Sign-off's figures come from its
+power and ir checks, its worst standard cell from the voltage file of its
+ir check, and the layout tool's figures from ``make ir-feed`` (run R) and
+``make fast-ir-feed`` (run T) with the power file of that sign-off run.
+What is left for the chip's grid is the 3% limit less the layout tool's
+drop in the block (for run T on ``VDD``, 3 - 1.479 = 1.521%, or
+54.0 - 26.63 = 27.4 mV).
 
-===================================  =================  =================
-Drop                                 VDD                VSS
-===================================  =================  =================
-Limit                                3% (54.0 mV)       3% (54.0 mV)
-Block, at most                       1.5% (27.0 mV)     1.5% (27.0 mV)
-Block, layout tool                   1.27% (22.9 mV)    1.25% (22.5 mV)
-Block, sign-off                      0.741% (13.3 mV)   0.689% (12.4 mV)
-Worst standard cell, layout tool     0.91% (16.4 mV)    0.90% (16.2 mV)
-Worst standard cell, sign-off        0.70% (12.6 mV)    0.67% (12.0 mV)
-Left for the chip's grid             1.73% (31.2 mV)    1.75% (31.5 mV)
-===================================  =================  =================
+=================================  ================  ================  ================  ================
+Drop                               VDD, run R        VSS, run R        VDD, run T        VSS, run T
+                                   (75 MHz)          (75 MHz)          (90 MHz)          (90 MHz)
+=================================  ================  ================  ================  ================
+Limit                              3% (54.0 mV)      3% (54.0 mV)      3% (54.0 mV)      3% (54.0 mV)
+Block, at most                     1.5% (27.0 mV)    1.5% (27.0 mV)    1.5% (27.0 mV)    1.5% (27.0 mV)
+Block, layout tool                 1.27% (22.9 mV)   1.25% (22.5 mV)   1.479% (26.6 mV)  1.445% (26.0 mV)
+Block, sign-off                    0.741% (13.3 mV)  0.689% (12.4 mV)  0.860% (15.5 mV)  0.800% (14.4 mV)
+Worst standard cell, layout tool   0.91% (16.4 mV)   0.90% (16.2 mV)   1.04% (18.8 mV)   1.03% (18.5 mV)
+Worst standard cell, sign-off      0.70% (12.6 mV)   0.67% (12.0 mV)   0.79% (14.3 mV)   0.75% (13.5 mV)
+Left for the chip's grid           1.73% (31.2 mV)   1.75% (31.5 mV)   1.521% (27.4 mV)  1.555% (28.0 mV)
+=================================  ================  ================  ================  ================
 
 Both analyses put the worst drop of each rail at the supply pins of the
 SRAM macro ``g_bank[2].bank_a.u_sram``, in the middle of the north row,
-1674 um from the nearer strap end. Both put the worst standard cell at the
-trunk inverters of ``core_clk`` in the middle of the band.
+1674 um from the nearer strap end, in both runs. In run R both put the
+worst standard cell at the trunk inverters of ``core_clk`` in the middle
+of the band. In run T sign-off puts it there too, and the layout tool at a
+tap cell near the north edge, at (1510.4, 1123.1) um.
 
 The two analyses differ in how they feed the SRAM macros, and not in what
 the project gives them. Run in plain OpenROAD on sign-off's copy of the
@@ -194,9 +205,10 @@ The layout tool spreads the current of a macro over the four sides by
 area, so 62% of it enters the met3 sides and runs along the ring to the
 met4 sides. Sign-off's solver attaches each macro at one point on each
 met4 side, level with the macro's centre, and leaves the met3 sides out.
-With the macros' power alone the worst drop on ``VDD`` is 20.0 mV in the
-layout tool and 11.1 mV in sign-off's solver, and with the cells' power
-alone it is 7.0 mV and 6.5 mV.
+On run R, with the macros' power alone, the worst drop on ``VDD`` is
+20.0 mV in the layout tool and 11.1 mV in sign-off's solver, and with the
+cells' power alone it is 7.0 mV and 6.5 mV. These parts were not computed
+for run T.
 
 The SRAM layout also joins its internal supply to the met3 sides of the
 ring (79 via3 cuts along the lower side of ``vccd1`` between the corners),
@@ -204,13 +216,17 @@ so part of the macro current does run along the ring, although the
 abstract does not say how much. Sign-off leaves that path out, and the
 larger figure of the layout tool stays the block's share. The block's own
 powers and layout are the only inputs, so ``make signoff`` computes the
-figures again after each sign-off run.
+figures again after each sign-off run, for both grades. Run T leaves
+0.021 points (0.37 mV) of the block's 1.5% on ``VDD``, and a layout of the
+90 MHz grade that passes 1.5% takes wider met5 straps (design
+specification, section 15.9).
 
 Fed over the whole straps, as sign-off did before, the drop was 0.066%
 (run K). Fed at the west ends alone (the last bad case of
 ``make ir-feed-bad``), the same layout drops 3.92% on ``VDD`` and 3.86% on
 ``VSS``, more than the whole limit, so every strap must be fed at both
-ends. The chip carries both instances, 193 mA a rail.
+ends. The chip carries both instances, 2 x 96.6 = 193 mA a rail at 75 MHz
+and 2 x 111.7 = 223 mA at 90 MHz.
 
 4 Clocks
 ========
@@ -221,15 +237,15 @@ ends. The chip carries both instances, 193 mA a rail.
 The three clocks enter on the west edge. What the constraints assume of
 them at the pins is listed in the following table.
 
-==========  ======================  ==========================================
-Clock       Frequency               At the pin
-==========  ======================  ==========================================
-core_clk    75 MHz (13.333 ns)      master
-axi_aclk    37.5 MHz (26.667 ns)    ``core_clk`` divided by 2, rising with a
-                                    rising ``core_clk`` edge, 0 to +0.3 ns
-                                    after that edge at the block's pins
-ddc_clk     40 MHz (25.0 ns)        asynchronous to both
-==========  ======================  ==========================================
+==========  ======================  ======================  ==========================================
+Clock       75 MHz grade            90 MHz grade            At the pin
+==========  ======================  ======================  ==========================================
+core_clk    75 MHz (13.333 ns)      90 MHz (11.111 ns)      master
+axi_aclk    37.5 MHz (26.667 ns)    45 MHz (22.222 ns)      ``core_clk`` divided by 2, rising with a
+                                                            rising ``core_clk`` edge, 0 to +0.3 ns
+                                                            after that edge at the block's pins
+ddc_clk     40 MHz (25.0 ns)        40 MHz (25.0 ns)        asynchronous to both
+==========  ======================  ======================  ==========================================
 
 The constraints declare ``axi_aclk`` as a clock generated from the
 ``core_clk`` pin and time the AXI crossings synchronously. The 0.3 ns
@@ -294,14 +310,15 @@ Reset          Clock       Shortest low     Effect of this reset alone
                            pulse
 =============  ==========  ===============  =================================
 core_rst_n     core_clk    4 cycles         Clears the register file,
-                           (53.3 ns)        capture, search, metric-store
-                                            sequencing and tracking loop, and
-                                            empties the sample FIFO. After
+                           (53.3 ns at      capture, search, metric-store
+                           75 MHz, 44.4 ns  sequencing and tracking loop, and
+                           at 90 MHz)       empties the sample FIFO. After
                                             release the metric store is
                                             cleared in 256 cycles
 axi_aresetn    axi_aclk    4 cycles         Clears the AXI channel logic
-                           (106.7 ns)       only. Settings, search and
-                                            tracking run on
+                           (106.7 ns at     only. Settings, search and
+                           75 MHz, 88.9 ns  tracking run on
+                           at 90 MHz)
 ddc_rst_n      ddc_clk     4 cycles         Clears the DDC side of the sample
                            (100.0 ns)       FIFO. The core sees the link go
                                             down, aborts the fill and drops
@@ -326,7 +343,8 @@ Sample input        No sample is taken while the internal DDC reset or the
                     again only once the FIFO link is up on both sides, from
                     the ``ddc_clk`` edge that the interface specification
                     gives (section 2). The DDC has no ready signal, so
-                    samples offered before then are lost
+                    samples offered before then are lost, 10 to 12 after
+                    a core reset at 75 MHz and 8 to 10 at 90 MHz
 Soft symbols        ``sym_valid``, ``sym_i``, ``sym_q`` and both lock flags
                     are low while the core is in reset
 ==================  ==========================================================
@@ -345,23 +363,32 @@ clears its registers directly, so in test the resets act asynchronously
 The constraints give each port a delay outside the block, counted from the
 mean arrival of its clock at the block's port registers. The chip's side of
 each path may take at most the outside delay, and must take at least 0 ns
-for hold. The budgets of both revisions are listed in the following table
-(``constraints/func.sdc`` for the base, ``constraints/func_eco.sdc`` for
-the ECO revision, and ``constraints/shift.sdc``).
+for hold. The budgets of both revisions of both grades are listed in the
+following table (``constraints/func.sdc`` and ``constraints/func_eco.sdc``
+for the 75 MHz grade's base and ECO revisions,
+``constraints/func_fast.sdc`` and ``constraints/func_fast_eco.sdc`` for the
+90 MHz grade's, and the shift constraints of each grade). The inside
+figure is the period less the outside delay, to 0.1 ns, before
+uncertainty. The 90 MHz grade keeps the 75 MHz grade's shares of the
+period (design specification, section 15.4). Its soft-symbol budget is
+0.40 x 11.111 = 4.444 ns, rounded down to 4.44 ns, and
+0.55 x 11.111 = 6.111 ns, rounded down to 6.11 ns, in the ECO revision.
+Its AXI budget is half of 22.222 ns, rounded down to 11.1 ns.
 
-===============================  ==========  ====  ===========  ==========  ============
-Ports                            Clock       Dir   Outside,     Outside,    Inside,
-                                                   base (ns)    ECO (ns)    base / ECO
-===============================  ==========  ====  ===========  ==========  ============
-ddc_i, ddc_q, ddc_valid          ddc_clk     in    10.0         12.5        15.0 / 12.5
-sym_*                            core_clk    out   5.3          7.3         8.0 / 6.0
-s_axi_* inputs                   axi_aclk    in    13.3         13.3        13.4
-s_axi_* outputs                  axi_aclk    out   13.3         13.3        13.4
-scan_in[0..5], scan_out[0..5]    core_clk    both  5.3          5.3         8.0
-scan_in[6], scan_out[6]          axi_aclk    both  10.7         10.7        16.0
-scan_in[7], scan_out[7]          ddc_clk     both  10.0         10.0        15.0
-every port, shift mode           its chain   both  16.0 of 40   16.0 of 40  24.0
-===============================  ==========  ====  ===========  ==========  ============
+===============================  ==========  ====  ===========  ==========  ============  ===========  ==========  ============
+Ports                            Clock       Dir   75 MHz       75 MHz      75 MHz        90 MHz       90 MHz      90 MHz
+                                                   outside,     outside,    inside,       outside,     outside,    inside,
+                                                   base (ns)    ECO (ns)    base / ECO    base (ns)    ECO (ns)    base / ECO
+===============================  ==========  ====  ===========  ==========  ============  ===========  ==========  ============
+ddc_i, ddc_q, ddc_valid          ddc_clk     in    10.0         12.5        15.0 / 12.5   10.0         12.5        15.0 / 12.5
+sym_*                            core_clk    out   5.3          7.3         8.0 / 6.0     4.44         6.11        6.7 / 5.0
+s_axi_* inputs                   axi_aclk    in    13.3         13.3        13.4          11.1         11.1        11.1
+s_axi_* outputs                  axi_aclk    out   13.3         13.3        13.4          11.1         11.1        11.1
+scan_in[0..5], scan_out[0..5]    core_clk    both  5.3          5.3         8.0           4.44         4.44        6.7
+scan_in[6], scan_out[6]          axi_aclk    both  10.7         10.7        16.0          8.92         8.92        13.3
+scan_in[7], scan_out[7]          ddc_clk     both  10.0         10.0        15.0          10.0         10.0        15.0
+every port, shift mode           its chain   both  16.0 of 40   16.0 of 40  24.0          16.0 of 40   16.0 of 40  24.0
+===============================  ==========  ====  ===========  ==========  ============  ===========  ==========  ============
 
 The scan ports are held off by ``scan_en`` in functional mode and keep
 40% of their clock's period outside, as the functional ports do. The
@@ -764,18 +791,9 @@ grade carries release 1.1's function, without ``HOLDOFF.LOCK_MISSES``.
 The clocks at the pins follow section 4.1, with ``core_clk`` at 90 MHz
 and ``axi_aclk`` at 45 MHz (22.222 ns), still ``core_clk`` divided by 2
 within 0 to +0.3 ns of its edge. ``ddc_clk`` stays at 40 MHz and shift at
-25 MHz. The port budgets that change are listed in the following table.
-Every other budget of section 6 stands.
-
-===============================  ==========  ====  ===========  ==========
-Ports                            Clock       Dir   Outside,     Outside,
-                                                   base (ns)    ECO (ns)
-===============================  ==========  ====  ===========  ==========
-sym_*                            core_clk    out   4.44         6.11
-s_axi_* inputs and outputs       axi_aclk    both  11.1         11.1
-scan_in[0..5], scan_out[0..5]    core_clk    both  4.44         4.44
-scan_in[6], scan_out[6]          axi_aclk    both  8.88         8.88
-===============================  ==========  ====  ===========  ==========
+25 MHz. The grade's port budgets are given in section 6, its supply
+current and IR drop in section 3.2, its resets in section 5 and its SRAM
+assumptions in section 10.
 
 The ``core_clk`` tree of the grade's layout (run T) is listed in the
 following table, from ``make fast-clock-report``. The ECO revision equals

@@ -17,8 +17,8 @@ section 7).
 =======================  ===  =====  ==========  =====  =======================
 Port                     Dir  Width  Clock       Edge   Function
 =======================  ===  =====  ==========  =====  =======================
-core_clk                 in   1      --          west   core clock, 75 MHz
-axi_aclk                 in   1      --          west   AXI clock, 37.5 MHz
+core_clk                 in   1      --          west   core clock, 75/90 MHz
+axi_aclk                 in   1      --          west   AXI clock, 37.5/45 MHz
 ddc_clk                  in   1      --          west   DDC clock, 40 MHz
 core_rst_n               in   1      async       west   core reset, active low
 axi_aresetn              in   1      async       west   AXI reset, active low
@@ -50,6 +50,20 @@ The AXI ports are ``s_axi_awaddr[11:0]``, ``s_axi_awprot[2:0]``,
 In the ECO revision the soft-symbol ports and lock flags move to the south
 end of the east edge. Every other pin keeps its place.
 
+The block is delivered in two speed grades with the same ports and pins
+(design specification, section 15). Their clocks are listed in the
+following table.
+
+==========  ================================  ================================
+Clock       75 MHz grade                      90 MHz grade
+==========  ================================  ================================
+core_clk    13.333 ns (75 MHz)                11.111 ns (90 MHz)
+axi_aclk    26.667 ns (37.5 MHz)              22.222 ns (45 MHz)
+ddc_clk     25.0 ns (40 MHz)                  25.0 ns (40 MHz)
+Levels      ``acq``, ``acq_eco`` and the      ``acq_fast``, ``acq_fast_eco``
+            lock miss levels
+==========  ================================  ================================
+
 2 Sample input
 ==============
 
@@ -60,7 +74,7 @@ both ends, nor while the core is in reset. A sample in the two edges after
 the pin falls can therefore still be taken or be flushed. The tracking loop
 takes at most 8 Msample/s (Hanko-ACQ design specification, section 5.1).
 The input budget is 10 ns of the 25 ns period (12.5 ns in the ECO
-revision).
+revision) in both grades.
 
 After a reset, samples are taken again once the sample FIFO's link is up on
 both sides (Hanko-ACQ design specification, section 7.3). The first sample
@@ -81,6 +95,20 @@ Reset                           First ``ddc_clk`` edge whose sample is taken
                                 synchronizer resolves late
 ==============================  ==============================================
 
+The edge counts hold in both grades. The time from the rise of
+``core_rst_n`` to the first sample taken follows from the core period, and
+with it the count of samples offered at 40 Msample/s after the rise that
+are lost (design specification, sections 7.3 and 15.2). Both are listed in
+the following table.
+
+==========  ============  ==================  ============
+Grade       core_clk      First sample        Samples
+            (ns)          taken (us)          lost
+==========  ============  ==================  ============
+75 MHz      13.333        0.25 to 0.32        10 to 12
+90 MHz      11.111        0.21 to 0.28        8 to 10
+==========  ============  ==================  ============
+
 3 Soft-symbol output
 ====================
 
@@ -89,12 +117,17 @@ Reset                           First ``ddc_clk`` edge whose sample is taken
 symbol. ``sym_carrier_lock`` and ``sym_timing_lock`` are levels that change
 only at the end of a 256-symbol lock window or at a reset. All five outputs
 are low while the core is in reset. The output budget is 5.3 ns of the
-13.333 ns period (7.3 ns in the ECO revision).
+13.333 ns period (7.3 ns in the ECO revision) at 75 MHz, and 4.44 ns of
+the 11.111 ns period (6.11 ns in the ECO revision) at 90 MHz (design
+specification, section 15.4).
 
 4 AXI4-Lite transfers
 =====================
 
 The slave follows AXI4-Lite. It takes one write and one read at a time.
+The budget of its inputs and outputs is half the ``axi_aclk`` period,
+rounded down to 0.1 ns, which gives 13.3 ns of 26.667 ns at 75 MHz and
+11.1 ns of 22.222 ns at 90 MHz.
 
 - ``s_axi_awready`` and ``s_axi_wready`` are high while no write is in
   progress and neither reset is asserted. The ready signals are registered,
@@ -177,7 +210,8 @@ restarts the count and leaves the flags as they are. Both lock detectors
 use the field. ``STATUS.LOCK_LOST`` and the hold-off load come with the
 fall of the carrier flag only. With
 ``LOCK_MISSES`` = 0 the flags behave as in release 1.1. In ``acq`` and
-``acq_eco`` the bits read 0 and writes to them are ignored.
+``acq_eco``, and in the 90 MHz grade's ``acq_fast`` and ``acq_fast_eco``,
+the bits read 0 and writes to them are ignored.
 ``HOLDOFF[31:20]`` reads 0 in every level. Each byte of HOLDOFF is written
 under its own strobe, so ``LOCK_MISSES`` changes only with ``WSTRB[2]``.
 

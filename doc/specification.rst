@@ -629,7 +629,7 @@ asserts while the core counts drops the DDC side's acknowledgement for three
 own time. These edges give the sample-input rule (Hanko-ACQ interface
 specification, section 2). After a core reset the first sample is taken 0.25
 to 0.32 us after the pin rises, so 10 to 12 samples offered at 40 Msample/s
-after the rise are lost.
+after the rise are lost. The 90 MHz grade's figures are given in section 15.2.
 
 ``ddc_link_up`` is the core side's view. Its fall, with the core up, has
 these effects:
@@ -1163,7 +1163,8 @@ section 1.2, and the macros, regions, edges and pin sides of section 10.
 and asynchronous, and scan shift stays at 25 MHz. Its ECO revision,
 ``acq_fast_eco``, moves the soft symbols and lock flags to the east edge as
 section 12 does. The grade is constrained by ``constraints/func_fast.sdc``,
-``constraints/func_fast_eco.sdc`` and ``constraints/shift_fast.sdc``, and
+``constraints/func_fast_eco.sdc`` and, in shift mode, the 75 MHz grade's
+``constraints/shift.sdc``, and
 signed off by ``signoff/acq_fast.toml`` and ``signoff/acq_fast_eco.toml``.
 
 15.1 Clocks and search time
@@ -1206,8 +1207,10 @@ well inside 11.111 ns and 5.556 ns.
 The crossings between ``ddc_clk`` and ``core_clk`` are bounded by one
 period of the faster clock, so that the bits of a Gray pointer reach their
 synchronizers within one period of either clock. ``core_clk`` is still the
-faster clock, and the grade's constraints set the bound to its period,
-11.111 ns, in both modes.
+faster clock, and the grade's functional constraints set the bound to its
+period, 11.111 ns. In shift mode every clock runs at 40 ns in both grades,
+so both take the same shift constraints and the same bound, 13.333 ns, a
+third of a shift cycle.
 
 The reset pins are bounded by a 10.0 ns ``set_max_delay`` in
 ``constraints/common.sdc``. The bound stands at 90 MHz, because no
@@ -1219,6 +1222,37 @@ bound keeps that tree within a quarter of the 40 ns shift period, which the
 grade keeps. The internal resets leave their synchronizers on a clock edge
 and are timed as recovery and removal in their own domain, so inside
 ``core_clk`` they lose the same 2.222 ns as any other path (section 15.5).
+
+The link-up counts of section 7.3 are in clock edges and hold in both
+grades, but the time that a core reset takes from the sample stream
+shrinks with the core period. The core side is seen up from the 2nd
+``ddc_clk`` edge after the 18th ``core_clk`` edge after ``core_rst_n``
+rises, or from the 3rd where ``sync_2ff`` resolves late. The 18th edge
+comes 17 to 18 core periods after the rise, and the 2nd or 3rd DDC edge
+after it 25 to 75 ns later. DDC edge ``n`` after the rise comes
+25(n - 1) to 25n ns after it, and the samples offered at the edges before
+the first edge taken are lost. The figures of both grades are listed in
+the following table.
+
+=====================================  ======================  ======================
+Figure                                 75 MHz                  90 MHz
+=====================================  ======================  ======================
+18th ``core_clk`` edge (ns)            17 x 13.333 to          17 x 11.111 to
+                                       18 x 13.333,            18 x 11.111,
+                                       226.7 to 240.0          188.9 to 200.0
+First sample taken (ns)                226.7 + 25 to           188.9 + 25 to
+                                       240.0 + 75,             200.0 + 75,
+                                       251.7 to 315.0          213.9 to 275.0
+First sample taken (us)                0.25 to 0.32            0.21 to 0.28
+First edge taken                       11th to 13th            9th to 11th
+Samples lost at 40 Msample/s           10 to 12                8 to 10
+=====================================  ======================  ======================
+
+A DDC reset alone is counted in ``ddc_clk`` edges. The core acknowledges
+it at the seventh ``core_clk`` edge after the DDC flag falls, which comes
+sooner at 90 MHz, so the acknowledgement still does not set the time, and
+the rule of the interface specification (Hanko-ACQ interface
+specification, section 2) holds in both grades.
 
 15.3 NCO update and loop round trip
 -----------------------------------
@@ -1257,18 +1291,20 @@ Ports                       Mode   75 MHz delay, share  90 MHz delay, share  Ins
                                    49.88%               49.95%
 ``scan_*[0..5]``            func   5.3 of 13.333,       4.44 of 11.111,      8.033         6.671
                                    39.75%               39.96%
-``scan_*[6]``               func   10.7 of 26.666,      8.88 of 22.222,      15.966        13.342
-                                   40.13%               39.96%
+``scan_*[6]``               func   10.7 of 26.666,      8.92 of 22.222,      15.966        13.302
+                                   40.13%               40.14%
 ``scan_*[7]``               func   10.0 of 25.0, 40%    10.0 of 25.0, 40%    15.0          15.0
 every port                  shift  16.0 of 40.0, 40%    16.0 of 40.0, 40%    24.0          24.0
 reset pins                  both   10.0 ns bound        10.0 ns bound        10.0          10.0
 ==========================  =====  ===================  ===================  ============  ============
 
-At 90 MHz the soft-symbol and scan shares are rounded down to 10 ps and the
-AXI share to 0.1 ns. At 75 MHz the soft-symbol and AXI shares were rounded
-down to 0.1 ns, and the ``axi_aclk`` chain's scan budget (10.7 ns for
-10.667 ns) was rounded up, so the shares differ slightly between the
-grades. The scan ports are held off by ``scan_en`` in functional mode, and
+At 90 MHz the soft-symbol and core-chain scan shares are rounded down to
+10 ps and the AXI share to 0.1 ns. At 75 MHz the soft-symbol and AXI shares
+were rounded down to 0.1 ns, and the ``axi_aclk`` chain's scan budget
+(10.7 ns for 10.667 ns) was rounded up. That chain's ports keep the 75 MHz
+share at 90 MHz, 8.92 of 22.222 ns, since 8.88 ns would be the only outside
+share that shrinks between the grades. The other shares differ slightly
+between the grades. The scan ports are held off by ``scan_en`` in functional mode, and
 only the scan inputs stay timed there, into their chains' first flops.
 
 15.5 Time lost by clock relation
@@ -1295,7 +1331,7 @@ Sample inputs, both revisions            15.0, 12.5  15.0, 12.5  0
 ``ddc_clk`` and ``core_clk`` crossings   13.333      11.111      2.222
 Reset pins                               10.0        10.0        0
 Scan ports, ``core_clk`` chains          8.033       6.671       1.362
-Scan ports, ``axi_aclk`` chain           15.966      13.342      2.624
+Scan ports, ``axi_aclk`` chain           15.966      13.302      2.664
 Scan ports, ``ddc_clk`` chain            15.0        15.0        0
 Shift mode, every path and port          40.0, 24.0  40.0, 24.0  0
 =======================================  ==========  ==========  =========
@@ -1310,8 +1346,8 @@ would be 2.245 ns. The soft-symbol outputs lose
 (13.333 - 5.3) - (11.111 - 4.44) = 8.033 - 6.671 = 1.362 ns in the base
 revision and (13.333 - 7.3) - (11.111 - 6.11) = 6.033 - 5.001 = 1.032 ns in
 the ECO revision. The ``axi_aclk`` chain's scan ports lose
-(26.666 - 10.7) - (22.222 - 8.88) = 2.624 ns, more than the other ports,
-because of the 75 MHz grade's rounding up.
+(26.666 - 10.7) - (22.222 - 8.92) = 2.664 ns, more than the other ports,
+because they keep the 75 MHz grade's rounded-up share.
 
 15.6 Paths of run R against the grade's budgets
 -----------------------------------------------
@@ -1449,3 +1485,38 @@ The clock figures come from ``make fast-clock-report`` (one corner a
 session, no derates, as section 11). The testbench fails two runs at the
 grade's period on case files written at the 75 MHz clock ratio, so the
 grade is not signed off (design review, section 7, finding G1).
+
+The grade's supply figures are listed in the following table beside those
+of the 75 MHz grade, run T's against run R's, both from the record run of
+release 1.4. Power and the sign-off drop come from the sign-off's power
+and ir checks. The strap-end drop comes from ``make fast-ir-feed`` and
+``make ir-feed``, which feed every met5 strap at its two ends alone with
+the power file of that sign-off (Hanko-ACQ integration notes, section
+3.2). Each rail carries the whole power at 1.80 V, and the chip's share is
+the 3% limit (54.0 mV at tt_025C_1v80) less the block's strap-end drop.
+The power takes the SRAMs' typical Liberty plus 12 mW a macro at 90 MHz
+and 10 mW at 75 MHz (section 15.1), so every figure is an estimate.
+
+==================================  ========================  ========================
+Figure                              Run R, 75 MHz             Run T, 90 MHz
+==================================  ========================  ========================
+Power, workload (mW)                173.8                     201.0
+Of it in the nine macros (mW)       120.6, 9 x 10 added       142.7, 9 x 12 added
+Current a rail (mA)                 173.8 / 1.80 = 96.6       201.0 / 1.80 = 111.7
+Current a rail, two instances (mA)  193                       223
+IR drop, sign-off, VDD              0.741% (13.3 mV)          0.860% (15.5 mV)
+IR drop, sign-off, VSS              0.689% (12.4 mV)          0.800% (14.4 mV)
+IR drop, strap ends, VDD            1.269% (22.85 mV)         1.479% (26.63 mV)
+IR drop, strap ends, VSS            1.249% (22.48 mV)         1.445% (26.00 mV)
+Block's share, each rail            1.50% (27.0 mV)           1.50% (27.0 mV)
+Left in the block's share, VDD      0.231 points (4.15 mV)    0.021 points (0.37 mV)
+Chip's share, VDD                   3 - 1.269 = 1.731%        3 - 1.479 = 1.521%
+Chip's share, VSS                   3 - 1.249 = 1.751%        3 - 1.445 = 1.555%
+==================================  ========================  ========================
+
+The worst drop of both grades lies at the supply pins of
+``g_bank[2].bank_a.u_sram``, 1674.3 um from the nearer strap end. Run T
+leaves 0.37 mV of the block's share on ``VDD``. A layout of the grade whose
+strap-end drop passes 1.50% takes wider met5 straps, because the outline
+and the feed points are fixed, and ``make signoff`` computes the drop
+again after each sign-off run of the grade.

@@ -9,7 +9,8 @@ view of each, at tt_025C_1v80, and no other corner. Every SRAM timing and
 power figure of the block is therefore an estimate, in this section, in
 sign-off and in the hand-off views. Unless a table says otherwise, the
 layout figures come from run R, the routed base at commit ``d4f032d``
-(``make sram-slew``).
+(``make sram-slew``). The figures of the 90 MHz grade come from run T, its
+layout of record, where they are named.
 
 10.1 Corner views
 -----------------
@@ -59,14 +60,26 @@ metric  fast      0.244 (0.225 to 0.322)    0.155       -0.037
 ======  ========  ========================  ==========  =========
 
 The minimum period of the bank macro scales to 3.549 ns at the slow
-corner, well inside the 13.333 ns clock.
+corner, well inside the 13.333 ns clock of the 75 MHz grade and the
+11.111 ns clock of the 90 MHz grade.
 
 10.3 Half-cycle read
 --------------------
 
 Each read is captured by a register beside the macro's output pins on the
-rising edge that follows the launching falling edge, half a period
-(6.667 ns) later. The worst read path at the slow corner, from
+rising edge that follows the launching falling edge, half a period later.
+The read window is listed in the following table for both grades.
+
+============  ============  =====================  =====================
+Grade         Period (ns)   Read window (ns)       Minimum pulse width
+                                                   of the bank macro,
+                                                   slow (ns)
+============  ============  =====================  =====================
+75 MHz        13.333        13.333 / 2 = 6.667     1.77
+90 MHz        11.111        11.111 / 2 = 5.556     1.77
+============  ============  =====================  =====================
+
+The worst read path of run R at the slow corner, from
 ``g_bank[1].bank_b.u_sram`` to ``g_bank[1].bank_b.dout_q[8]``, is built up
 in the following table (estimate, from the read path report of
 ``scripts/sram_pin_slew.tcl``).
@@ -113,7 +126,12 @@ parasitics of that corner. They are not taken from a sign-off report,
 which extracts its own parasitics. The read data could arrive 4.5 ns later
 at the slow corner before the half-cycle read failed, five times the
 macro's derated clock-to-data time, so an error of the scaled view is
-unlikely to break it. The smallest margin is the hold into
+unlikely to break it. The 90 MHz grade's window is 6.667 - 5.556 =
+1.111 ns shorter, so run R's worst read would keep
+4.556 - 1.111 = +3.445 ns. Run T's worst read keeps +3.450 ns (``make
+fast-unit-paths``, slow corner, flow extraction, an estimate), about four
+times the derated clock-to-data time. The per-macro slacks of run T were not
+computed. The smallest margin is the hold into
 ``g_bank[1].bank_b``'s inputs at the fast corner (+0.224 ns), which rests
 on the scaled hold of -0.037 ns. The write setup into ``g_bank[0]``
 (+5.014 ns) is the least of the setup figures, on the write data (``ram_din`` to ``din0``),
@@ -215,27 +233,31 @@ sections 10.2 and 10.3 is an estimate for this reason too.
 10.5 Power
 ----------
 
-The design specification (section 9) takes 10 mW for each active macro.
-Sign-off adds 10 mW to each of the nine instances in its power and IR
-checks (``signoff/acq.limits.toml``), whatever their activity, which
+The design specification (section 9) takes 10 mW for each active macro at
+75 MHz, and 12 mW in the 90 MHz grade (section 15.1), the 10 mW scaled
+with the access rate, 10 x 90 / 75 = 12 mW. Sign-off adds 10 mW to each
+of the nine instances in its power and IR checks
+(``signoff/acq.limits.toml``), and 12 mW in the 90 MHz grade's levels
+(``signoff/acq_fast.limits.toml``), whatever their activity, which
 covers both banks and the metric store working at once. A macro counts as
 active here while its clock runs, because the views give the same
 clock-pin energy whether the macro is selected or not. The macros active
 in each phase are listed in the following table.
 
-=====================  ==================  ===========================  ========
-Phase                  Clocked macros      Accesses                     Power,
-                                                                        estimate
-=====================  ==================  ===========================  ========
-Filling, search idle   fill bank (4),      one fill macro, a write      50 mW
+=====================  ==================  ===========================  ==========  ==========
+Phase                  Clocked macros      Accesses                     Power at    Power at
+                                                                        75 MHz,     90 MHz,
+                                                                        estimate    estimate
+=====================  ==================  ===========================  ==========  ==========
+Filling, search idle   fill bank (4),      one fill macro, a write      50 mW       60 mW
                        metric              every second sample
-Search with a fill     both banks (8),     one replay macro, a read     90 mW
+Search with a fill     both banks (8),     one replay macro, a read     90 mW       108 mW
                        metric              every second cycle, one
                                            fill macro, and the metric
                                            store's result chain and
                                            clear
-Tracking alone         metric              none                         10 mW
-=====================  ==================  ===========================  ========
+Tracking alone         metric              none                         10 mW       12 mW
+=====================  ==================  ===========================  ==========  ==========
 
 The capture banks are gated by bank (``rtl/capture_ctrl.sv``). The fill
 bank's four macros run while a capture can fill them, and the replay
@@ -254,6 +276,15 @@ adds for them at 10 mW each, and the clock-pin energy of their views,
 13.8 pJ an edge on the bank macro and 9.6 pJ on the metric macro, which
 comes to 4.1 mW and 2.9 mW for a macro whose two clock pins run at
 75 MHz.
+
+In the 90 MHz grade the sign-off's power on the same test is 201.0 mW
+(whole sign-off of run T in the record run of release 1.4), also an
+estimate. It gives 142.7 mW to the nine macros, 71% of the figure: the
+9 x 12 = 108 mW that it adds for them, and the same clock-pin energy,
+which comes to 13.8 pJ x 4 x 90 MHz = 5.0 mW and
+9.6 pJ x 4 x 90 MHz = 3.5 mW for a macro whose two clock pins run at
+90 MHz. The block's supply current and IR drop in each grade are given in
+section 3.2.
 
 10.6 Characterized views
 ------------------------
@@ -276,4 +307,5 @@ must be redone in this order:
 5. The whole sign-off of both revisions.
 6. The hand-off Liberty views of both revisions (``make handoff``,
    ``make eco-handoff``), whose SRAM arcs come from the macro views.
-7. The figures of this section and of the design specification, section 9.
+7. The figures of this section and of the design specification, sections 9
+   and 15.
