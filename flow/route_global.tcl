@@ -57,6 +57,10 @@ if {$full_overflow > $incremental_overflow} {
 }
 puts [format "route_global: %d tracks over after the incremental route, %d after the second, kept %s" \
   $incremental_overflow $full_overflow [expr {$full_overflow > $incremental_overflow ? "the incremental one" : "the second"}]]
+set kept_overflow [expr {min($incremental_overflow, $full_overflow)}]
+if {$grt_overflow_max ne "" && $kept_overflow > $grt_overflow_max} {
+  error "route_global: $kept_overflow tracks over capacity, above the bound of $grt_overflow_max"
+}
 
 # Antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin

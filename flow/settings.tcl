@@ -246,6 +246,8 @@ set cts_max_skew_ns           0.3
 set cts_tree_cells            {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4
                                sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set cts_report                $report_dir/clock_tree.rpt
+# Further options of the tree builder, none in this grade
+set cts_tree_options        {}
 
 # Clock gates, one for each lane and each bank, none copied
 set cts_gate_pattern          *dlclkp*
@@ -302,6 +304,8 @@ set grt_layer_adjustments {
   met4  0.1
 }
 set grt_congestion_report     $report_dir/congestion.rpt
+# Tracks over capacity that the kept global route may end with, none set
+set grt_overflow_max          {}
 set antenna_diode             sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin      30
 set antenna_iterations        5
