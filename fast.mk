@@ -108,35 +108,49 @@ fast-pin-compare-bad:
 # ============================================================================
 # Testbench at the grade's period
 # ============================================================================
-# Every run in both simulators at 11.111 ns. test=sum and test=overrun fail
-# there on case files written at the 75 MHz clock ratio (listed misses in
-# signoff/pending). The target passes when exactly those two runs fail in
-# each simulator, so that a new failure, or a mended one, shows.
-FAST_BENCH_MISSES := sum overrun
+# Every run in both simulators at 11.111 ns, on the case files that the
+# 75 MHz grade runs. The judge wants a verdict for each run of the grade's
+# design file in each simulator, no failure beyond the listed misses, and a
+# closing count that agrees, which catches the Verilator time budget.
+FAST_BENCH_LOG    := $(FAST_BUILD)/bench/bench.log
+FAST_BENCH_RUNS    = $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design_fast.json"))["bench"]["plusargs"]))')
+FAST_BENCH_MISSES :=
 
 .PHONY: fast-bench fast-bench-judge fast-bench-bad
 fast-bench:
 	@mkdir -p $(FAST_BUILD)/bench
 	@BENCH_PERIOD_NS=11.111 BENCH_BUILD=$(FAST_BUILD)/bench/run scripts/run_bench.sh \
-	  > $(FAST_BUILD)/bench/bench.log 2>&1 || true
-	@cat $(FAST_BUILD)/bench/bench.log
+	  > $(FAST_BENCH_LOG) 2>&1 || true
+	@cat $(FAST_BENCH_LOG)
 	@$(MAKE) --no-print-directory fast-bench-judge
 
 fast-bench-judge:
-	@grep -q "^verilator  all runs" $(FAST_BUILD)/bench/bench.log \
-	  || { echo "bench at 11.111 ns: no Verilator runs in $(FAST_BUILD)/bench/bench.log"; exit 1; }
+	@test -s $(FAST_BENCH_LOG) || { echo "bench at 11.111 ns: no log $(FAST_BENCH_LOG)"; exit 1; }
 	@for simulator in verilator simulator; do \
-	  failed=$$(awk -v s=$$simulator '$$1 == s && $$3 == "FAIL" { print $$2 }' $(FAST_BUILD)/bench/bench.log | sort | paste -sd ' '); \
+	  judged=$$(awk -v s=$$simulator '$$1 == s && ($$3 == "PASS" || $$3 == "FAIL") { print $$2 }' $(FAST_BENCH_LOG) | sort | paste -sd ' '); \
+	  runs=$$(echo $(FAST_BENCH_RUNS) | tr ' ' '\n' | sort | paste -sd ' '); \
+	  test -n "$$runs" && test "$$judged" = "$$runs" \
+	    || { echo "bench at 11.111 ns: $$simulator judged '$$judged', the runs are '$$runs'"; exit 1; }; \
+	  failed=$$(awk -v s=$$simulator '$$1 == s && $$3 == "FAIL" { print $$2 }' $(FAST_BENCH_LOG) | sort | paste -sd ' '); \
 	  expected=$$(echo $(FAST_BENCH_MISSES) | tr ' ' '\n' | sort | paste -sd ' '); \
 	  test "$$failed" = "$$expected" \
 	    || { echo "bench at 11.111 ns: $$simulator failed '$$failed', the listed misses are '$$expected'"; exit 1; }; \
 	done
-	@echo "bench at 11.111 ns: only the listed misses $(FAST_BENCH_MISSES) fail"
+	@misses=$$((2 * $(words $(FAST_BENCH_MISSES)))); \
+	  count="$$((2 * $(words $(FAST_BENCH_RUNS)) - misses)) passed, $$misses failed"; \
+	  grep -qx "$$count" $(FAST_BENCH_LOG) \
+	    || { echo "bench at 11.111 ns: $(FAST_BENCH_LOG) does not close with '$$count'"; exit 1; }
+	@echo "bench at 11.111 ns: every run judged in both simulators, listed misses '$(FAST_BENCH_MISSES)'"
 
-# The same log judged against a list without test=overrun must fail.
+# A log in which one run fails, judged against the empty list, must fail
+# and name that run.
+FAST_BENCH_BAD := tests/cases/bench_grade/one_failure.txt
+
 fast-bench-bad:
-	@if $(MAKE) --no-print-directory fast-bench-judge FAST_BENCH_MISSES=sum > $(FAST_BUILD)/bench/bad.log 2>&1; then \
-	  echo "bench at 11.111 ns: a failing run outside the list passed"; exit 1; fi
-	@grep -q "failed 'overrun sum', the listed misses are 'sum'" $(FAST_BUILD)/bench/bad.log \
+	@mkdir -p $(FAST_BUILD)/bench
+	@if $(MAKE) --no-print-directory fast-bench-judge FAST_BENCH_LOG=$(FAST_BENCH_BAD) FAST_BENCH_MISSES= \
+	    > $(FAST_BUILD)/bench/bad.log 2>&1; then \
+	  echo "bench at 11.111 ns: a log with a failing run passed"; exit 1; fi
+	@grep -q "simulator failed 'overrun', the listed misses are ''" $(FAST_BUILD)/bench/bad.log \
 	  || { cat $(FAST_BUILD)/bench/bad.log; echo "bench at 11.111 ns: failed without naming test=overrun"; exit 1; }
-	@echo "bench at 11.111 ns: a failure outside the list failed as expected"
+	@echo "bench at 11.111 ns: a failing run failed as expected"

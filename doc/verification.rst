@@ -101,7 +101,10 @@ sum           Case ``sum``: CAPTURES = 3, a GRID_START write and
               COMMAND.SUM_RESTART during a search (the restart is taken at
               the next search), a tie on an all-zero input (lowest address
               wins), and a 12-capture sum of a full-scale carrier whose
-              saturated cells tie.
+              saturated cells tie. Eight of its captures come back to back
+              at 40 Msample/s with one-pass searches keeping up
+              (SKIPPED_CAPTURES 0), and the next step clears
+              CTRL.CAPTURE_EN to drop the partial capture that follows them.
 core_reset    ``core_rst_n`` pulsed during a search and during tracking, with
               a write and a read in flight (SLVERR), ready low in reset, the
               metric window SLVERR during the clear, a search right after
@@ -130,7 +133,9 @@ ddc_reset     ``ddc_rst_n`` pulsed during a fill, during a search and during
               (Hanko-ACQ interface specification, section 2).
 overrun       Input at 40 Msample/s with tracking on (OVERRUN set), and a
               fill faster than the search (SKIPPED_CAPTURES counts, no bank
-              overwritten: the searched capture equals the model).
+              overwritten: the metric store of the waiting capture equals
+              the model). A third capture, sent after the wait, completes a
+              sum of three whose peak seeds the loop.
 holdoff       Tracking through several captures with CAPTURES = 1: no reseed
               while locked, the hold-off after a seed, and
               COMMAND.SEED_REQUEST seeding a locked loop.
@@ -210,6 +215,57 @@ of edge 3. Its build of the mutant fails core_reset too, by one edge (edge
 expects the earlier end of the core's one-edge window, because every
 synchronizer takes its input at the first edge in simulation, so the late
 end of that window is not exercised.
+
+5.1 Outcomes decided by timing
+------------------------------
+
+The bench runs one set of case files at both grades' core periods, 13.333
+ns and 11.111 ns. At spacing 1 a sample arrives every 1.875 core cycles at
+75 MHz and every 2.25 at 90 MHz. The sample after a full capture therefore
+always arrives within the hand-over at 75 MHz, and is dropped with the 3
+after it, while at 90 MHz it arrives 2 or 3 cycles after the last sample
+and is kept at some hand-overs and dropped at others. The same holds for
+the samples that the tracking loop takes when they come less than 8 cycles
+apart. The specification gives no latency for either, so the outcome is
+left to timing.
+
+The case generator builds every case again at 1.875 and 2.25 core cycles a
+DDC cycle, each with hand-over latencies of 2 to 6 cycles, and stops with
+the case, step and figure if any figure of the files differs. The checks
+that judged an outcome left to timing could not be made to hold at both
+ratios. They were dropped and are listed in the following table.
+
+=======  ================================  ================================  ================================
+Case     Check dropped                     Reason                            Still covered by
+=======  ================================  ================================  ================================
+sum      The count of samples dropped at   Whether each hand-over drops 4    Nothing (section 5.2). Step 10
+         the seven hand-overs of step 9,   samples or none is left to        clears CTRL.CAPTURE_EN, which
+         which set the stamps of the       timing. At 11.111 ns step 12      drops the partial capture, so
+         later captures and so step 12's   read PEAK_STAMP 0x1301c for       step 12's stamp is that of its
+         PEAK_STAMP                        0x13020.                          first sample.
+overrun  The peak of the capture that      The capture starts at sample      Its samples repeat every 4
+         waits for the search, with its    4096 or 4100, as the first        samples, so both starts give the
+         stamp, and the peak and seed of   hand-over decides. At 11.111 ns   same capture, and the metric
+         the first search                  step 1 read PEAK_STAMP 0x1000     store of its search is checked.
+                                           for 0x1004 and PEAK_VALUE         With CAPTURES 3 neither of the
+                                           0xef46b for 0xef3c7.              first two searches reports a
+                                                                             peak. Peak, stamp and seed are
+                                                                             checked on the third capture
+                                                                             (stamp 12,288).
+=======  ================================  ================================  ================================
+
+5.2 Weaknesses of the bench
+---------------------------
+
+- No run checks which samples a hand-over drops while samples keep
+  coming, so a sample discarded inside a hand-over goes unchecked, and no
+  run reads the stamp of a capture that starts right after such a
+  hand-over. Workload checks only that six captures at spacing 5, whose
+  hand-overs end before the next sample, all complete (SEARCH_COUNT 6).
+- No run checks the soft symbols or TRACK_FREQ while samples come less
+  than 8 core cycles apart. Overrun checks only OVERRUN and the seed.
+- Step 10 of sum drops a partial capture by clearing CTRL.CAPTURE_EN only
+  when the hand-overs of step 9 left one, which at 13.333 ns they do not.
 
 6 Lock miss change
 ==================

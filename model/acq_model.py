@@ -10,9 +10,11 @@ written out.
 
 The model keeps a core-cycle clock so that searches, fills and seeds happen
 in the order that the hardware gives them. A sample sent at DDC spacing ``k``
-arrives ``1.875 * k`` core cycles after the previous one, and a search of
-``P`` passes ends ``4096 * P + 256`` cycles after it starts (the bound of
-section 4.6). Only the order of events matters for the bit-exact results.
+arrives ``k`` DDC periods after the previous one, which is ``1.875 * k`` core
+cycles at 75 MHz and ``2.25 * k`` at 90 MHz (``AcqModel.set_clock``), and a
+search of ``P`` passes ends ``4096 * P + 256`` cycles after it starts (the
+bound of section 4.6). Only the order of events matters for the bit-exact
+results.
 
 Readings where the specification leaves a choice (a hardware pipeline's
 natural behaviour in each case):
@@ -20,11 +22,14 @@ natural behaviour in each case):
 - Hand-over. A fill bank that becomes full is handed to an idle search
   ``HANDOVER_CYCLES`` (4) core cycles after its last sample, and samples
   arriving before the hand-over are discarded, because the other bank only
-  becomes the fill bank at the swap. At spacing 5 the next capture
-  therefore starts with the very next sample, and at spacing 1 it starts
-  4 samples later (any latency from 2 to 6 cycles gives the same results).
-  ``SKIPPED_CAPTURES`` counts each wait of a full bank behind a running
-  search once.
+  becomes the fill bank at the swap. Whether a sample that arrives within 2
+  to 6 cycles of the last one is kept is decided by timing. At spacing 1 the
+  next aligned sample comes 1.875 cycles after the last one at 75 MHz, and
+  is always dropped, but 2.25 cycles after it at 90 MHz, where the hardware
+  keeps it at some hand-overs and drops it at others. The case generator
+  therefore judges its cases at both clocks with latencies of 2 to 6
+  cycles. ``SKIPPED_CAPTURES`` counts each wait of a full bank behind a
+  running search once.
 - Sum length. A sum is complete when its capture count reaches the copy of
   ``CAPTURES`` taken at the start of the search that adds the capture.
 - Abandoned search. A search abandoned by the DDC link going down leaves
@@ -47,6 +52,7 @@ natural behaviour in each case):
   above, so the loop's results at spacing 1 are not bit exact.
 """
 
+import json
 import math
 
 import numpy as np
@@ -61,9 +67,24 @@ PHASES = 4
 LANES = 5
 PASS_CYCLES = 4096
 DRAIN_CYCLES = 256
-CORE_CYCLES_PER_DDC = 75.0 / 40.0
+CORE_PERIOD_NS = 13.333
+DDC_PERIOD_NS = 25.0
 TRACK_MIN_CYCLES = 8
 HANDOVER_CYCLES = 4
+
+
+def core_cycles_per_ddc(core_period_ns, ddc_period_ns):
+    # Periods are given to 1 ps, so the ratio is rounded to 1/1000 of a cycle.
+    # This gives exactly 75/40 and 90/40 and keeps arrival times on a binary
+    # grid, so that ties in event order do not rest on rounding.
+    return round(ddc_period_ns / core_period_ns, 3)
+
+
+def design_clocks(path):
+    """Core and DDC periods in ns from the clock list of a design file."""
+    with open(path) as handle:
+        clocks = {clock["port"]: clock["period_ns"] for clock in json.load(handle)["clocks"]}
+    return clocks["core_clk"], clocks["ddc_clk"]
 
 
 def wrap32(value):
@@ -648,6 +669,16 @@ class AcqModel:
         self.peaks = []
         self.seeds = []
 
+    # Clocks
+    cycles_per_ddc = core_cycles_per_ddc(CORE_PERIOD_NS, DDC_PERIOD_NS)
+    handover_cycles = HANDOVER_CYCLES
+
+    def set_clock(self, core_period_ns, ddc_period_ns, handover_cycles=HANDOVER_CYCLES):
+        """Core and DDC periods in ns, and the hand-over latency in core cycles."""
+        self.cycles_per_ddc = core_cycles_per_ddc(core_period_ns, ddc_period_ns)
+        self.handover_cycles = handover_cycles
+        return self
+
     # Register writes
     def write(self, address, data):
         name = next(key for key, value in ADDRESS.items() if value == address)
@@ -673,7 +704,7 @@ class AcqModel:
         if self.search.busy or self.capture.full is None or self.hand_over_time is not None:
             return
         if self.registers.ctrl(SEARCH_EN):
-            self.hand_over_time = self.time + HANDOVER_CYCLES
+            self.hand_over_time = self.time + self.handover_cycles
 
     def hand_over(self):
         self.hand_over_time = None
@@ -735,7 +766,7 @@ class AcqModel:
 
     # Sample input
     def send(self, samples, spacing):
-        step = spacing * CORE_CYCLES_PER_DDC
+        step = spacing * self.cycles_per_ddc
         for i, q in np.asarray(samples, dtype=np.int64).tolist():
             arrival = self.time + step
             self.advance(arrival)

@@ -83,10 +83,14 @@ sum
     add a twelve-capture sum of a full-scale carrier (every sample 0x8080)
     with GRID_START -2 * 2^28, GRID_STEP 2^28, GRID_SPAN 4, CAPTURES 12 and
     METRIC_SHIFT 0. Step 9 sends eight captures back to back (32,800
-    samples, 4 discarded at each hand-over), the others one each. Bins 1
-    and 3 saturate at the tenth capture (step 10) and bin 2 at the eleventh,
-    bin 0 stays below, and the peak is word 132 (bin 1, phase 0,
-    0xFFFFFFFF). Spacing 1 throughout.
+    samples), the others one each. Each hand-over in step 9 drops the next
+    4 samples or none, as timing decides, so the step ends with 0 to 32
+    samples in a ninth capture. Step 10 writes CTRL with CAPTURE_EN clear
+    before its settings, which drops that partial capture, so the captures
+    of steps 10 to 12 start with their steps' first samples. Bins 1 and 3
+    saturate at the tenth capture (step 10) and bin 2 at the eleventh, bin 0
+    stays below, and the peak is word 132 (bin 1, phase 0, 0xFFFFFFFF,
+    stamp 77,856). Spacing 1 throughout.
 core_reset
     BPSK at Es/N0 15 dB, Doppler 4.4/256 cycles a sample. Step 0 captures
     at spacing 5 with the workload settings, and its peak seeds the loop.
@@ -103,14 +107,18 @@ ddc_reset
     sends 10196 to 14291: a new sum, no peak. Step 4 sends 14292 to 18387:
     the sum of steps 3 and 4 and its peak.
 overrun
-    BPSK at Es/N0 15 dB, 12,288 samples at spacing 1 with the loop on and
-    CARRIER_LOCK_THRESHOLD 0x7FFFFFFF, so the first peak always seeds.
-    Samples 4096 to 4099 arrive during the hand-over of the first capture
-    and are discarded. The second capture (samples 4100 to 8195) fills
-    during the first search and waits for it, so samples 8196 to 12287 are
-    discarded (SKIPPED_CAPTURES 1). Step 0 checks the first search (stamp
-    0, SEARCH_COUNT 1), and step 1 sends nothing and checks the second
-    (stamp 4100).
+    BPSK at Es/N0 15 dB, Doppler 1.7/256 cycles a sample, spacing 1 with
+    the loop on, the workload settings with CAPTURES 3 and
+    CARRIER_LOCK_THRESHOLD 0x7FFFFFFF, so the peak always seeds. Step 0
+    sends samples 0 to 12287. Sample 4096 arrives within the hand-over of
+    the first capture, so the second capture starts at 4096 or 4100, as
+    timing decides. Samples 4096 to 8199 repeat one group of 4 samples, so
+    both starts give the same capture. The second capture fills during the
+    first search and waits for it, and the samples after it are discarded
+    (SKIPPED_CAPTURES 1). Step 0 checks the first search (SEARCH_COUNT 1),
+    and step 1 sends nothing and checks the second, neither of which
+    completes the sum. Step 2 sends samples 12288 to 16383, whose capture
+    (stamp 12,288) completes the sum of three and seeds the loop.
 holdoff
     BPSK at Es/N0 20 dB, Doppler -6.55/256 cycles a sample, spacing 5,
     CAPTURES 1, HOLDOFF 1,500, one continuous stream of 28,416 samples.
@@ -121,10 +129,18 @@ holdoff
     samples before its step's samples end.
 
 Every regs.hex writes each register that its step relies on, COMMAND
-last, except in two places: step 4 of ``sum`` leaves out GRID_START, and
-step 1 of ``overrun`` writes nothing. The ``regs`` run has no folder. The
-generator checks each outcome above in the model and stops if one fails.
-Running it twice gives identical files.
+last, except in three places: step 4 of ``sum`` leaves out GRID_START,
+step 10 of ``sum`` writes CTRL twice, and steps 1 and 2 of ``overrun``
+write nothing. The ``regs`` run has no folder. The generator checks each
+outcome above in the model and stops if one fails.
+
+The files are written at the 75 MHz grade's clock, 1.875 core cycles a DDC
+cycle, with the model's hand-over of 4 cycles. The testbench runs the same
+files at the 90 MHz grade's period as well, so the generator builds every
+case again at 1.875 and 2.25 core cycles a DDC cycle with each hand-over
+latency from 2 to 6 cycles. It stops with a message naming the case, the
+step and the figure if any figure of the files differs, and then writes no
+file. Running it twice gives identical files.
 """
 
 import os
@@ -211,25 +227,59 @@ def register_writes(values):
     return [(model.ADDRESS[name], values[name]) for name in REGISTER_ORDER if name in values]
 
 
+# Shaping is the slow part of a case, and every clock of the timing check
+# sends the same samples, so each stimulus is made once.
+STIMULI = {}
+
+
 def stimulus(settings, length=None):
-    return model.make_stimulus(
-        length or settings["samples"], settings["qpsk"], settings["doppler"],
-        settings["rate"], settings["timing"], settings["es_n0_db"],
-        settings["scale"], settings["seed"], settings["phase"])
+    key = (length or settings["samples"], settings["qpsk"], settings["doppler"],
+           settings["rate"], settings["timing"], settings["es_n0_db"],
+           settings["scale"], settings["seed"], settings["phase"])
+    if key not in STIMULI:
+        STIMULI[key] = model.make_stimulus(*key)
+    samples, bits = STIMULI[key]
+    return samples.copy(), bits.copy()
+
+
+# ============================================================================
+# Clocks
+# ============================================================================
+# Core and DDC periods in ns of the two grades (Hanko-ACQ design
+# specification, sections 7.1 and 15.1). The files are written at the first
+# with the model's hand-over of 4 cycles. The testbench runs the same files
+# at both periods, so a case must give the same files at every clock below.
+GRADES = [(13.333, 25.0), (11.111, 25.0)]
+HANDOVER_LATENCIES = range(2, 7)
+
+REFERENCE = GRADES[0] + (model.HANDOVER_CYCLES,)
+TIMING_CLOCKS = [grade + (latency,) for grade in GRADES for latency in HANDOVER_LATENCIES]
+
+
+def clock_name(clock):
+    core_period, ddc_period, handover = clock
+    return "%g core cycles a DDC cycle with a %d-cycle hand-over" % (
+        model.core_cycles_per_ddc(core_period, ddc_period), handover)
 
 
 # ============================================================================
 # Case builder
 # ============================================================================
+class CaseError(Exception):
+    pass
+
+
 class Case:
-    def __init__(self, name):
+    def __init__(self, name, clock=REFERENCE):
         self.name = name
-        self.acq = model.AcqModel()
+        self.clock = clock
+        self.acq = model.AcqModel().set_clock(*clock)
         self.stream = []
         self.steps = []
         self.data = None
         self.soft_symbols = None
         self.track = None
+        self.figures = {}
 
     def step(self, registers, samples, spacing, flags, mid_registers=None,
              check_count=None, search_count=None, pause_after=None, link_down=None):
@@ -273,8 +323,11 @@ class Case:
                 record["metric"] = [int(word) for word in entry["words"]]
             if flags & PEAK:
                 peak = entry["peak"]
-                assert peak is not None, "%s step %d: no peak" % (self.name, len(self.steps))
-                assert peak["seeded"] == bool(flags & SEEDS)
+                if peak is None:
+                    raise CaseError("%s step %d: no peak" % (self.name, len(self.steps)))
+                if peak["seeded"] != bool(flags & SEEDS):
+                    raise CaseError("%s step %d: PEAK_INFO.seeded is %d, the step expects %d" % (
+                        self.name, len(self.steps), peak["seeded"], bool(flags & SEEDS)))
                 record["peak"] = [peak["value"], model.peak_info(peak), peak["freq"], peak["stamp"]]
         self.steps.append(record)
         return record
@@ -291,8 +344,8 @@ class Case:
 # ============================================================================
 # Cases
 # ============================================================================
-def workload_case():
-    case = Case("workload")
+def workload_case(clock=REFERENCE):
+    case = Case("workload", clock)
     samples, bits = stimulus(WORKLOAD)
     case.step(register_writes(WORKLOAD["registers"]), samples, WORKLOAD["spacing"],
               PEAK | METRIC | SEEDS, check_count=1)
@@ -302,8 +355,8 @@ def workload_case():
     return case
 
 
-def track_exact_case():
-    case = Case("track_exact")
+def track_exact_case(clock=REFERENCE):
+    case = Case("track_exact", clock)
     samples, bits = stimulus(TRACK_EXACT)
     case.step(register_writes(TRACK_EXACT["registers"]), samples, TRACK_EXACT["spacing"],
               PEAK | SEEDS, check_count=1, pause_after=TRACK_EXACT["pause_after"])
@@ -315,8 +368,8 @@ def track_exact_case():
     return case
 
 
-def span_case():
-    case = Case("span")
+def span_case(clock=REFERENCE):
+    case = Case("span", clock)
     settings = {"qpsk": False, "doppler": 3.2 / 64, "rate": 0.0, "timing": 0.6,
                 "es_n0_db": None, "scale": 68.0, "seed": 303, "phase": 0.05}
     samples, _ = stimulus(settings, 3 * model.CAPTURE_SAMPLES)
@@ -354,8 +407,8 @@ def span_case():
     return case
 
 
-def sum_case():
-    case = Case("sum")
+def sum_case(clock=REFERENCE):
+    case = Case("sum", clock)
     settings = {"qpsk": False, "doppler": 3.15 / 256, "rate": 0.0, "timing": 3.1,
                 "es_n0_db": 25.0, "scale": 120.0, "seed": 404, "phase": 0.3}
     samples, _ = stimulus(settings, 7 * model.CAPTURE_SAMPLES)
@@ -391,7 +444,7 @@ def sum_case():
     assert (peak["bin"], peak["phase"], peak["value"], peak["detected"]) == (0, 0, 0, False)
     assert not case.search_entry(8)["words"].any()
 
-    # One pass a search keeps up with back-to-back fills at spacing 1
+    # A twelve-capture sum of a full-scale carrier saturates
     saturating = register_writes({
         "GRID_START": model.wrap32(-2 << 28),
         "GRID_STEP": 1 << 28,
@@ -402,24 +455,38 @@ def sum_case():
         "CTRL": model.CAPTURE_EN | model.SEARCH_EN,
     })
     carrier = np.full((model.CAPTURE_SAMPLES, 2), -128)
-    back_to_back = np.full((8 * (model.CAPTURE_SAMPLES + 4), 2), -128)
     case.step(saturating, carrier, 1, METRIC)
+
+    # One pass a search keeps up with eight fills back to back at spacing 1.
+    # The sample after each full capture comes within the hand-over, which
+    # drops it and the next 3 or none, as timing decides. The fill therefore
+    # ends up to 32 samples into a ninth capture.
+    back_to_back = np.full((8 * (model.CAPTURE_SAMPLES + 4), 2), -128)
     case.step(saturating, back_to_back, 1, METRIC)
     words = case.acq.search.store.words
     assert case.acq.search.search_count == 17 and not (words[128:144] == model.MASK32).any()
+
+    # Clearing CAPTURE_EN drops that partial capture, so that the next capture
+    # starts with the step's first sample at every clock.
+    restart_fill = [(model.ADDRESS["CTRL"], model.SEARCH_EN)] + saturating
+    case.step(restart_fill, carrier, 1, METRIC)
+    assert saturated_bins(words) == [1, 3], "sum: bins 1 and 3 must saturate at the tenth capture"
     case.step(saturating, carrier, 1, METRIC)
-    case.step(saturating, carrier, 1, METRIC)
+    assert saturated_bins(words) == [1, 2, 3], "sum: bin 2 must saturate at the eleventh capture"
     case.step(saturating, carrier, 1, PEAK | METRIC)
-    saturated = [b for b in range(4) if (words[128 + 4 * b:132 + 4 * b] == model.MASK32).all()]
-    assert saturated == [1, 2, 3] and case.acq.capture.skipped == 0
+    assert case.acq.capture.skipped == 0
     peak = case.last_peak()
-    assert (peak["bin"], peak["phase"], peak["value"]) == (1, 0, model.MASK32)
+    assert (peak["bin"], peak["phase"], peak["value"], peak["stamp"]) == (1, 0, model.MASK32, 77856)
     assert len(case.steps) <= 16
     return case
 
 
-def core_reset_case():
-    case = Case("core_reset")
+def saturated_bins(words):
+    return [b for b in range(4) if (words[128 + 4 * b:132 + 4 * b] == model.MASK32).all()]
+
+
+def core_reset_case(clock=REFERENCE):
+    case = Case("core_reset", clock)
     settings = {"qpsk": False, "doppler": 4.4 / 256, "rate": 0.0, "timing": 0.3,
                 "es_n0_db": 15.0, "scale": 68.0, "seed": 505, "phase": 0.8}
     samples, _ = stimulus(settings, 2 * model.CAPTURE_SAMPLES)
@@ -433,8 +500,8 @@ def core_reset_case():
     return case
 
 
-def ddc_reset_case():
-    case = Case("ddc_reset")
+def ddc_reset_case(clock=REFERENCE):
+    case = Case("ddc_reset", clock)
     settings = {"qpsk": False, "doppler": -2.3 / 256, "rate": 0.0, "timing": 2.45,
                 "es_n0_db": 15.0, "scale": 68.0, "seed": 606, "phase": 0.4}
     samples, _ = stimulus(settings, 18388)
@@ -460,22 +527,34 @@ def ddc_reset_case():
     return case
 
 
-def overrun_case():
-    case = Case("overrun")
+def overrun_case(clock=REFERENCE):
+    case = Case("overrun", clock)
     settings = {"qpsk": False, "doppler": 1.7 / 256, "rate": 0.0, "timing": 1.9,
                 "es_n0_db": 15.0, "scale": 68.0, "seed": 707, "phase": 0.2}
-    samples, _ = stimulus(settings, 3 * model.CAPTURE_SAMPLES)
-    registers = dict(WORKLOAD["registers"], CARRIER_LOCK_THRESHOLD=0x7FFFFFFF)
-    case.step(register_writes(registers), samples, 1, PEAK | METRIC | SEEDS, search_count=1)
-    case.step([], samples[:0], 1, PEAK | METRIC)
+    samples, _ = stimulus(settings, 4 * model.CAPTURE_SAMPLES)
+
+    # The sample after the first capture comes within its hand-over, so the
+    # waiting capture starts at 4096 or 4100 as timing decides. Samples 4096
+    # to 8199 repeat one group of 4, so either start gives the same capture.
+    samples[4096:8200] = np.tile([[45, -10], [15, 20], [-25, 5], [15, -20]], (1026, 1))
+
+    registers = dict(WORKLOAD["registers"], CARRIER_LOCK_THRESHOLD=0x7FFFFFFF, CAPTURES=3)
+    case.step(register_writes(registers), samples[:12288], 1, METRIC, search_count=1)
+    case.step([], samples[:0], 1, METRIC)
     acq = case.acq
-    assert acq.overrun and acq.capture.skipped == 1
-    assert [entry["stamp"] for entry in acq.search_log] == [0, 4100]
+    assert acq.overrun, "overrun: OVERRUN clear"
+    case.figures["SKIPPED_CAPTURES"] = acq.capture.skipped
+    case.step([], samples[12288:], 1, PEAK | METRIC | SEEDS)
+    stamps = [entry["stamp"] for entry in acq.search_log]
+    assert stamps[0] == 0 and stamps[1] in (4096, 4100) and stamps[2] == 12288, \
+        "overrun: capture stamps %s" % stamps
+    assert case.figures["SKIPPED_CAPTURES"] == 1, "overrun: SKIPPED_CAPTURES is %d after step 0" % (
+        case.figures["SKIPPED_CAPTURES"])
     return case
 
 
-def holdoff_case():
-    case = Case("holdoff")
+def holdoff_case(clock=REFERENCE):
+    case = Case("holdoff", clock)
     settings = {"qpsk": False, "doppler": -6.55 / 256, "rate": RATE, "timing": 2.2,
                 "es_n0_db": 20.0, "scale": 68.0, "seed": 808, "phase": 0.9}
     samples, _ = stimulus(settings, 28416)
@@ -543,6 +622,64 @@ def loop_summary(case, settings):
 
 CASES = [workload_case, track_exact_case, span_case, sum_case, core_reset_case,
          ddc_reset_case, overrun_case, holdoff_case]
+
+
+# ============================================================================
+# Timing check
+# ============================================================================
+class TimingError(Exception):
+    pass
+
+
+STEP_FIGURES = ["first sample", "sample count", "spacing", "flags", "SAMPLE_COUNT", "SEARCH_COUNT"]
+PEAK_FIGURES = ["PEAK_VALUE", "PEAK_INFO", "PEAK_FREQ", "PEAK_STAMP"]
+
+
+def figures(case):
+    """Every figure that the case gives the testbench, keyed by step and name."""
+    stream = np.concatenate(case.stream) if case.stream else np.zeros((0, 2), dtype=np.int64)
+    found = {(None, "steps"): len(case.steps), (None, "samples.hex"): stream.tolist()}
+    found[(None, "data.hex")] = None if case.data is None else case.data.tolist()
+    for index, symbol in enumerate(case.soft_symbols or []):
+        found[(None, "expect_sym.hex line %d" % index)] = symbol
+    if case.track is not None:
+        found[(None, "TRACK_FREQ")], found[(None, "TRACK_RATE")] = case.track
+    for name, value in case.figures.items():
+        found[(None, name)] = value
+    for index, record in enumerate(case.steps):
+        found.update({(index, name): value for name, value in zip(STEP_FIGURES, record["meta"])})
+        found[(index, "regs.hex")] = record["regs"]
+        found[(index, "mid_regs.hex")] = record["mid_regs"]
+        found.update({(index, name): value for name, value in zip(PEAK_FIGURES, record.get("peak", []))})
+        found.update({(index, "METRIC[%d]" % k): value for k, value in enumerate(record.get("metric", []))})
+    return found
+
+
+def shown(value):
+    if isinstance(value, int):
+        return "%08x" % (value & model.MASK32)
+    text = repr(value)
+    return text if len(text) <= 40 else text[:37] + "..."
+
+
+def check_timing(build, reference):
+    """Builds the case at every clock of TIMING_CLOCKS and raises TimingError
+    at the first figure that differs from the reference build."""
+    expected = figures(reference)
+    for clock in TIMING_CLOCKS:
+        try:
+            case = build(clock)
+        except (CaseError, AssertionError) as error:
+            raise TimingError("%s at %s: %s" % (reference.name, clock_name(clock), error))
+        seen = figures(case)
+        for key in list(expected) + [key for key in seen if key not in expected]:
+            want = expected.get(key)
+            got = seen.get(key)
+            if want != got:
+                step, name = key
+                where = reference.name if step is None else "%s step %d" % (reference.name, step)
+                raise TimingError("%s: %s is %s at %s and %s at %s" % (
+                    where, name, shown(want), clock_name(reference.clock), shown(got), clock_name(clock)))
 
 
 # ============================================================================
@@ -640,16 +777,28 @@ def write_notice(cases_dir, names):
         "The ``pins_grade`` folder holds a pin table of the base revision with",
         "``core_clk`` moved, which the 90 MHz grade's pin comparison",
         "(``make fast-pin-compare-bad``) must see fail.",
+        "",
+        "The ``bench_grade`` folder holds the summary of a testbench run at the",
+        "90 MHz grade's period in which one run fails, which the grade's bench",
+        "judge (``make fast-bench-bad``) must see fail.",
     ]
     write_lines(os.path.join(cases_dir, "README.rst"), lines)
 
 
 def main(arguments):
     cases_dir = arguments[0] if arguments else CASES_DIR
-    os.makedirs(cases_dir, exist_ok=True)
-    names = []
+    cases = []
     for build in CASES:
         case = build()
+        try:
+            check_timing(build, case)
+        except TimingError as error:
+            sys.exit("gen_cases.py: %s" % error)
+        cases.append(case)
+
+    os.makedirs(cases_dir, exist_ok=True)
+    names = []
+    for case in cases:
         write_case(case, cases_dir)
         names.append(case.name)
         print("%-12s steps %2d  samples %6d" % (case.name, len(case.steps),

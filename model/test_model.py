@@ -222,10 +222,14 @@ def test_capture_aligns_to_multiple_of_four():
     assert [entry["stamp"] for entry in acq.search_log] == [8]
 
 
-@pytest.mark.parametrize("spacing, second_stamp", [(5, 4096), (1, 4100)])
-def test_hand_over_between_back_to_back_captures(spacing, second_stamp):
+# At spacing 1 the sample after a full capture comes 1.875 core cycles later
+# at 75 MHz and 2.25 at 90 MHz, within the hand-over or not by its latency.
+@pytest.mark.parametrize("core_period, handover, spacing, second_stamp", [
+    (13.333, 4, 5, 4096), (13.333, 4, 1, 4100), (13.333, 2, 1, 4100), (13.333, 6, 4, 4096),
+    (11.111, 2, 1, 4096), (11.111, 3, 1, 4100), (11.111, 6, 4, 4096)])
+def test_hand_over_between_back_to_back_captures(core_period, handover, spacing, second_stamp):
     rng = np.random.RandomState(RNG_SEED)
-    acq = model.AcqModel()
+    acq = model.AcqModel().set_clock(core_period, 25.0, handover)
     acq.write(model.ADDRESS["GRID_SPAN"], 1)
     acq.write(model.ADDRESS["CTRL"], model.CAPTURE_EN | model.SEARCH_EN)
     acq.send(random_capture(rng, 8200), spacing)
@@ -361,3 +365,101 @@ def test_generated_files_are_current(tmp_path):
                 for name in names:
                     relative = os.path.relpath(os.path.join(root, name), committed)
                     assert relative in fresh, "stale file " + relative
+
+
+# ============================================================================
+# Clocks and the timing check
+# ============================================================================
+def test_clock_ratio():
+    design = os.path.join(gen_cases.REPOSITORY, "design.json")
+    assert model.design_clocks(design) == gen_cases.GRADES[0]
+    assert model.core_cycles_per_ddc(13.333, 25.0) == 1.875
+    assert model.core_cycles_per_ddc(11.111, 25.0) == 2.25
+    assert model.AcqModel().cycles_per_ddc == 1.875
+    assert gen_cases.REFERENCE == (13.333, 25.0, 4)
+    assert len(gen_cases.TIMING_CLOCKS) == 10
+
+
+# The sum and overrun streams as they were before the timing check. Their
+# spacing-1 captures follow one another with a sample inside each hand-over.
+def former_sum_case(clock=gen_cases.REFERENCE):
+    case = gen_cases.Case("sum", clock)
+    settings = {"qpsk": False, "doppler": 3.15 / 256, "rate": 0.0, "timing": 3.1,
+                "es_n0_db": 25.0, "scale": 120.0, "seed": 404, "phase": 0.3}
+    samples, _ = gen_cases.stimulus(settings, 7 * model.CAPTURE_SAMPLES)
+    chunks = samples.reshape(7, model.CAPTURE_SAMPLES, 2)
+    new_start = model.wrap32(-12 * gen_cases.BIN_STEP)
+    registers = {"GRID_START": model.wrap32(-8 * gen_cases.BIN_STEP), "GRID_STEP": gen_cases.BIN_STEP,
+                 "GRID_SPAN": 16, "METRIC_SHIFT": 0, "CAPTURES": 3, "DETECT_THRESHOLD": 100000000,
+                 "CTRL": model.CAPTURE_EN | model.SEARCH_EN}
+    writes = gen_cases.register_writes
+    first_sum = writes(registers)
+    for index in range(3):
+        case.step(first_sum, chunks[index], 1, gen_cases.METRIC | (gen_cases.PEAK if index == 2 else 0))
+    case.step(first_sum, chunks[3], 1, gen_cases.METRIC | gen_cases.MID_REGS,
+              mid_registers=writes({"GRID_START": new_start, "COMMAND": model.SUM_RESTART}))
+    without_start = dict(registers)
+    del without_start["GRID_START"]
+    case.step(writes(without_start), chunks[4], 1, gen_cases.METRIC)
+    second_sum = writes(dict(registers, GRID_START=new_start))
+    case.step(second_sum, chunks[5], 1, gen_cases.METRIC)
+    case.step(second_sum, chunks[6], 1, gen_cases.PEAK | gen_cases.METRIC)
+    zero_sum = writes(dict(registers, GRID_START=new_start, GRID_SPAN=32, CAPTURES=1))
+    case.step(zero_sum, np.zeros((model.CAPTURE_SAMPLES, 2)), 1, gen_cases.PEAK | gen_cases.METRIC)
+    saturating = writes({"GRID_START": model.wrap32(-2 << 28), "GRID_STEP": 1 << 28, "GRID_SPAN": 4,
+                         "METRIC_SHIFT": 0, "CAPTURES": 12, "DETECT_THRESHOLD": 0x80000000,
+                         "CTRL": model.CAPTURE_EN | model.SEARCH_EN})
+    carrier = np.full((model.CAPTURE_SAMPLES, 2), -128)
+    case.step(saturating, carrier, 1, gen_cases.METRIC)
+    case.step(saturating, np.full((8 * (model.CAPTURE_SAMPLES + 4), 2), -128), 1, gen_cases.METRIC)
+    case.step(saturating, carrier, 1, gen_cases.METRIC)
+    case.step(saturating, carrier, 1, gen_cases.METRIC)
+    case.step(saturating, carrier, 1, gen_cases.PEAK | gen_cases.METRIC)
+    return case
+
+
+def former_overrun_case(clock=gen_cases.REFERENCE):
+    case = gen_cases.Case("overrun", clock)
+    settings = {"qpsk": False, "doppler": 1.7 / 256, "rate": 0.0, "timing": 1.9,
+                "es_n0_db": 15.0, "scale": 68.0, "seed": 707, "phase": 0.2}
+    samples, _ = gen_cases.stimulus(settings, 3 * model.CAPTURE_SAMPLES)
+    registers = dict(gen_cases.WORKLOAD["registers"], CARRIER_LOCK_THRESHOLD=0x7FFFFFFF)
+    case.step(gen_cases.register_writes(registers), samples, 1,
+              gen_cases.PEAK | gen_cases.METRIC | gen_cases.SEEDS, search_count=1)
+    case.step([], samples[:0], 1, gen_cases.PEAK | gen_cases.METRIC)
+    case.figures["SKIPPED_CAPTURES"] = case.acq.capture.skipped
+    return case
+
+
+FORMER_FAILURES = {
+    former_sum_case: "sum step 12: PEAK_STAMP is 00013020 at 1.875 core cycles a DDC cycle with a "
+                     "4-cycle hand-over and 00013000 at 2.25 core cycles a DDC cycle with a 2-cycle hand-over",
+    former_overrun_case: "overrun step 1: PEAK_VALUE is 000ef3c7 at 1.875 core cycles a DDC cycle with a "
+                         "4-cycle hand-over and 000ef46b at 2.25 core cycles a DDC cycle with a 2-cycle hand-over",
+}
+
+
+@pytest.mark.parametrize("build", list(FORMER_FAILURES), ids=["sum", "overrun"])
+def test_timing_check_fails_on_former_streams(build):
+    with pytest.raises(gen_cases.TimingError) as failure:
+        gen_cases.check_timing(build, build(gen_cases.REFERENCE))
+    assert str(failure.value) == FORMER_FAILURES[build]
+
+
+def test_generator_stops_on_a_timing_dependence(tmp_path, monkeypatch, capsys):
+    monkeypatch.setattr(gen_cases, "CASES", [gen_cases.span_case, former_overrun_case])
+    with pytest.raises(SystemExit) as stop:
+        gen_cases.main([str(tmp_path)])
+    assert stop.value.code == "gen_cases.py: " + FORMER_FAILURES[former_overrun_case]
+    assert not os.listdir(tmp_path), "files written before the check failed"
+
+
+# The former definitions give the figures of the former case files, which
+# failed at 11.111 ns, so the bad input is the stream that failed.
+def test_former_streams_give_the_former_figures():
+    sum_case = former_sum_case()
+    overrun_case = former_overrun_case()
+    assert len(sum_case.steps) == 13 and sum_case.steps[12]["peak"][3] == 0x13020
+    peak = overrun_case.steps[1]["peak"]
+    assert (peak[0], peak[3]) == (0xEF3C7, 0x1004)
+    assert overrun_case.figures["SKIPPED_CAPTURES"] == 1
