@@ -195,16 +195,26 @@ signoff-early: $(VIEW_STAMP)
 # ============================================================================
 # Continuous integration
 # ============================================================================
-.PHONY: ci
+# Three chains side by side, which share only the macro views and the
+# lock miss sources, so those are made first.
+.PHONY: ci ci-design ci-base ci-fast
 ci:
+	$(MAKE) $(VIEW_STAMP) $(MISSES_STAMP)
+	$(MAKE) -j3 --output-sync=target ci-design ci-base ci-fast
+
+ci-design:
 	$(MAKE) signoff-design
 	$(MAKE) model-test
 	$(MAKE) signoff-design-misses misses-model-test
+
+ci-base:
 	$(MAKE) scan
 	$(MAKE) equiv EQUIV_NETLIST=$(SCAN_NETLIST)
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan-bad check-floorplan clock-compare-bad pin-table-bad sram-slew-bad
 	$(MAKE) spare-list-bad spare-use-bad spare-use-case abstract-check-bad handoff-timing-bad
+
+ci-fast:
 	$(MAKE) fast-scan
 	$(MAKE) fast-check-floorplan fast-signoff-early fast-pin-compare-bad
 	$(MAKE) fast-bench fast-bench-bad
