@@ -65,36 +65,36 @@ acq_eco_misses_all,timed_endpoints,47889
 acq_eco_misses_all,wire_length_um,3.04837e+06
 acq_fast,bench_search_cycles,28824
 acq_fast,bench_search_passes,7
-acq_fast,cell_area_um2,617826
+acq_fast,cell_area_um2,619678
 acq_fast,core_area_um2,4.11221e+06
 acq_fast,die_area_um2,4.21308e+06
 acq_fast,excepted_endpoints,11008
 acq_fast,exceptions,12
-acq_fast,hold_slack_ns,0.141686
-acq_fast,max_delays_ns,21.111
+acq_fast,hold_slack_ns,0.170034
+acq_fast,max_delays_ns,34.444
 acq_fast,period_ns,11.111
-acq_fast,power_mw,200.996
+acq_fast,power_mw,203.345
 acq_fast,search_overhead_cycles,152
-acq_fast,setup_slack_ns,0.717206
+acq_fast,setup_slack_ns,0.724866
 acq_fast,synth_cells,41761
 acq_fast,timed_endpoints,47757
-acq_fast,wire_length_um,2.98322e+06
+acq_fast,wire_length_um,2.9786e+06
 acq_fast_eco,bench_search_cycles,28824
 acq_fast_eco,bench_search_passes,7
-acq_fast_eco,cell_area_um2,617830
+acq_fast_eco,cell_area_um2,619689
 acq_fast_eco,core_area_um2,4.11221e+06
 acq_fast_eco,die_area_um2,4.21308e+06
 acq_fast_eco,excepted_endpoints,11008
 acq_fast_eco,exceptions,12
-acq_fast_eco,hold_slack_ns,0.141686
-acq_fast_eco,max_delays_ns,21.111
+acq_fast_eco,hold_slack_ns,0.170034
+acq_fast_eco,max_delays_ns,34.444
 acq_fast_eco,period_ns,11.111
-acq_fast_eco,power_mw,200.996
+acq_fast_eco,power_mw,203.347
 acq_fast_eco,search_overhead_cycles,152
-acq_fast_eco,setup_slack_ns,0.717212
+acq_fast_eco,setup_slack_ns,0.724866
 acq_fast_eco,synth_cells,41761
 acq_fast_eco,timed_endpoints,47757
-acq_fast_eco,wire_length_um,2.98461e+06
+acq_fast_eco,wire_length_um,2.97994e+06
 acq_misses,bench_search_cycles,28824
 acq_misses,bench_search_passes,7
 acq_misses,cell_area_um2,619340
