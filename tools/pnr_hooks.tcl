@@ -18,3 +18,17 @@ proc repair_routed {} {
     -design_args [list -slew_margin $route_repair_slew_margin -cap_margin $route_repair_slew_margin] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
+
+# ============================================================================
+# Leaf trees
+# ============================================================================
+# The tool's tree builder takes a skew bound, without which it spends skew
+# on timing, and a slew aim at the registers.
+proc build_leaf_trees {nets} {
+  global cts_max_skew_ns cts_tree_cells cts_leaf_slew_ns
+  set aim {}
+  if {$cts_leaf_slew_ns ne ""} {
+    set aim [list -max_slew $cts_leaf_slew_ns]
+  }
+  clock_tree_synthesis -clk_nets $nets -max_skew $cts_max_skew_ns -buf_list $cts_tree_cells {*}$aim
+}
