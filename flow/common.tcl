@@ -361,6 +361,18 @@ proc buffer_all_ports {} {
 }
 
 # ============================================================================
+# Leaf trees
+# ============================================================================
+# Trees below the given nets. The flow's hooks may give a proc of the same
+# name that also bounds skew and aims at cts_leaf_slew_ns.
+if {[info procs build_leaf_trees] eq ""} {
+  proc build_leaf_trees {nets} {
+    global cts_tree_cells
+    clock_tree_synthesis -clk_nets $nets -buf_list $cts_tree_cells
+  }
+}
+
+# ============================================================================
 # Repair on extracted wires
 # ============================================================================
 # One round: extract, repair, route the changed nets. The flow's hooks,

@@ -56,8 +56,7 @@ foreach gate $gates {
   $gate setDoNotTouch 1
 }
 flow_hook cts_before_tree
-clock_tree_synthesis -clk_nets $leaf_names -max_skew $cts_max_skew_ns -buf_list $cts_tree_cells \
-  {*}$cts_tree_options
+build_leaf_trees $leaf_names
 global_connect
 flow_hook cts_after_tree
 foreach gate $gates {

@@ -246,8 +246,8 @@ set cts_max_skew_ns           0.3
 set cts_tree_cells            {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4
                                sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set cts_report                $report_dir/clock_tree.rpt
-# Further options of the tree builder, none in this grade
-set cts_tree_options        {}
+# Slew that the leaf trees aim at, the tree builder's own where empty
+set cts_leaf_slew_ns        {}
 
 # Clock gates, one for each lane and each bank, none copied
 set cts_gate_pattern          *dlclkp*

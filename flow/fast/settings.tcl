@@ -78,8 +78,8 @@ set route_antenna_report      $report_dir/route_antenna.rpt
 # run R. Aimed at 0.14 ns, the slew that run R's corner tree reached, it
 # ends within 10 ps of run R's. The aim holds for every tree, because a
 # sharper corner tree alone led the repair after the tree to 12,000 upsized
-# cells and 5,693 tracks of global-route overflow (run V).
-set cts_tree_options          {-max_slew 0.14}
+# cells and 5,693 tracks of global-route overflow (run U1).
+set cts_leaf_slew_ns          0.14
 
 # ============================================================================
 # Global route
