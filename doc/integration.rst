@@ -158,43 +158,49 @@ sign-off configuration. Both feed 84 points on ``VDD`` and 86 on ``VSS``,
 squares as wide as the strap at its two ends. Both take the power of each
 instance in the workload at tt_025C_1v80 and 10 mW more for each SRAM
 macro, 173.80 mW (96.6 mA a rail) in all. In the 90 MHz grade (section 11)
-they take 12 mW more for each macro, 201.00 mW (111.7 mA a rail) in all
-on run T. Each rail carries the whole power at 1.80 V, so its current is
-173.80 / 1.80 = 96.6 mA and 201.00 / 1.80 = 111.7 mA. Both take the sheet
+they take 12 mW more for each macro, 203.35 mW (113.0 mA a rail) in all
+on run U. Each rail carries the whole power at 1.80 V, so its current is
+173.80 / 1.80 = 96.6 mA and 203.35 / 1.80 = 113.0 mA. Both take the sheet
 resistance of each metal from the technology LEF and the kit's resistance
 for each cut, from 9.3 ohm for mcon to 0.38 ohm for via4. Every figure is
 an estimate, because the SRAM power is that of their typical Liberty plus
 10 mW (12 mW in the 90 MHz grade) for each macro.
 
 The results of both analyses on the base layout of release 1.1 (run R)
-and on the 90 MHz grade's base layout (run T) are listed in the following
-table, from the record run of release 1.4. Sign-off's figures come from its
-power and ir checks, its worst standard cell from the voltage file of its
-ir check, and the layout tool's figures from ``make ir-feed`` (run R) and
-``make fast-ir-feed`` (run T) with the power file of that sign-off run.
+and on the 90 MHz grade's base layout (run U) are listed in the following
+table. Run R's come from the record run of release 1.4, and run U's from
+its own sign-off (run record "bench cases, clock tree and correlation of
+the 90 MHz grade"). Sign-off's figures come from its power and ir checks,
+its worst standard cell from the voltage file of its ir check, macros
+excluded, and the layout tool's figures from ``make ir-feed`` (run R) and
+``make fast-ir-feed`` (run U) with the power file of that sign-off run.
 What is left for the chip's grid is the 3% limit less the layout tool's
-drop in the block (for run T on ``VDD``, 3 - 1.479 = 1.521%, or
-54.0 - 26.63 = 27.4 mV).
+drop in the block (for run U on ``VDD``, 3 - 1.487 = 1.513%, or
+54.0 - 26.76 = 27.2 mV).
 
 =================================  ================  ================  ================  ================
-Drop                               VDD, run R        VSS, run R        VDD, run T        VSS, run T
+Drop                               VDD, run R        VSS, run R        VDD, run U        VSS, run U
                                    (75 MHz)          (75 MHz)          (90 MHz)          (90 MHz)
 =================================  ================  ================  ================  ================
 Limit                              3% (54.0 mV)      3% (54.0 mV)      3% (54.0 mV)      3% (54.0 mV)
 Block, at most                     1.5% (27.0 mV)    1.5% (27.0 mV)    1.5% (27.0 mV)    1.5% (27.0 mV)
-Block, layout tool                 1.27% (22.9 mV)   1.25% (22.5 mV)   1.479% (26.6 mV)  1.445% (26.0 mV)
-Block, sign-off                    0.741% (13.3 mV)  0.689% (12.4 mV)  0.860% (15.5 mV)  0.800% (14.4 mV)
-Worst standard cell, layout tool   0.91% (16.4 mV)   0.90% (16.2 mV)   1.04% (18.8 mV)   1.03% (18.5 mV)
-Worst standard cell, sign-off      0.70% (12.6 mV)   0.67% (12.0 mV)   0.79% (14.3 mV)   0.75% (13.5 mV)
-Left for the chip's grid           1.73% (31.2 mV)   1.75% (31.5 mV)   1.521% (27.4 mV)  1.555% (28.0 mV)
+Block, layout tool                 1.27% (22.9 mV)   1.25% (22.5 mV)   1.487% (26.8 mV)  1.457% (26.2 mV)
+Block, sign-off                    0.741% (13.3 mV)  0.689% (12.4 mV)  0.867% (15.6 mV)  0.805% (14.5 mV)
+Worst standard cell, layout tool   0.91% (16.4 mV)   0.90% (16.2 mV)   1.06% (19.0 mV)   1.04% (18.7 mV)
+Worst standard cell, sign-off      0.70% (12.6 mV)   0.67% (12.0 mV)   0.81% (14.6 mV)   0.76% (13.7 mV)
+Left for the chip's grid           1.73% (31.2 mV)   1.75% (31.5 mV)   1.513% (27.2 mV)  1.543% (27.8 mV)
 =================================  ================  ================  ================  ================
 
 Both analyses put the worst drop of each rail at the supply pins of the
 SRAM macro ``g_bank[2].bank_a.u_sram``, in the middle of the north row,
-1674 um from the nearer strap end, in both runs. In run R both put the
-worst standard cell at the trunk inverters of ``core_clk`` in the middle
-of the band. In run T sign-off puts it there too, and the layout tool at a
-tap cell near the north edge, at (1510.4, 1123.1) um.
+1674 um from the nearer strap end. The one exception is sign-off's
+``VDD`` on run U, whose worst pin is that of ``g_bank[2].bank_b.u_sram``
+at the same x in the south row, 0.005 mV above ``bank_a``. In run R both
+analyses put the worst standard cell at the trunk inverters of
+``core_clk`` in the middle of the band. In run U sign-off puts it there
+on both rails, and so does the layout tool on ``VDD``
+(``clock_trunk_split_1_0_1``). The layout tool's worst ``VSS`` cell is a
+tap cell near the north edge, at (1510.4, 1137.3) um.
 
 The two analyses differ in how they feed the SRAM macros, and not in what
 the project gives them. Run in plain OpenROAD on sign-off's copy of the
@@ -208,7 +214,7 @@ met4 side, level with the macro's centre, and leaves the met3 sides out.
 On run R, with the macros' power alone, the worst drop on ``VDD`` is
 20.0 mV in the layout tool and 11.1 mV in sign-off's solver, and with the
 cells' power alone it is 7.0 mV and 6.5 mV. These parts were not computed
-for run T.
+for the 90 MHz grade.
 
 The SRAM layout also joins its internal supply to the met3 sides of the
 ring (79 via3 cuts along the lower side of ``vccd1`` between the corners),
@@ -216,17 +222,18 @@ so part of the macro current does run along the ring, although the
 abstract does not say how much. Sign-off leaves that path out, and the
 larger figure of the layout tool stays the block's share. The block's own
 powers and layout are the only inputs, so ``make signoff`` computes the
-figures again after each sign-off run, for both grades. Run T leaves
-0.021 points (0.37 mV) of the block's 1.5% on ``VDD``, and a layout of the
-90 MHz grade that passes 1.5% takes wider met5 straps (design
-specification, section 15.9).
+figures again after each sign-off run, for both grades. Run U leaves
+0.013 points (0.24 mV) of the block's 1.5% on ``VDD``. For comparison,
+run T, the grade's previous layout, left 0.021 points (0.37 mV) at
+201.0 mW. A layout of the 90 MHz grade that passes 1.5% takes wider met5
+straps (design specification, section 15.9).
 
 Fed over the whole straps, as sign-off did before, the drop was 0.066%
 (run K). Fed at the west ends alone (the last bad case of
 ``make ir-feed-bad``), the same layout drops 3.92% on ``VDD`` and 3.86% on
 ``VSS``, more than the whole limit, so every strap must be fed at both
 ends. The chip carries both instances, 2 x 96.6 = 193 mA a rail at 75 MHz
-and 2 x 111.7 = 223 mA at 90 MHz.
+and 2 x 113.0 = 226 mA at 90 MHz (run U).
 
 4 Clocks
 ========
@@ -795,27 +802,36 @@ within 0 to +0.3 ns of its edge. ``ddc_clk`` stays at 40 MHz and shift at
 current and IR drop in section 3.2, its resets in section 5 and its SRAM
 assumptions in section 10.
 
-The ``core_clk`` tree of the grade's layout (run T) is listed in the
-following table, from ``make fast-clock-report``. The ECO revision equals
-it at every corner (``make fast-eco-clock``).
+The ``core_clk`` tree of the grade's layout of record (run U) is listed
+in the following table, from ``make fast-clock-report`` with extracted
+wires. Run U's tree is aimed at a 0.14 ns slew at the registers, and it
+replaces run T, which differed from it in the clock tree alone (run
+record "bench cases, clock tree and correlation of the 90 MHz grade").
+The ECO revision equals it at every corner (``make fast-eco-clock``).
+SRAM clock pins are timed on scaled typical views, so their arrivals at
+the slow and fast corners are estimates.
 
 ================  =========  ==========  =========
 Corner            Insertion  Skew        Earliest
                   (ns)       (ns)        sink (ns)
 ================  =========  ==========  =========
-ss_100C_1v60      3.432      0.371       3.061
-tt_025C_1v80      1.935      0.280       1.655
-ff_n40C_1v95      1.312      0.217       1.095
+ss_100C_1v60      3.297      0.358       2.939
+tt_025C_1v80      1.866      0.275       1.591
+ff_n40C_1v95      1.270      0.218       1.052
 Limit             3.5        0.6
 ================  =========  ==========  =========
+
+For comparison, run T's tree gave 3.432, 1.935 and 1.312 ns of insertion
+and 0.371, 0.280 and 0.217 ns of skew at the same corners.
 
 The chains hold 1,393 flops each in chains 0 to 4, 1,394 in chain 5, 104
 in chain 6 and 178 in chain 7 (8,641 flops with 160 spare flops). The
 hand-off views of both revisions are written by ``make fast-handoff`` and
 ``make fast-eco-handoff`` to ``build/fast/flow/handoff/`` and
-``build/fast/eco/handoff/``, with the plain SDC at the grade's periods,
-and pass the checks of section 9.
+``build/fast/eco/handoff/``, with the plain SDC at the grade's periods.
+The views of run T passed the checks of section 9. Those of run U have
+not been written yet, so the checks have not been run on them.
 
-A tapeout takes a signed-off level only. The grade's levels are not signed
-off while the testbench fails two runs at its period (design review,
-section 7, finding G1), so no chip takes them yet.
+A tapeout takes a signed-off level only. Both levels of the grade passed
+the whole sign-off on run U, with the case files that hold at both clock
+ratios (design review, section 7, finding G1).

@@ -9,7 +9,7 @@ view of each, at tt_025C_1v80, and no other corner. Every SRAM timing and
 power figure of the block is therefore an estimate, in this section, in
 sign-off and in the hand-off views. Unless a table says otherwise, the
 layout figures come from run R, the routed base at commit ``d4f032d``
-(``make sram-slew``). The figures of the 90 MHz grade come from run T, its
+(``make sram-slew``). The figures of the 90 MHz grade come from run U, its
 layout of record, where they are named.
 
 10.1 Corner views
@@ -128,14 +128,17 @@ at the slow corner before the half-cycle read failed, five times the
 macro's derated clock-to-data time, so an error of the scaled view is
 unlikely to break it. The 90 MHz grade's window is 6.667 - 5.556 =
 1.111 ns shorter, so run R's worst read would keep
-4.556 - 1.111 = +3.445 ns. Run T's worst read keeps +3.450 ns (``make
-fast-unit-paths``, slow corner, flow extraction, an estimate), about four
-times the derated clock-to-data time. The per-macro slacks of run T were not
-computed. The smallest margin is the hold into
-``g_bank[1].bank_b``'s inputs at the fast corner (+0.224 ns), which rests
-on the scaled hold of -0.037 ns. The write setup into ``g_bank[0]``
-(+5.014 ns) is the least of the setup figures, on the write data (``ram_din`` to ``din0``),
-which runs from capture control in the east region across the whole band.
+4.556 - 1.111 = +3.445 ns. Run U's worst read, from
+``g_bank[0].bank_b.u_sram`` to ``g_bank[0].bank_b.dout_q[30]``, keeps
++3.353 ns (``make fast-unit-paths``, slow corner, flow extraction, an
+estimate), about four times the derated clock-to-data time. Run T's worst
+read kept +3.450 ns by the same command, given here for comparison only.
+The per-macro slacks of the table were not computed for run U. The
+smallest margin of run R is the hold into ``g_bank[1].bank_b``'s inputs at
+the fast corner (+0.224 ns), which rests on the scaled hold of -0.037 ns.
+The write setup into ``g_bank[0]`` (+5.014 ns) is the least of the setup
+figures, on the write data (``ram_din`` to ``din0``), which runs from
+capture control in the east region across the whole band.
 
 10.4 Slew at the address and mask pins
 --------------------------------------
@@ -277,12 +280,11 @@ adds for them at 10 mW each, and the clock-pin energy of their views,
 comes to 4.1 mW and 2.9 mW for a macro whose two clock pins run at
 75 MHz.
 
-In the 90 MHz grade the sign-off's power on the same test is 201.0 mW
-(whole sign-off of run T in the record run of release 1.4), also an
-estimate. It gives 142.7 mW to the nine macros, 71% of the figure: the
-9 x 12 = 108 mW that it adds for them, and the same clock-pin energy,
-which comes to 13.8 pJ x 4 x 90 MHz = 5.0 mW and
-9.6 pJ x 4 x 90 MHz = 3.5 mW for a macro whose two clock pins run at
+In the 90 MHz grade the sign-off's power on the same test is 203.3 mW
+(sign-off of run U), also an estimate. It gives 142.7 mW to the nine
+macros, 70% of the figure: the 9 x 12 = 108 mW that it adds for them, and
+the same clock-pin energy, which comes to 13.8 pJ x 4 x 90 MHz = 5.0 mW
+and 9.6 pJ x 4 x 90 MHz = 3.5 mW for a macro whose two clock pins run at
 90 MHz. The block's supply current and IR drop in each grade are given in
 section 3.2.
 

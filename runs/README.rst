@@ -147,19 +147,28 @@ Run     Commit    Stage    Placed  WNS     Hold    Sign-off  Overflow  DRC  Area
 T1      f42a442   GDS      +0.110  +0.590  +0.147  +0.71     3,545     0    617,332
 T2      702b500   GDS      +0.208  +0.583  +0.142  --        4,015     0    617,547
 T       342364c   GDS      +0.208  +0.583  +0.142  +0.717    4,015     0    617,691
+U1      6f0a5d0*  route    +0.208  --      --      --        5,693     --   --
+U       6f0a5d0   GDS      +0.208  +0.603  +0.168  +0.725    4,196     0    619,528
 ======  ========  =======  ======  ======  ======  ========  ========  ===  ========
 
 Run T1 left the west pins to the pin placer, and run T2 broke sign-off's
-slew limit on one SRAM address pin. Run T is the layout of ``acq_fast``
-and ``acq_fast_eco`` in release 1.4, and its sign-off column comes from
-the record run.
+slew limit on one SRAM address pin. Run T was the layout of the record
+run of release 1.4, and its sign-off column comes from that run. Runs U1
+and U aim the clock trees at a sharper slew, U1 on the south-east
+corner's tree alone, which stopped at the global-route bound, and U on
+every tree (record "bench cases, clock tree and correlation of the 90 MHz
+grade"). Run U is the layout of ``acq_fast`` and ``acq_fast_eco`` in
+release 1.4, and its sign-off column comes from the sign-off that renewed
+its record.
 
 2 Run records
 =============
 
 The records are listed in the following table, oldest first.
 ``signoff.csv`` holds the figures of the last recorded whole sign-off,
-written by ``make signoff SIGNOFF_FLAGS=--record`` for all eight levels, and
+written by ``make signoff SIGNOFF_FLAGS=--record`` for the six levels of
+the 75 MHz grade and by ``signoff run ... --record`` on run U for
+``acq_fast`` and ``acq_fast_eco``, and
 ``layout.png`` is the routed layout of run R. ``congestion.png``,
 ``congestion_run_k.png`` and ``congestion_run_e.png`` draw the gcell edges
 over the adjusted capacity after global routing of runs R, K and E, over
@@ -172,7 +181,7 @@ spares it uses (black) and the free spares (grey), over the macros.
 same part of run W's base: the wiring of the 294 nets that the all-layer
 change rerouted, the 216 cells it added (logic black, spares violet) and
 the other spares (grey). ``layout_fast.png``, written by ``make
-fast-routed-picture``, is the routed layout of run T, the 90 MHz grade.
+fast-routed-picture``, is the routed layout of run U, the 90 MHz grade.
 
 =====================================  ====================================================
 Record                                 Decision
@@ -206,4 +215,7 @@ Record                                 Decision
                                        fault at 11.111 ns open
 2026-12-24_record_1_4.rst              record run of all eight levels from a clean
                                        checkout; no release run
+2026-12-24_grade_closure.rst           case files at both clock ratios, clock trees
+                                       aimed at 0.14 ns (runs U1, U), global-route
+                                       bound, flow against sign-off
 =====================================  ====================================================
