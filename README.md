@@ -426,13 +426,13 @@ sky130_sram_macros, found through `PDK_ROOT` and `FLOW_HOME`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off of the sources, model tests, flow through scan stitching, equivalence, early sign-off, floorplan check |
+| `make ci` | the test command, in three chains side by side: sign-off of the sources and model tests of both RTL versions; the 75 MHz grade through scan stitching, equivalence, early sign-off and floorplan check; the 90 MHz grade through scan stitching, floorplan check, early sign-off and the bench at 11.111 ns |
 | `make bench` | every testbench run in Verilator and in the project simulator |
 | `make synth` | the synthesized netlist in `build/synth/` |
 | `make place` | the layout through detailed placement in `build/flow/` |
 | `make signoff` | both grades' revisions and the four lock miss levels from a clean checkout to GDS, the eight whole sign-offs (`SIGNOFF_SIDE_BY_SIDE`, default three, side by side), the own checks and the hand-off views of all eight (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make fast-TARGET` | any target above for the 90 MHz grade, in `build/fast/` (`make fast FAST=PATH` for a file target) |
-| `make fast-bench` | every testbench run at 11.111 ns in both simulators, passing when only the listed misses fail |
+| `make fast-bench` | every testbench run at 11.111 ns in both simulators, passing when every run passes |
 | `make budget-paths` | run R's paths against the 90 MHz budgets (`doc/generated/fast_budget_paths.rst`) |
 | `make fast-unit-paths` | the 90 MHz grade's worst slack by unit and relation |
 | `make misses-src` | the patched copy of the sources for the lock miss change in `build/misses/src/` |
