@@ -829,9 +829,10 @@ in chain 6 and 178 in chain 7 (8,641 flops with 160 spare flops). The
 hand-off views of both revisions are written by ``make fast-handoff`` and
 ``make fast-eco-handoff`` to ``build/fast/flow/handoff/`` and
 ``build/fast/eco/handoff/``, with the plain SDC at the grade's periods.
-The views of run T passed the checks of section 9. Those of run U have
-not been written yet, so the checks have not been run on them.
+The views of run U and of its ECO revision passed the checks of section 9
+in the release run of release 1.4 (run record "record and release runs of
+release 1.4"), as run T's had before.
 
 A tapeout takes a signed-off level only. Both levels of the grade passed
-the whole sign-off on run U, with the case files that hold at both clock
-ratios (design review, section 7, finding G1).
+the whole sign-off on run U under the release bars, with the case files
+that hold at both clock ratios (design review, section 7, finding G1).

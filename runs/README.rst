@@ -159,7 +159,7 @@ corner's tree alone, which stopped at the global-route bound, and U on
 every tree (record "bench cases, clock tree and correlation of the 90 MHz
 grade"). Run U is the layout of ``acq_fast`` and ``acq_fast_eco`` in
 release 1.4, and its sign-off column comes from the sign-off that renewed
-its record.
+its record, which the record and release runs of release 1.4 repeated.
 
 2 Run records
 =============
@@ -168,7 +168,8 @@ The records are listed in the following table, oldest first.
 ``signoff.csv`` holds the figures of the last recorded whole sign-off,
 written by ``make signoff SIGNOFF_FLAGS=--record`` for the six levels of
 the 75 MHz grade and by ``signoff run ... --record`` on run U for
-``acq_fast`` and ``acq_fast_eco``, and
+``acq_fast`` and ``acq_fast_eco``, whose rows their record run from a
+clean checkout repeated byte for byte, and
 ``layout.png`` is the routed layout of run R. ``congestion.png``,
 ``congestion_run_k.png`` and ``congestion_run_e.png`` draw the gcell edges
 over the adjusted capacity after global routing of runs R, K and E, over
@@ -218,4 +219,6 @@ Record                                 Decision
 2026-12-24_grade_closure.rst           case files at both clock ratios, clock trees
                                        aimed at 0.14 ns (runs U1, U), global-route
                                        bound, flow against sign-off
+2026-12-24_release_1_4.rst             record run of the 90 MHz grade and release run
+                                       of all eight levels from a clean checkout
 =====================================  ====================================================
