@@ -289,7 +289,7 @@ Corner            Insertion  Skew        Earliest   Source
 ss_100C_1v60      3.209      0.306       2.903      ``build/flow/reports/clock_report_slow.rpt``
 tt_025C_1v80      1.817      0.233       1.583      ``build/flow/reports/clock_report_typical.rpt``
 ff_n40C_1v95      1.234      0.182       1.052      ``build/flow/reports/clock_report_fast.rpt``
-Limit             3.5        0.6                    design specification, section 6
+Limit             3.5        0.6                    design specification, section 11
 ================  =========  ==========  =========  ============================================
 
 The ECO revision keeps the clock tree of the base. Its insertion delay and
