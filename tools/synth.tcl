@@ -47,10 +47,18 @@ if {$kind eq "units"} {
   }
 }
 
+# Defines of the design file, which make passes as RTL_DEFINES
+set define_options {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach name $::env(RTL_DEFINES) {
+    lappend define_options -define $name
+  }
+}
+
 if {$lanes eq "-"} {
-  read_rtl -top acq {*}$sources
+  read_rtl -top acq {*}$define_options {*}$sources
 } else {
-  read_rtl -top acq -parameter LANES=$lanes {*}$sources
+  read_rtl -top acq -parameter LANES=$lanes {*}$define_options {*}$sources
 }
 
 # SYNTH_SDC names the constraints of another grade (default: 75 MHz).

@@ -12,6 +12,8 @@ SYNTH          := gatesyn
 SYNTH_SCRIPT   := tools/synth.tcl
 SYNTH_REF      := gatesyn ref
 SYNTH_LIB      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+# The design file's defines, for the reference netlist of equivalence
+SYNTH_REF_DEFINES = $(foreach name,$(RTL_DEFINES),-D $(name))
 
 # ----------------------------------------------------------------------------
 # Place and route
