@@ -103,12 +103,14 @@ include scripts/docs.mk
 
 # Hand-off checks
 include scripts/handoff.mk scripts/abstract.mk scripts/ir.mk scripts/liberty.mk
+include scripts/power.mk
 
 # Metal-only change of a GDS against its start
 include scripts/gds_compare.mk
 
 # Paths of run R against the 90 MHz grade's budgets
 include scripts/budget.mk
+include scripts/activity/activity.mk
 
 # ============================================================================
 # Testbench and model
