@@ -577,3 +577,83 @@ For release 1.4 the remaining findings were worked as follows.
   75 MHz grade's outside share.
 - G6 stays open as a weakness of the four-state bench, which runs at
   13.333 ns in both grades.
+
+8 Review of the power recovery
+==============================
+
+Section 15.10 of the design specification, the plan to cut the 90 MHz
+grade's workload power by 15%, was read by two reviewers who had no part
+in it and who got only the requirements and the specification. One worked
+the enable rules through ordinary operation, limits, errors, resets and
+modes, cycle by cycle. The other recomputed the power, IR, clock-tree,
+timing and routing budgets. Neither read the RTL, ran a tool or saw a
+layout. The plan's figures come from the sign-off's power check on run U
+and the register-load counts of the workload run at 11.111 ns. The plan
+was corrected as listed below before the RTL was written.
+
+The findings are listed in the following table.
+
+====  ==============================================  ========  ============================================  ====================================
+ID    Failing case                                    Severity  Fix                                           Covered by
+====  ==============================================  ========  ============================================  ====================================
+P1    After a core reset the metric clear's first     medium    None needed. The clear loads ``metric_csb``   Gate assertion in every run of
+      write would find the metric gate closed,                  low and ``metric_gate_en`` high at the same   ``make fast-bench`` (a macro
+      since the reset clears ``metric_gate_en``,                edge, one edge before the macro writes word   selected behind a closed gate
+      and word 0 would keep a stale sum.                        0, so the gate is open for that write. The    fails), the bench's core_reset run
+                                                                plan now says so edge by edge (section        and the four-state run after each
+                                                                15.10.5).                                     reset.
+P2    A gated result or peak register that must       high      None needed in the design. ``best_valid``,    Bench runs span, sum, core_reset
+      start afresh at ``take``, a sum restart or an             ``previous_scored``, ``candidate_valid`` and  and ddc_reset against the model,
+      abandon (for example ``best_value`` of an                 ``new_sum`` start each sum and stay on the    and the gate assertion.
+      earlier sum) would keep its old value and                 free clock, and every gated register loads
+      report a stale peak.                                      within the open edges before it is read.
+                                                                The plan now lists this register by
+                                                                register (section 15.10.3).
+P3    A window read foreseen a cycle ahead either     medium    The window read loads ``metric_csb`` low one  Bench runs span and regs, which
+      misses the metric gate or adds a cycle, and               edge before the macro reads, and              read the window, and the gate
+      section 15.10.6 said window reads cannot be               ``metric_gate_en`` is loaded from the same    assertion.
+      foreseen.                                                 terms at that edge, so the latency is kept.
+                                                                The reason given for the window read data
+                                                                register was replaced by its small saving.
+P4    The plan counted seven new gates.               low       Eight new gates, 21 in all.                   Activity check of the workload
+                                                                                                              (one count a gate).
+P5    The activity check bounds open edges from       medium    The gate assertion fails on every missed      make fast-power-checks-bad, which
+      above only, so a missed edge passes it.                   edge of M1 to M3 and on every load of a       narrows an enable and must fail.
+                                                                gated register outside its gate's open
+                                                                edges. Outputs are checked against the
+                                                                model by the locked bench.
+B1    M1's saving was scaled from an assumed access   medium    The plan takes the measured toggle counts of  Sign-off power check of the new
+      rate, and M3 to M5 counted a leaf-tree share              each macro's clock pins in run U (6.26        layout.
+      that spreads the whole clock tree over every              macro-cycles a cycle, 31.11 mW) and the
+      sink, so the margin was overstated.                       flops' own power alone. About 170.5 mW is
+                                                                expected, 2.3 mW below the target, and M1
+                                                                and M2 alone give 172.2 mW.
+B2    Run U's global route leaves 19 tracks below     medium    The layout is judged at global route first,   The grade's global-route bound in
+      the bound of 4,215, and the five M3 gates add             M3 is dropped if the bound is passed and the  the flow, and the congestion map.
+      feeds in the crowded lanes. No edge short of              map puts the cause in its feeds, and edges
+      tracks was checked.                                       short of tracks are a target.
+B3    The east gates may take their feed from the     medium    The tree stage's report must show the corner  make fast-clock-report and the tree
+      branch that also drives the south-east corner             tap at or before run U's arrival at every     stage's report of the new layout.
+      tap and delay it, and that tap sets every                 corner, else the east gates are fed below
+      tap's target (0.203 ns left at the slow                   the east tap's driver, and M4 and M5 go back
+      corner).                                                  on the free clock if that is not enough.
+B4    The reasons for leaving the tracking loop and   low       Section 15.10.6 gives the loop's state-load   None. The loop stays ungated while
+      the sample FIFO ungated did not hold: each                share and the corner tap's risk, and keeps    the other measures meet the target.
+      state register of the loop loads once a                   the loop as a reserve worth about 2.3 mW.
+      sample (1 in 11.25 cycles), not in 8 of                   The FIFO's reason is its small saving (0.26
+      11.25.                                                    mW) and the first gate on ``ddc_clk``.
+====  ==============================================  ========  ============================================  ====================================
+
+The trial layouts that followed settled three findings by measurement.
+B2 held: with the five gates of the lane frequency words, global routing
+ended 4,868 tracks over capacity, and 1,720 without them, so those gates
+were dropped. B3 held as well: the east gates, hung on the corner branch
+while the taps were balanced, made the corner tap 125 ps later, and even
+fed from the straight trunk the result and peak gates left their registers
+0.15 to 0.28 ns after the free ones. Those two gates were dropped, which
+also removes the registers that P2 was about, and the metric gate is fed
+through a ``clkinv_16`` from the straight trunk from the start, which
+brings the corner tap back to run U's arrival (3.135 ns against 3.143 ns)
+and the metric registers inside the free registers' spread. The design
+keeps M1 and M2, which the breakdown credits with about 34.1 mW (design
+specification, section 15.10.3).

@@ -1559,3 +1559,303 @@ leaves 0.24 mV of the block's share on ``VDD`` (run T left 0.37 mV at
 strap-end drop passes 1.50% takes wider met5 straps, because the outline
 and the feed points are fixed, and ``make signoff`` computes the drop
 again after each sign-off run of the grade.
+
+15.10 Power recovery
+--------------------
+
+The grade's workload power on run U is 203.35 mW at tt_025C_1v80 (the
+sign-off's power check on run U, ``signoff run signoff/acq_fast.toml
+--only power``). Of it, 108 mW are the 12 mW a macro that the
+specification adds for the SRAMs, which no design measure touches, and
+95.35 mW come from Liberty. The grade's power must fall to 172.8 mW or
+less, 15% below run U, so 30.55 mW of the 95.35 mW must go. The strap-end
+IR drop must fall from 1.487% to 1.30% or less on each rail, which gives
+the chip's grid its share back.
+
+Run U's Liberty power is split by class in the following table.
+
+=====================  ==========  =========================================
+Class                  Power (mW)  Of it
+=====================  ==========  =========================================
+SRAM macros            34.56       31.11 on the capture macros' clock pins,
+                                   3.45 on the metric macro's
+Clock network          18.61       11.04 in the ``core_clk`` trunk, taps and
+                                   free leaves, 1.67 below the bank gates,
+                                   5.44 below the lane gates, 0.38 on
+                                   ``axi_aclk`` and ``ddc_clk``
+Flip-flops             30.32       4.25 uW a free flop at 90 MHz
+Combinational cells    11.70       3.04 of it in repair and hold buffers
+Leakage                0.15
+Total                  95.35
+=====================  ==========  =========================================
+
+The split by unit and class is generated from the sign-off's file of
+instance powers by ``make fast-power-units``.
+The capture macros, the flops of the five lanes (15.0 mW) and of the
+tracking loop (6.4 mW) and the clock tree carry most of the power. The
+macro figures rest on typical-only Liberty views and are estimates.
+
+15.10.1 Macro clocks
+^^^^^^^^^^^^^^^^^^^^
+
+A 512-word macro charges 13.808 pJ on each rise and each fall of ``clk0``
+and of ``clk1``, whether ``csb0`` selects it or not, and the 256-word
+metric macro charges 9.59 pJ. Port 1 takes port 0's clock, so a capture
+macro costs 4.97 mW in every cycle that reaches it at 90 MHz, and the
+metric macro 3.45 mW. The workload sends 8 Msample/s, one sample every
+11.25 cycles, so a bank fills in 46,080 cycles with one write every 22.5
+cycles, and a search of 32 bins replays its bank seven times in 28,672
+cycles with a read every other cycle. Each gate of a bank is enabled for
+the whole fill or replay, so in the workload's 305,702 cycles the clock
+reaches each ``bank_a`` macro in 82.9% of the edges and each ``bank_b``
+macro in 73.5%, 6.26 macro-cycles a cycle in all (toggle counts of the
+sign-off's power run), while each macro is read in a quarter of a pass
+and written in one of 90 cycles of a fill.
+The metric macro's clock is never gated, while it is accessed in 60
+cycles of each pass's 4,096, about 1.5% of a search's cycles.
+
+Each macro's clock therefore runs only in the cycles in which the macro is
+selected and in those in which its read register loads. The read register
+stays on the macro's gated clock. With the workload's rates, the eight
+capture macros then take clock edges in about 0.60 macro-cycles a cycle,
+mostly replay reads and their loads, against 6.26 in run U, and the metric
+macro in under 1% of the cycles (section 15.10.3).
+
+Port 1 stays on port 0's gated clock. It is never selected, so it needs no
+clock, but a constant pin is reported by the timer as an unclocked register,
+and a gate that only ``scan_en`` opens is constant in ``func`` mode, where
+``scan_en`` is held at 0 by case analysis, so it leaves the same unclocked
+pin. Port 1 therefore costs half of each macro's remaining clock power,
+about 1.5 mW in the workload.
+
+15.10.2 Datapath clocks
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The registers of ``search_ctrl`` that load only during a search were
+planned behind gates of their own: the lane frequency words, which load
+once a pass (``lane_freq[l]`` on ``freq_load[l]``), the result chain and
+its metric words, which load during the chain burst after each pass
+(``chain_word``, ``metric_word``, ``sum_word``, ``word_addr``,
+``previous_addr``, ``candidate_addr``), and the peak registers, which load
+during the bursts and the peak step (``best_value``, ``best_addr``,
+``peak_value``, ``peak_bin``, ``peak_phase``, ``peak_freq``,
+``peak_stamp``, ``peak_detect``). A flop behind a closed gate saves its own
+4.25 uW and part of the leaf tree that fed it, and a gate with its leaf
+costs about two flops. The trial layouts of section 15.10.4 showed that
+neither group can be gated on this floorplan, so both stay on the free
+clock, with the units of section 15.10.6.
+
+15.10.3 Measures and enables
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The measures that the design keeps, their gates and enables and the saving
+from run U's breakdown are listed in the following table. Every gate is a
+``clock_gate`` instance, its test enable on ``scan_en``. Every enable is a
+register of its own, loaded in the cycle before the edge that it lets
+through, and every gated register stays on its scan chain.
+
+=====  ==========================  ==============================  ===========================================  ==========
+Name   Registers and pins          Gate                            Enable register, set for the next edge when  Saving
+                                                                                                                (mW)
+=====  ==========================  ==============================  ===========================================  ==========
+M1     Eight capture macros and    The column gates of             ``ram_gate_en[k]`` in ``capture_ctrl``:      30.5
+       their read registers        ``capture_ram`` (as before)     the macro is written or read at the next
+       (33 flops each)                                             edge, or was read at this one
+M2     Metric macro and its read   New gate in ``metric_ram``      ``metric_gate_en`` in ``search_ctrl``: the   3.6
+       register (33 flops)                                         macro is accessed at the next edge (clear,
+                                                                   grid write, sum read or write, window
+                                                                   read), or was read at this one
+=====  ==========================  ==============================  ===========================================  ==========
+
+The capture macros' clock pins take 4.97 mW x 6.26 = 31.11 mW in run U,
+which is the sign-off's figure. In the workload each capture macro is
+selected in 12,288 edges (10,752 reads and 1,536 writes) and its read
+register loads in 10,752, so with M1 the clock reaches it in 23,040 of the
+305,702 edges (7.5%), 0.60 macro-cycles a cycle for all eight. The clock
+pins then take 3.0 mW, which saves 28.1 mW, and the trees below the column
+gates (1.67 mW) and the read registers (0.97 mW) run in a tenth of their
+edges, which saves about 2.4 mW more. The metric macro is selected in 2,049
+edges and its read register loads in 256 (the register-load counts of the
+workload, ``make activity-shares`` on the RTL of run U), so M2 leaves its
+clock in 0.75% of the edges and saves 3.43 mW on its pins and about 0.2 mW
+in its tree and read register. The two measures save about 34.1 mW of the
+30.55 mW needed, and the new gate and enable register cost under 0.02 mW,
+which leaves about 169.3 mW, 3.5 mW below the target.
+
+The gates of the lane frequency words (M3), of the result chain (M4) and
+of the peak registers (M5) were planned for another 1.8 mW and dropped
+after the trial layouts:
+
+- With M3, global routing ended 4,868 and 4,818 tracks over capacity,
+  above the grade's bound of 4,215, against 1,720 for the same netlist
+  without it. The overflow rose between x = 750 and 1750 um, in the
+  lanes where the five gates and their feeds stand.
+- The gates of M4 and M5 stand in the east region with ``search_ctrl``.
+  Fed from the straight trunk, their registers arrived at 3.35 to 3.48 ns
+  at the clock-tree stage against 3.07 to 3.20 ns for the free registers,
+  which would put the insertion delay above 3.5 ns once routed.
+
+The tracking loop's state (section 5.2, about 600 bits with the derotated
+delay line) changes once a processed sample, one sample in 11.25 cycles,
+and gating it by stage would save about 2.3 mW more. It is kept in reserve
+(section 15.10.6), because its gates would stand on the south-east corner
+tap's branch, as the east gates do.
+
+M1 and M2 are exact: a macro's gate is open at an edge if and only if the
+macro is selected at that edge or its read register loads at it. No edge
+outside that rule may pass a gate.
+
+A metric access is issued by loading ``metric_csb`` low, and the macro
+sees it at the next edge. ``metric_gate_en`` is loaded from the same terms
+at the same edge, so the clear after a reset, the grid and running-sum
+accesses and a window read each find the gate open, and a window read
+keeps its latency.
+
+The read register of each macro loads in the cycle after a read
+(``read_done``), as before, and that cycle is open because the enable
+holds the read term. A write or idle cycle that follows a read therefore
+still clears ``read_done``, so the read register never takes data from a
+write.
+
+15.10.4 Clock tree and timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+M1 adds no gate and moves no sink. The capture gates keep their places on
+the band's centre line under their columns, and their feeds from the trunk
+(section 11).
+
+The metric gate is a clock gate of the same cell, so the tree stage
+balances it as it balances the lane and column gates: it takes its clock
+from the trunk net and the count of inverters and delay cells whose
+arrival lies nearest the middle of the free registers' spread, and it sets
+no tap's target. It takes the metric macro's clock pins and read register
+off the east tap. It stands in the east region, beyond the lanes, where
+the nearest trunk nets belong to the branch that feeds the south-east
+corner tap, whose arrival sets every tap's target. In the first trial the
+east gates were hung straight on those nets while the taps were balanced,
+and their spurs made the corner tap 125 ps later than run U's, with every
+tap after it. A gate east of x = 3002 um therefore takes its first feed
+through an inverter from the easternmost inverting net of the straight
+trunk, and each of its feeds starts with a ``clkinv_16``, which drives the
+long spur (``cts_east_gate_x_um`` in the grade's layout settings). The
+75 MHz grade has no such gate, and its settings leave the rule off.
+
+The corner tap then arrives at 3.135 ns at the clock-tree stage, against
+3.143 ns in run U, and the metric gate's registers at 3.213 ns, inside the
+free registers' spread of 2.942 to 3.238 ns.
+
+An enable reaches its gate's latch while ``core_clk`` is low at the gate,
+and the gate's clock arrives about 0.3 to 0.5 ns before its registers'
+clock at the slow corner. Each enable therefore has the period less that
+lead, the latch's setup and the uncertainty:
+
+- ``ram_gate_en[k]`` stands with ``ram_csb[k]`` and ``ram_web[k]`` in its
+  column (section 10), and is loaded from the same write and read selects
+  as ``ram_csb[k]``, which come from the east, and from ``ram_csb[k]`` and
+  ``ram_web[k]`` in the same column. No new path crosses the band.
+- ``metric_gate_en`` is loaded beside ``metric_csb`` in the east region,
+  from the same terms, and the metric gate stands beside the metric
+  macro at the east end of the north row.
+
+15.10.5 Modes, resets and power-up
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In shift mode ``scan_en`` opens every gate, so every gated register shifts
+and the enable registers shift on their chains. ``test_mode`` holds every
+macro deselected, as before, so the macros see clock edges but no access.
+In capture, each gate follows its enable register as shifted in, which
+makes the gates testable like the existing ones.
+
+A core reset alone clears every enable register with the rest of the core
+domain, so every macro's gate closes and stays closed until an access. A read in flight when the reset lands leaves ``read_done``
+set, and the next access, a write of the next fill or the metric clear,
+loads the read register once more. Nothing reads that register until a
+read's own load, so no output sees it. At the first edge after the reset ends,
+the clear loads ``metric_csb`` low for word 0 and ``metric_gate_en`` high
+together, so the macro writes word 0 at the second edge with its gate
+open, as it writes every later word. An
+AXI reset alone or a DDC reset alone changes no enable directly. A DDC reset
+ends the fill or the search through the link's fall, as before, and the
+gates close once their accesses stop. At power-up the reset pins are
+asserted, so every enable register is cleared before the first edge that
+the bench judges. The read registers have no reset, as before.
+
+15.10.6 Not gated
+^^^^^^^^^^^^^^^^^
+
+The following units stay on the free clock.
+
+- The tracking loop works in 8 of every 11.25 cycles of the workload, and
+  in up to 12 after an interpolating sample, while each of its state
+  registers loads once a sample. Gates by stage would save about 2.3 mW,
+  but they would stand in the corner, past the straight trunk, where the
+  east gates of section 15.10.4 arrived 0.15 to 0.28 ns after the free
+  registers, against 0.203 ns left below the 3.5 ns limit. The loop is
+  gated only if M1 and M2 miss the target, and then only if the corner
+  tap's arrival at the clock-tree stage stays at or below run U's at every
+  corner.
+- The register file (1.2 mW) is written through a request from the AXI
+  channel in the ``axi_aclk`` domain. An enable register on ``core_clk``
+  would add a cycle to every write, and a gate opened by the channel's
+  register would put that crossing, the tightest in the grade, on the
+  gate's latch with the gate's earlier clock.
+- The AXI channel, 102 flops and 0.22 mW on ``axi_aclk``.
+- The lane frequency words, result chain and peak registers of
+  ``search_ctrl``, for the reasons of section 15.10.3.
+- The settings copies, link-down record, sum restart and metric clear of
+  ``search_ctrl``. They load on ``take`` and on commands, which come
+  outside searches and cannot be foreseen a cycle ahead without a cycle's
+  delay.
+- The window read data (32 flops, about 0.2 mW), which loads on window
+  reads at any time. Its saving is below the cost of checking one more
+  gate against every window read.
+- The lanes keep their ``lane_en`` gates. Capture control and the replay
+  bus load in most cycles of a fill or a search. The sample FIFO's 128
+  storage flops on ``ddc_clk`` are each written once in 40 ``ddc_clk``
+  cycles, but they take 0.26 mW in all, and a gate would be the first on
+  the ``ddc_clk`` tree.
+
+Idle lanes and the idle capture bank stay gated with the new enables. A
+lane's gate opens only under ``lane_en``, as before, and a bank that is
+neither written nor read has every column's gate closed.
+
+15.10.7 Function and checks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The change is made by a define in the grade's design file
+(``ACQ_POWER_GATES``), which synthesis, equivalence and both simulators see.
+Without it the RTL is that of release 1.4, and the 75 MHz levels'
+synthesized netlist stays byte for byte as release 1.4's. The grade's
+function, cycle counts and every figure that the bench checks stay as they
+are.
+
+An assertion bound into the design from outside the testbench checks, in
+every run of ``make fast-bench``, that no macro is selected and no read
+register loads in a cycle in which its clock is gated off. A count of each gate's open edges over the workload
+fails when any gate is open in more edges than its rule allows. A
+four-state run of the grade at 11.111 ns fills, replays and reads the
+metric window after the clear, after power-up and after each reset alone,
+and watches the data outputs as well as the control outputs.
+
+15.10.8 Targets
+^^^^^^^^^^^^^^^
+
+Both revisions are laid out again on run U's floorplan, pins and spare
+plan, and are judged by the sign-off on the same workload at 11.111 ns
+against the following targets.
+
+=================================  =====================================
+Figure                             Target
+=================================  =====================================
+Workload power                     172.8 mW or less (run U 203.35 mW)
+Strap-end IR drop, each rail       1.30% or less (run U 1.487%)
+Setup and hold slack               0 or more, with the flow keeping
+                                   0.25 ns of setup slack for sign-off
+core_clk insertion, every corner   3.5 ns or less
+core_clk skew, every corner        0.6 ns or less
+Global-route overflow              4,215 tracks or less, no edge short
+                                   of tracks
+Search, 32 bins                    7 passes, 152 cycles of overhead
+ECO revision                       3% of instances, clock tree within
+                                   20 ps of the base
+=================================  =====================================
