@@ -16,7 +16,12 @@ SIGNOFF_J   := -j $(THREADS)
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
-RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The design file of the grade; its defines reach synthesis, equivalence
+# and the simulators
+DESIGN_FILE ?= design.json
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines") or []))')
+export RTL_DEFINES
 SDC_FILES   := $(wildcard constraints/*.sdc)
 LANES       ?= -
 
@@ -42,7 +47,7 @@ NETLIST     := $(SYNTH_DIR)/acq.v
 .PHONY: synth synth-units
 synth: $(NETLIST) $(SYNTH_DIR)/units/cells_by_unit.txt
 
-$(NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) design.json $(VIEW_STAMP)
+$(NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(DESIGN_FILE) $(VIEW_STAMP)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(LANES) flat $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
@@ -74,7 +79,7 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	cp $(addprefix $(VIEW_DIR)/,$(MACRO_LIBS)) $(EQUIV_DIR)/in/
 	$(SYNTH_REF) --top acq --lib $(SYNTH_LIB) $(addprefix --lib $(EQUIV_DIR)/in/,$(MACRO_LIBS)) \
-	  --findings $(EQUIV_DIR)/in/acq_ref.findings -o $(EQUIV_DIR)/in/acq_ref.v $(RTL_FILES)
+	  $(SYNTH_REF_DEFINES) --findings $(EQUIV_DIR)/in/acq_ref.findings -o $(EQUIV_DIR)/in/acq_ref.v $(RTL_FILES)
 	sed -e 's#@CELL_LIB@#$(SYNTH_LIB)#' -e 's#@WALL_S@#$(EQUIV_WALL_S)#' -e 's#@THREADS@#$(THREADS)#' \
 	  $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml 2>&1 | tee equiv.out
@@ -93,6 +98,7 @@ include eco/eco.mk eco/misses.mk eco/misses_checks.mk eco/misses_all.mk eco/miss
 
 # The 90 MHz grade and its ECO revision, in a make of their own
 include fast.mk
+include tests/power/power.mk
 
 # Scan flush and unknown-output simulations of the netlists.
 include scripts/checks.mk
@@ -171,6 +177,8 @@ signoff: $(VIEW_STAMP) $(NETLIST) $(FINAL_GDS) $(ECO_DIR)/6_final.gds \
 	$(MAKE) fast-checks fast-scan-shift-routed fast-clock-report fast-handoff fast-eco-handoff || status=1; \
 	$(MAKE) fast-eco-clock fast-check-floorplan fast-spare-list fast-pin-compare-bad fast-pin-compare || status=1; \
 	$(MAKE) fast-bench fast-bench-bad || status=1; \
+	$(MAKE) fast-power-activity fast-power-activity-bad fast-power-checks-bad || status=1; \
+	$(MAKE) fast-xcheck-power fast-xcheck-power-bad || status=1; \
 	$(MAKE) fast-handoff-timing fast-eco-handoff-timing fast-abstract-check fast-eco-abstract-check || status=1; \
 	$(MAKE) fast-liberty-check fast-eco-liberty-check fast-ir-feed fast-ir-feed-eco || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -220,3 +228,4 @@ ci-fast:
 	$(MAKE) fast-scan
 	$(MAKE) fast-check-floorplan fast-signoff-early fast-pin-compare-bad
 	$(MAKE) fast-bench fast-bench-bad
+	$(MAKE) fast-power-activity fast-power-activity-bad

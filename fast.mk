@@ -10,8 +10,15 @@
 #
 # The released levels' files and folders are not touched by these runs.
 
-FAST_BUILD := build/fast
+# The grade's design file, design_fast.json, gates the macro and search
+# clocks (design specification, section 15.10). Until its layout closes,
+# the grade's levels are release 1.4's run U, built from design_fast_u.json,
+# and the new design is laid out in a folder of its own:
+#   make fast-layouts FAST_BUILD=build/fast_gates FAST_DESIGN=design_fast.json
+FAST_BUILD  ?= build/fast
+FAST_DESIGN ?= design_fast_u.json
 FAST_VARS  := \
+  DESIGN_FILE=$(FAST_DESIGN) \
   SYNTH_DIR=$(FAST_BUILD)/synth \
   SYNTH_SDC=constraints/func_fast.sdc \
   EQUIV_DIR=$(FAST_BUILD)/equiv \
@@ -32,7 +39,7 @@ FAST_VARS  := \
   SCAN_PREREQ=$(FAST_BUILD)/flow/4_scan.odb \
   SCAN_ROUTED=$(FAST_BUILD)/flow/6_final.v \
   XCHECK_NETLIST=$(FAST_BUILD)/synth/acq.v \
-  XCHECK_DESIGN=design_fast.json \
+  XCHECK_DESIGN=$(FAST_DESIGN) \
   HANDOFF_SDC_LOGS=$(FAST_BUILD)/handoff_sdc/base \
   'HANDOFF_SDC_MODES=func=constraints/func_fast.sdc shift=constraints/shift.sdc' \
   ECO_HANDOFF_SDC_LOGS=$(FAST_BUILD)/handoff_sdc/eco \
@@ -109,17 +116,22 @@ fast-pin-compare-bad:
 # Testbench at the grade's period
 # ============================================================================
 # Every run in both simulators at 11.111 ns, on the case files that the
-# 75 MHz grade runs. The judge wants a verdict for each run of the grade's
-# design file in each simulator, no failure beyond the listed misses, and a
-# closing count that agrees, which catches the Verilator time budget.
+# 75 MHz grade runs, with the defines of the grade's design file and the
+# clock-gate checks bound into the design. The judge wants a verdict for
+# each run of the grade's design file in each simulator, no failure beyond
+# the listed misses, and a closing count that agrees, which catches the
+# Verilator time budget.
 FAST_BENCH_LOG    := $(FAST_BUILD)/bench/bench.log
 FAST_BENCH_RUNS    = $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design_fast.json"))["bench"]["plusargs"]))')
 FAST_BENCH_MISSES :=
+FAST_DEFINES       = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_fast.json")).get("defines") or []))')
+FAST_BENCH_EXTRA  := tests/power/power_checks.sv
 
 .PHONY: fast-bench fast-bench-judge fast-bench-bad
 fast-bench:
 	@mkdir -p $(FAST_BUILD)/bench
-	@BENCH_PERIOD_NS=11.111 BENCH_BUILD=$(FAST_BUILD)/bench/run scripts/run_bench.sh \
+	@RTL_DEFINES="$(FAST_DEFINES)" BENCH_EXTRA_FILES="$(FAST_BENCH_EXTRA)" \
+	  BENCH_PERIOD_NS=11.111 BENCH_BUILD=$(FAST_BUILD)/bench/run scripts/run_bench.sh \
 	  > $(FAST_BENCH_LOG) 2>&1 || true
 	@cat $(FAST_BENCH_LOG)
 	@$(MAKE) --no-print-directory fast-bench-judge

@@ -262,6 +262,9 @@ module acq #(
   logic [7:0]  metric_addr;
   logic [31:0] metric_din;
   logic [31:0] metric_dout;
+`ifdef ACQ_POWER_GATES
+  logic        metric_gate_en;
+`endif
 
   logic        win_req;
   logic [7:0]  win_addr;
@@ -312,6 +315,9 @@ module acq #(
     .metric_addr      (metric_addr),
     .metric_din       (metric_din),
     .metric_dout      (metric_dout),
+`ifdef ACQ_POWER_GATES
+    .metric_gate_en   (metric_gate_en),
+`endif
     .win_req          (win_req),
     .win_addr         (win_addr),
     .win_ack          (win_ack),
@@ -334,6 +340,10 @@ module acq #(
 
   metric_ram u_metric (
     .clk       (core_clk),
+`ifdef ACQ_POWER_GATES
+    .gate_en   (metric_gate_en),
+    .scan_en   (scan_en),
+`endif
     .test_mode (test_mode),
     .csb       (metric_csb),
     .web       (metric_web),

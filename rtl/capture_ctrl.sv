@@ -46,7 +46,9 @@ module capture_ctrl (
   logic        replay_bank_next;
   logic        bank_ready_next;
   logic        replay_busy_next;
+`ifndef ACQ_POWER_GATES
   logic        fill_on_next;
+`endif
 
   // Capture start on an aligned count
   assign accept      = smp_valid & capture_en & ddc_link_up & ~bank_ready;
@@ -61,7 +63,9 @@ module capture_ctrl (
   assign replay_bank_next = swap ? ~replay_bank : replay_bank;
   assign bank_ready_next  = (bank_ready & ~swap) | last_sample;
   assign replay_busy_next = (replay_busy & ~search_release) | swap;
+`ifndef ACQ_POWER_GATES
   assign fill_on_next     = capture_en & ddc_link_up & ~bank_ready_next;
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,7 +120,9 @@ module capture_ctrl (
   // Index k is bank A column k for k < 4 and bank B column k - 4 otherwise
   logic [7:0] write_select;
   logic [7:0] read_select;
+`ifndef ACQ_POWER_GATES
   logic [7:0] bank_on;
+`endif
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -126,17 +132,20 @@ module capture_ctrl (
       read_select[k]  = replay_rd_en
                       & (k[2] == replay_bank)
                       & (replay_rd_addr[10:9] == k[1:0]);
+`ifndef ACQ_POWER_GATES
       if (k[2] == replay_bank_next) begin
         bank_on[k] = replay_busy_next;
       end else begin
         bank_on[k] = fill_on_next;
       end
+`endif
     end
   end
 
-  // The last word of a fill is written after its bank has turned full.
-  // Replay reads need no term of their own, because they come only between
-  // search_take and search_release.
+  // Without access gating, a bank's gates stay on while it fills or
+  // replays. The last word of a fill is written after its bank has turned
+  // full, and replay reads need no term of their own, because they come
+  // only between search_take and search_release.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_gate_en <= '0;
@@ -145,7 +154,13 @@ module capture_ctrl (
       ram_addr    <= '0;
       ram_din     <= '0;
     end else begin
+`ifdef ACQ_POWER_GATES
+      // A macro's clock runs for its accesses and for the load of its read
+      // register in the cycle after a read.
+      ram_gate_en <= write_select | read_select | (~ram_csb & ram_web);
+`else
       ram_gate_en <= bank_on | write_select;
+`endif
       ram_csb     <= ~(write_select | read_select);
       ram_web     <= ~write_select;
 

@@ -38,6 +38,9 @@ module search_ctrl #(
   output logic [7:0]             metric_addr,
   output logic [31:0]            metric_din,
   input  logic [31:0]            metric_dout,
+`ifdef ACQ_POWER_GATES
+  output logic                   metric_gate_en,
+`endif
 
   // Metric window
   input  logic                   win_req,
@@ -620,6 +623,18 @@ module search_ctrl #(
       end
     end
   end
+
+`ifdef ACQ_POWER_GATES
+  // Metric gate, open for each access and for the read register's load
+  // after a read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      metric_gate_en <= 1'b0;
+    end else begin
+      metric_gate_en <= clear_busy | own_access | window_issue | (~metric_csb & metric_web);
+    end
+  end
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -3,12 +3,17 @@
 # ============================================================================
 
 include = ["signoff/acq_fast.limits.toml", "signoff/acq_common.toml", "signoff/acq_fast_scan_ports.toml"]
-design  = "design_fast.json"
+design  = "$grade_design"
+
+# A trial layout is judged with -D grade_build=FOLDER -D grade_design=FILE
+[vars]
+grade_build  = "build/fast"
+grade_design = "design_fast_u.json"
 
 [files]
-synth = "build/fast/synth/acq.v"
-def   = "build/fast/flow/6_final.def"
-gds   = "build/fast/flow/6_final.gds"
+synth = "$grade_build/synth/acq.v"
+def   = "$grade_build/flow/6_final.def"
+gds   = "$grade_build/flow/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -5,12 +5,17 @@
 
 include = ["signoff/acq_fast_eco.limits.toml", "signoff/acq_fast.limits.toml", "signoff/acq_common.toml",
            "signoff/acq_fast_scan_ports.toml"]
-design  = "design_fast.json"
+design  = "$grade_design"
+
+# A trial layout is judged with -D grade_build=FOLDER -D grade_design=FILE
+[vars]
+grade_build  = "build/fast"
+grade_design = "design_fast_u.json"
 
 [files]
-synth = "build/fast/synth/acq.v"
-def   = "build/fast/eco/6_final.def"
-gds   = "build/fast/eco/6_final.gds"
+synth = "$grade_build/synth/acq.v"
+def   = "$grade_build/eco/6_final.def"
+gds   = "$grade_build/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen
@@ -18,7 +23,7 @@ gds   = "build/fast/eco/6_final.gds"
 # The ECO runs on the grade's routed base. Its netlist changes by buffers
 # and sizes alone, and the clock tree and outline stay as they are.
 [frozen]
-start  = "build/fast/flow/6_final.def"
+start  = "$grade_build/flow/6_final.def"
 keep   = ["logic", "clock_tree", "outline"]
 reason = "the soft-symbol pins move to the east edge on the grade's routed base, with the clock tree and the logic held"
 
