@@ -170,7 +170,11 @@ proc nearest {pairs x} {
   return [lindex $best 1]
 }
 
+# The corner tap counts as a tap here: a gate hung on it would join the
+# corner's leaf tree, escape the balancing and delay the latest tap.
+set east_gates {}
 set tap_nets [lmap pair $level_nets {lindex $pair 1}]
+lappend tap_nets $corner_net
 set inner {}
 foreach inst $trunk_cells {
   set net [[$inst findITerm Y] getNet]
@@ -426,7 +430,11 @@ proc feed_gate {inst net stages delays} {
   set tap_x [expr {min(max($x, $low), $high)}]
   set chain {}
   if {$stages > 0} {
-    lappend chain $cts_feeder_first_inverter
+    if {[lsearch -exact $::east_gates $inst] >= 0} {
+      lappend chain $::cts_east_feeder_inverter
+    } else {
+      lappend chain $cts_feeder_first_inverter
+    }
   }
   for {set delay 0} {$delay < $delays} {incr delay} {
     lappend chain $cts_feed_delay_cell
@@ -702,4 +710,40 @@ proc balance_taps {rounds} {
     estimate_parasitics -placement
   }
   close $report
+}
+
+# ============================================================================
+# East gates
+# ============================================================================
+# A gate east of cts_east_gate_x_um lies past the straight trunk, and the
+# nearest trunk nets there are the corner branch's. Hung on those while the
+# taps are balanced, its spur would delay the corner tap, which sets every
+# tap's target. It takes its first feed through an inverter from the
+# easternmost net of the straight trunk instead, and every feed starts with
+# a larger inverter, which drives the long spur.
+if {$cts_east_gate_x_um ne ""} {
+  set feed_net ""
+  set feed_x -1
+  foreach inst $trunk_cells {
+    set net [[$inst findITerm Y] getNet]
+    if {[dict get $trunk_depth $net] % 2 == 0} continue
+    lassign [$inst getLocation] cell_x cell_y
+    if {abs($cell_y - $trunk_y) > [[$inst getMaster] getHeight]} continue
+    if {$cell_x > $feed_x} {
+      set feed_x $cell_x
+      set feed_net $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match $cts_gate_pattern [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {([$box xMin] + [$box xMax]) / 2 >= round($cts_east_gate_x_um * $dbu)} {
+      if {$feed_net eq ""} {
+        error "trunk: no inverting trunk net on the band for [$inst getName]"
+      }
+      lappend east_gates $inst
+      feed_gate $inst $feed_net 1 0
+    }
+  }
+  puts "trunk: [llength $east_gates] east gates fed from [$feed_net getName]"
 }

@@ -255,6 +255,10 @@ set cts_gate_pattern          *dlclkp*
 # Gate feeds from the trunk, with the delays that the balancing foretells
 # a feed by. Each round measures the feeds it built.
 set cts_gate_reach_um         600.0
+# Gates east of this x hang on the corner branch, past the straight trunk
+# (none in this grade)
+set cts_east_gate_x_um        {}
+set cts_east_feeder_inverter  sky130_fd_sc_hd__clkinv_16
 set cts_feeder_first_inverter sky130_fd_sc_hd__clkinv_4
 set cts_feeder_inverter       sky130_fd_sc_hd__clkinv_2
 set cts_feed_delay_cell       sky130_fd_sc_hd__clkdlybuf4s15_1

@@ -81,6 +81,12 @@ set route_antenna_report      $report_dir/route_antenna.rpt
 # cells and 5,693 tracks of global-route overflow (run U1).
 set cts_leaf_slew_ns          0.14
 
+# The metric gate stands in the east region, beyond the lanes, where the
+# nearest trunk nets are the corner branch's. Hung straight on those nets
+# in the first trial, its spur and those of two more gates made the corner
+# tap 125 ps later, and every tap followed it.
+set cts_east_gate_x_um        3002.0
+
 # ============================================================================
 # Global route
 # ============================================================================
