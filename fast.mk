@@ -15,8 +15,9 @@
 # the grade's levels are release 1.4's run U, built from design_fast_u.json,
 # and the new design is laid out in a folder of its own:
 #   make fast-layouts FAST_BUILD=build/fast_gates FAST_DESIGN=design_fast.json
-FAST_BUILD  ?= build/fast
-FAST_DESIGN ?= design_fast_u.json
+FAST_BUILD    ?= build/fast
+FAST_DESIGN   ?= design_fast_u.json
+FAST_SETTINGS ?= flow/fast/settings.tcl
 FAST_VARS  := \
   DESIGN_FILE=$(FAST_DESIGN) \
   SYNTH_DIR=$(FAST_BUILD)/synth \
@@ -24,7 +25,7 @@ FAST_VARS  := \
   EQUIV_DIR=$(FAST_BUILD)/equiv \
   FLOW_DIR=$(FAST_BUILD)/flow \
   FLOW_NETLIST=$(FAST_BUILD)/synth/acq.v \
-  FLOW_SETTINGS=flow/fast/settings.tcl \
+  FLOW_SETTINGS=$(FAST_SETTINGS) \
   FLOW_SDC=constraints/func_fast.sdc \
   SCAN_DEF=$(FAST_BUILD)/flow/4_scan.def \
   SCAN_NETLIST=$(FAST_BUILD)/flow/4_scan.v \

@@ -21,6 +21,71 @@ global_connect
 
 # Legal placement
 legalize
+
+# ============================================================================
+# North port loads
+# ============================================================================
+# The sample pins stand in the gap between bank_a[3] and the metric macro,
+# whose rows the global placer keeps clear, so their first loads land in
+# the band about 470 um below them, and the port's wire alone reaches the
+# slew limit. With place_port_pull_pins set, each such pin's single load is
+# moved place_port_drop_um under its pin and legalized onto the gap's rows,
+# where it stays, fixed in place and size, since every later legalization
+# holds those rows closed.
+if {[llength $place_port_pull_pins]} {
+  set block [ord::get_db_block]
+  set drop [expr {round($place_port_drop_um * [$block getDbUnitsPerMicron])}]
+  set pulled {}
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set hit 0
+    foreach pattern $place_port_pull_pins {
+      if {[string match $pattern [$bterm getName]]} {
+        set hit 1
+      }
+    }
+    if {!$hit} continue
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "place: port [$bterm getName] has [llength $loads] loads, not one buffer"
+    }
+    set box [$bterm getBBox]
+    set inst [lindex $loads 0]
+    $inst setLocation [$box xMin] [expr {[$box yMin] - $drop}]
+    lappend pulled [list $inst [$box yMin]]
+    lappend moved $inst
+  }
+  # Every other cell is held while the loads are legalized, so that the
+  # tie cells keep the places that the stage's own legalization gave them.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set far 0
+  foreach entry $pulled {
+    lassign $entry inst pin_y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    if {[lindex [$inst getLocation] 1] < $pin_y - 4 * $drop} {
+      incr far
+    }
+  }
+  puts "place: [llength $pulled] north port loads moved under their pins, $far more than [expr {4 * $place_port_drop_um}] um away"
+}
+
 check_placement -verbose
 check_supplies
 

@@ -147,6 +147,9 @@ set region_max_density        0.70
 
 # Port buffers. The clock inputs meet their trees' first cells instead.
 set port_buffer_cell          sky130_fd_sc_hd__buf_2
+# Input pins whose single load is put beside them (none in this grade)
+set place_port_pull_pins      {}
+set place_port_drop_um        10.0
 set port_buffer_skip          {core_clk axi_aclk ddc_clk}
 
 # Design repair keeps this share of the slew and capacitance limits in
