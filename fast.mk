@@ -10,13 +10,11 @@
 #
 # The released levels' files and folders are not touched by these runs.
 
-# The grade's design file, design_fast.json, gates the macro and search
-# clocks (design specification, section 15.10). Until its layout closes,
-# the grade's levels are release 1.4's run U, built from design_fast_u.json,
-# and the new design is laid out in a folder of its own:
-#   make fast-layouts FAST_BUILD=build/fast_gates FAST_DESIGN=design_fast.json
+# A trial of another design file or settings takes a build folder of its
+# own, for example:
+#   make fast-layouts FAST_BUILD=build/fast_trial FAST_SETTINGS=FILE
 FAST_BUILD    ?= build/fast
-FAST_DESIGN   ?= design_fast_u.json
+FAST_DESIGN   ?= design_fast.json
 FAST_SETTINGS ?= flow/fast/settings.tcl
 FAST_VARS  := \
   DESIGN_FILE=$(FAST_DESIGN) \
@@ -61,7 +59,7 @@ FAST_VARS  := \
   SPARE_BUILD=$(FAST_BUILD)/spares \
   SPARE_BAD_DIR=$(FAST_BUILD)/checks/spares_bad \
   SPARE_CASE_DIR=$(FAST_BUILD)/checks/spares_use \
-  'SPARE_RUN=run U' \
+  'SPARE_RUN=run V' \
   SIGNOFF_DESIGN_OUT=$(FAST_BUILD)/signoff-design \
   SIGNOFF_EARLY_OUT=$(FAST_BUILD)/signoff-early
 

@@ -1676,7 +1676,8 @@ pins then take 3.0 mW, which saves 28.1 mW, and the trees below the column
 gates (1.67 mW) and the read registers (0.97 mW) run in a tenth of their
 edges, which saves about 2.4 mW more. The metric macro is selected in 2,049
 edges and its read register loads in 256 (the register-load counts of the
-workload, ``make activity-shares`` on the RTL of run U), so M2 leaves its
+workload, ``make activity-shares`` on the RTL of run U at commit
+``76c9b71``), so M2 leaves its
 clock in 0.75% of the edges and saves 3.43 mW on its pins and about 0.2 mW
 in its tree and read register. The two measures save about 34.1 mW of the
 30.55 mW needed, and the new gate and enable register cost under 0.02 mW,
@@ -1859,3 +1860,71 @@ Search, 32 bins                    7 passes, 152 cycles of overhead
 ECO revision                       3% of instances, clock tree within
                                    20 ps of the base
 =================================  =====================================
+
+15.10.9 Results
+^^^^^^^^^^^^^^^
+
+Run X is the layout of the gated design (run record "power recovery of
+the 90 MHz grade"). Both revisions were judged by the sign-off on the same
+workload at 11.111 ns, and every check passed except the record check,
+which compares a level's figures with the committed record of release 1.4
+(power, excepted endpoints and wire length differ). The figures of both
+revisions are listed in the following table beside run U's.
+
+==================================  ==================  ==================  ==================
+Figure                              Target              Run U               Run X (base, ECO)
+==================================  ==================  ==================  ==================
+Workload power (mW, estimate)       172.8               203.35              169.73, 169.74
+Of it in the nine macros (mW)       --                  142.71              111.18, 111.18
+Strap-end IR drop, VDD              1.30%               1.487%              1.188%, 1.188%
+Strap-end IR drop, VSS              1.30%               1.457%              1.176%, 1.176%
+IR drop, sign-off                   3%                  0.867%              0.713%, 0.713%
+Setup slack, ss_100C_1v60 (ns)      0 or more           +0.725              +0.746, +0.746
+Hold slack, ff_n40C_1v95 (ns)       0 or more           +0.170              +0.169, +0.169
+Flow's own setup slack (ns)         0.25 or more        +0.603              +0.634
+Global-route overflow (tracks)      4,215               4,196               3,382
+Synthesized cells                   76,000              41,761              41,659
+Cell area after routing (um2)       --                  619,528             627,811
+ECO changes                         3%                  17 (0.03%)          21 (0.04%)
+Search passes, overhead cycles      7, 152              7, 152              7, 152
+==================================  ==================  ==================  ==================
+
+The clock figures of ``make fast-clock-report`` (one corner a session, no
+derates) are listed in the following table. The ECO revision's tree
+matches the base's within 0 ps at every corner.
+
+======================  ===========  ===========
+Figure (ns)             Run U        Run X
+======================  ===========  ===========
+Insertion, slow         3.297        3.402
+Insertion, typical      1.866        1.922
+Insertion, fast         1.270        1.307
+Skew, slow              0.358        0.514
+Skew, typical           0.275        0.358
+Skew, fast              0.218        0.278
+Sign-off's latency      3.425        3.550
+======================  ===========  ===========
+
+Run X's latest sinks are the lanes' and the east region's, fed through
+the straight trunk's easternmost net, which now also feeds the metric and
+lane 4 gates through a ``clkinv_16`` each. The insertion delay keeps 98 ps
+below its limit, against 203 ps in run U.
+
+The measured savings of the two measures, from the sign-off's instance
+powers of runs U and X (``make fast-power-units`` and ``make
+fast-power-units-x``), are listed in the following table beside the
+planned ones.
+
+=====  ==========================================  ===========  ===========
+Name   Part                                        Planned      Measured
+                                                   (mW)         (mW)
+=====  ==========================================  ===========  ===========
+M1     Capture macros' clock pins                  28.1         28.11
+M1     Trees below the column gates                1.5          1.51
+M1     Read registers and gates of the columns     0.9          0.85
+M2     Metric macro's clock pins                   3.43         3.43
+M2     Read register, gate and tree                0.2          0.14
+--     Rest of the block, tree and repair          --           -0.43
+--     Liberty power in all                        34.1         33.61
+=====  ==========================================  ===========  ===========
+

@@ -407,3 +407,36 @@ does not change. ``make misses-model-test`` passed in CI.
 - The runs use both detectors at once and the same ``LOCK_MISSES``. No run
   makes one detector count while the other is above for the whole fade,
   except where the schedules above differ by a window.
+
+7 Clock gates of the 90 MHz grade
+=================================
+
+The grade's design file gates each SRAM macro's clock by access (design
+specification, section 15.10). The locked testbench cannot see a gate
+that opens too often, because a wider enable changes no output, nor one
+that misses an edge whose result is overwritten before any output reads
+it. Three checks outside ``tb/`` cover the gates, as listed in the
+following table. Their files are described in ``tests/power/README.rst``.
+
+=============================  ==============================================  ===============================
+Check                          What it judges                                  Bad case
+=============================  ==============================================  ===============================
+Bound assertions, in every     No macro is selected and no read register       The capture enable without its
+run of ``make fast-bench``     loads at an edge that its gate does not pass    read term fails span in both
+                                                                               simulators
+``make fast-power-activity``   Each gate's open edges in the workload against  A gate open one edge beyond its
+                               its rule, and a count line for every gate       rule, and a gate left out
+``make fast-xcheck-power``     Four states at 11.111 ns: fill, replay and      One macro's read data forced
+                               metric window reads after power-up, the clear   unknown reaches s_axi_rdata
+                               and each reset alone, with data outputs
+=============================  ==============================================  ===============================
+
+In the workload every capture gate is open in 23,040 of 305,702 edges and
+the metric gate in 2,304, each exactly the edges that its rule allows, in
+both simulators. The four-state run passed 16 checks over 4 searches and
+1,414 AXI transfers. A read in flight when the core reset lands leaves
+``read_done`` high behind a closed gate until the next access, as the
+design specification says, and the assertion allows that case from the
+reset to the gate's next open edge. The locked four-state bench keeps its
+13.333 ns period, and ``tests/power/xcheck_tb_period.patch`` gives it the
+grade's period once the lock is renewed.

@@ -149,6 +149,14 @@ T2      702b500   GDS      +0.208  +0.583  +0.142  --        4,015     0    617,
 T       342364c   GDS      +0.208  +0.583  +0.142  +0.717    4,015     0    617,691
 U1      6f0a5d0*  route    +0.208  --      --      --        5,693     --   --
 U       6f0a5d0   GDS      +0.208  +0.603  +0.168  +0.725    4,196     0    619,528
+X1      0362a29*  route    --      --      --      --        4,868     --   --
+X2      0362a29*  route    --      --      --      --        4,818     --   --
+X3      0362a29*  route    +0.174  --      --      --        1,720     --   --
+X4      0362a29*  route    --      --      --      --        --        --   --
+X5      0362a29*  route    --      --      --      --        --        --   --
+X6      36202b5   GDS      -0.178  +0.595  +0.160  +0.681    2,652     0    627,024
+X7      36202b5*  GDS      -0.178  +0.586  +0.154  --        2,245     0    623,601
+X       c05b6bb   GDS      -0.178  +0.634  +0.154  +0.746    3,382     0    627,593
 ======  ========  =======  ======  ======  ======  ========  ========  ===  ========
 
 Run T1 left the west pins to the pin placer, and run T2 broke sign-off's
@@ -160,6 +168,17 @@ every tree (record "bench cases, clock tree and correlation of the 90 MHz
 grade"). Run U is the layout of ``acq_fast`` and ``acq_fast_eco`` in
 release 1.4, and its sign-off column comes from the sign-off that renewed
 its record, which the record and release runs of release 1.4 repeated.
+
+Runs X1 to X7 and X lay out the grade's design with gated macro clocks
+(record "power recovery of the 90 MHz grade"); a star marks a working tree
+with changes beyond that commit. X1 and X2 stopped at the global-route
+bound, X3 to X5 were judged at global route or at the clock-tree stage,
+X6 failed sign-off's electrical check on two sample-port wires, and X7's
+sign-off was stopped after that check failed on seven port-1 address
+pins. Their
+placed slack is before the clock tree and its repair. Run X passed every
+sign-off check of both revisions but the record, which holds run U's
+figures, and ``build/fast`` rebuilds it byte for byte.
 
 2 Run records
 =============
@@ -182,7 +201,8 @@ spares it uses (black) and the free spares (grey), over the macros.
 same part of run W's base: the wiring of the 294 nets that the all-layer
 change rerouted, the 216 cells it added (logic black, spares violet) and
 the other spares (grey). ``layout_fast.png``, written by ``make
-fast-routed-picture``, is the routed layout of run U, the 90 MHz grade.
+fast-routed-picture``, is the routed layout of run U, the 90 MHz grade,
+and ``layout_fast_x.png`` that of run X.
 
 =====================================  ====================================================
 Record                                 Decision
@@ -221,4 +241,7 @@ Record                                 Decision
                                        bound, flow against sign-off
 2026-12-24_release_1_4.rst             record run of the 90 MHz grade and release run
                                        of all eight levels from a clean checkout
+2026-12-24_power_recovery.rst          power of run U by unit; macro clocks gated by
+                                       access; datapath gates dropped (runs X1 to X7,
+                                       X); 169.73 mW, signed off but for the record
 =====================================  ====================================================

@@ -44,6 +44,15 @@ fast-power-units:
 	  POWER_OUT=doc/generated/fast/power_units_u.rst \
 	  'POWER_RUN=run U' POWER_TARGET=fast-power-units
 
+# Run X, the grade's layout with access-gated macro clocks, from the
+# sign-off of acq_fast
+.PHONY: fast-power-units-x
+fast-power-units-x:
+	$(MAKE) $(FAST_VARS) power-units POWER_FILE=build/signoff/acq_fast/power/instances.tsv \
+	  POWER_ACTIVITY=build/signoff/acq_fast/activity/activity.tcl \
+	  POWER_OUT=doc/generated/fast/power_units_x.rst \
+	  'POWER_RUN=run X' POWER_TARGET=fast-power-units-x
+
 # ============================================================================
 # Bad cases
 # ============================================================================

@@ -10,7 +10,7 @@ design  = "$grade_design"
 # A trial layout is judged with -D grade_build=FOLDER -D grade_design=FILE
 [vars]
 grade_build  = "build/fast"
-grade_design = "design_fast_u.json"
+grade_design = "design_fast.json"
 
 [files]
 synth = "$grade_build/synth/acq.v"

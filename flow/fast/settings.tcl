@@ -69,6 +69,15 @@ set route_drc_report          $report_dir/route_drc.rpt
 set route_antenna_report      $report_dir/route_antenna.rpt
 
 # ============================================================================
+# Placement
+# ============================================================================
+# The sample pins' wires run 473 um from the north gap to the band. With
+# their loads in the band, ddc_i[5] reached 0.782 ns of slew at the slow
+# corner in run X6, over the 0.75 ns limit, so each pin's load stands on the
+# gap's rows under it.
+set place_port_pull_pins      {ddc_i* ddc_q* ddc_valid}
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 # The south-east corner's tap carries the track loop, 1,564 clock sinks,
@@ -84,8 +93,12 @@ set cts_leaf_slew_ns          0.14
 # The metric gate stands in the east region, beyond the lanes, where the
 # nearest trunk nets are the corner branch's. Hung straight on those nets
 # in the first trial, its spur and those of two more gates made the corner
-# tap 125 ps later, and every tap followed it.
-set cts_east_gate_x_um        3002.0
+# tap 125 ps later, and every tap followed it. Lane 4's gate stands just
+# east of that branch's first inverter. Left to the balancing, it ended on
+# the branch's net with no feeder, 0.25 ns after the free registers'
+# middle, and set the insertion delay (3.520 ns at the slow corner, run
+# X7), so it is fed from the straight trunk as well.
+set cts_east_gate_x_um        2700.0
 
 # ============================================================================
 # Global route

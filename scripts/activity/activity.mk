@@ -3,7 +3,7 @@
 # ============================================================================
 
 YOSYS             ?= yosys
-ACTIVITY_DESIGN   ?= design_fast_u.json
+ACTIVITY_DESIGN   ?= design_fast.json
 ACTIVITY_DIR      := build/fast/activity
 ACTIVITY_RST      := doc/generated/fast/activity_shares.rst
 ACTIVITY_TEST     := workload

@@ -25,7 +25,7 @@ ddc_clk   25.0         135,879       3,397.0
 ========  ===========  ============  =========
 
 The registers are listed from the RTL by Yosys (read_slang and proc). They
-are 431 registers of 8,501 bits in all, each a flip-flop vector or a
+are 432 registers of 8,502 bits in all, each a flip-flop vector or a
 register array written on a clock edge. A register changes in an edge when
 any of its bits differs from its value after the edge before. Each register
 is sampled at the falling edge of its own clock, so the registers on
@@ -48,19 +48,20 @@ register behind the gate changes.
 ===========================  ===========  ==========  ========  ===================  ==========
 Gate                         Bits behind  Open edges  Open (%)  Edges with a change  Change (%)
 ===========================  ===========  ==========  ========  ===================  ==========
-``g_bank[0].bank_a.u_gate``  33           253,552     82.9      21,504               7.03
-``g_bank[0].bank_b.u_gate``  33           224,707     73.5      21,504               7.03
-``g_bank[1].bank_a.u_gate``  33           253,552     82.9      21,504               7.03
-``g_bank[1].bank_b.u_gate``  33           224,707     73.5      21,504               7.03
-``g_bank[2].bank_a.u_gate``  33           253,552     82.9      21,504               7.03
-``g_bank[2].bank_b.u_gate``  33           224,707     73.5      21,504               7.03
-``g_bank[3].bank_a.u_gate``  33           253,555     82.9      21,504               7.03
-``g_bank[3].bank_b.u_gate``  33           224,710     73.5      21,504               7.03
+``g_bank[0].bank_a.u_gate``  33           23,040      7.54      21,504               7.03
+``g_bank[0].bank_b.u_gate``  33           23,040      7.54      21,504               7.03
+``g_bank[1].bank_a.u_gate``  33           23,040      7.54      21,504               7.03
+``g_bank[1].bank_b.u_gate``  33           23,040      7.54      21,504               7.03
+``g_bank[2].bank_a.u_gate``  33           23,040      7.54      21,504               7.03
+``g_bank[2].bank_b.u_gate``  33           23,040      7.54      21,504               7.03
+``g_bank[3].bank_a.u_gate``  33           23,040      7.54      21,504               7.03
+``g_bank[3].bank_b.u_gate``  33           23,040      7.54      21,504               7.03
 ``g_lane[0].u_lane.u_gate``  847          172,500     56.4      172,090              56.3
 ``g_lane[1].u_lane.u_gate``  847          172,500     56.4      172,090              56.3
 ``g_lane[2].u_lane.u_gate``  847          147,924     48.4      147,919              48.4
 ``g_lane[3].u_lane.u_gate``  847          147,924     48.4      147,913              48.4
 ``g_lane[4].u_lane.u_gate``  847          147,924     48.4      147,912              48.4
+``u_metric.u_gate``          33           2,304       0.754     512                  0.167
 ===========================  ===========  ==========  ========  ===================  ==========
 
 The registers of each unit are listed in the following table by clock, with
@@ -77,7 +78,7 @@ Unit                                        Clock     Bits   Edges with a change
 ``u_ddc_rst``                               ddc_clk   2      2                    0.00147
 ``u_sample_cdc``                            core_clk  79     98,324               32.2
 ``u_sample_cdc``                            ddc_clk   176    98,318               72.4
-``u_capture_ctrl``                          core_clk  194    189,795              62.1
+``u_capture_ctrl``                          core_clk  194    189,800              62.1
 ``g_bank[0].bank_a``                        core_clk  33     21,504               7.03
 ``g_bank[0].bank_b``                        core_clk  33     21,504               7.03
 ``g_bank[1].bank_a``                        core_clk  33     21,504               7.03
@@ -92,7 +93,7 @@ Unit                                        Clock     Bits   Edges with a change
 ``g_lane[2].u_lane``                        core_clk  975    148,039              48.4
 ``g_lane[3].u_lane``                        core_clk  975    148,057              48.4
 ``g_lane[4].u_lane``                        core_clk  975    148,080              48.4
-``u_search_ctrl``                           core_clk  829    174,518              57.1
+``u_search_ctrl``                           core_clk  830    174,518              57.1
 ``u_metric``                                core_clk  33     512                  0.167
 ``u_track_loop``                            core_clk  1,524  271,873              88.9
 ``u_track_loop`` own                        core_clk  161    196,620              64.3
@@ -112,7 +113,7 @@ Unit                                        Clock     Bits   Edges with a change
 ``u_axi_regs``                              axi_aclk  102    5,284                3.46
 ``u_axi_regs.u_channel``                    axi_aclk  102    5,284                3.46
 ``u_axi_regs.u_registers``                  core_clk  295    3,783                1.24
-all units                                   core_clk  8,219  305,570              100
+all units                                   core_clk  8,220  305,569              100
 all units                                   axi_aclk  104    5,286                3.46
 all units                                   ddc_clk   178    98,320               72.4
 ==========================================  ========  =====  ===================  =========
@@ -142,6 +143,7 @@ Instance           Bits  Edges with a change  Share (%)  Registers
                                                          peak_step, peak_valid, peak_value
 ``u_search_ctrl``  51    3,116                1.02       clear_addr, clear_busy, metric_addr, metric_csb,
                                                          metric_din, metric_web
+``u_search_ctrl``  1     2,134                0.698      metric_gate_en
 ``u_search_ctrl``  37    1,280                0.419      win_ack, win_error, win_rdata, window_pipe
 ``u_search_ctrl``  69    780                  0.255      end_cycles, ev_search_discard, search_count,
                                                          search_cycles, search_passes
@@ -211,22 +213,18 @@ after a read.
 ===========================  =============  ===============  ========  ======  ======  ===================
 Macro                        Edges at clk0  Of core_clk (%)  Selected  Reads   Writes  Read register loads
 ===========================  =============  ===============  ========  ======  ======  ===================
-``g_bank[0].bank_a.u_sram``  253,552        82.9             12,288    10,752  1,536   10,752
-``g_bank[0].bank_b.u_sram``  224,707        73.5             12,288    10,752  1,536   10,752
-``g_bank[1].bank_a.u_sram``  253,552        82.9             12,288    10,752  1,536   10,752
-``g_bank[1].bank_b.u_sram``  224,707        73.5             12,288    10,752  1,536   10,752
-``g_bank[2].bank_a.u_sram``  253,552        82.9             12,288    10,752  1,536   10,752
-``g_bank[2].bank_b.u_sram``  224,707        73.5             12,288    10,752  1,536   10,752
-``g_bank[3].bank_a.u_sram``  253,555        82.9             12,288    10,752  1,536   10,752
-``g_bank[3].bank_b.u_sram``  224,710        73.5             12,288    10,752  1,536   10,752
-``u_metric.u_sram``          305,702        100              2,049     256     1,793   256
+``g_bank[0].bank_a.u_sram``  23,040         7.54             12,288    10,752  1,536   10,752
+``g_bank[0].bank_b.u_sram``  23,040         7.54             12,288    10,752  1,536   10,752
+``g_bank[1].bank_a.u_sram``  23,040         7.54             12,288    10,752  1,536   10,752
+``g_bank[1].bank_b.u_sram``  23,040         7.54             12,288    10,752  1,536   10,752
+``g_bank[2].bank_a.u_sram``  23,040         7.54             12,288    10,752  1,536   10,752
+``g_bank[2].bank_b.u_sram``  23,040         7.54             12,288    10,752  1,536   10,752
+``g_bank[3].bank_a.u_sram``  23,040         7.54             12,288    10,752  1,536   10,752
+``g_bank[3].bank_b.u_sram``  23,040         7.54             12,288    10,752  1,536   10,752
+``u_metric.u_sram``          2,304          0.754            2,048     256     1,792   256
 ===========================  =============  ===============  ========  ======  ======  ===================
 
-In 8 of the 9 macros, csb0 is also low at 1 core_clk edge at which the gate
+In 9 of the 9 macros, csb0 is also low at 1 core_clk edge at which the gate
 of the column is closed, and no clock edge reaches the macro there. The last
 of them is edge 1 of the run, while the core reset pin is still low and the
 registers hold the simulator's start values.
-
-The accesses counted above include 1 of ``u_metric.u_sram`` at edges before
-the core reset pin first rises, where csb0 and web0 come from registers that
-still hold the simulator's start values.

@@ -1,5 +1,68 @@
 # Hanko-ACQ
 
+## After release 1.4: power recovery of the 90 MHz grade
+
+Release 1.4 (commit `8964627`, run U) is still the current release, and a
+chip takes its levels as listed below. Since then the 90 MHz grade's
+design file, `design_fast.json`, gates the SRAM macros' clocks by access
+(design specification, section 15.10). Each capture column's existing gate
+opens only for the macro's reads and writes and for its read register's
+load after a read, and the metric macro has a gate of its own with the
+same rule. Both enables are registered beside the macros' chip selects.
+The datapath gates that the plan also proposed (lane frequency words,
+result chain and peak registers) were dropped after trial layouts, because
+they overflowed the global route or arrived too late in the clock tree,
+and the tracking loop, register file, AXI channel and sample FIFO stay on
+the free clock for the reasons given in section 15.10.6. The 75 MHz RTL
+and netlist are unchanged (netlist md5 `313306a5`, as release 1.4's).
+
+The new layout of the grade is run X (`runs/2026-12-24_power_recovery.rst`).
+Both revisions of it were judged in full by the sign-off at 11.111 ns and
+passed every check but the record check, which still holds run U's
+figures. `make signoff` now builds run X for `acq_fast` and
+`acq_fast_eco`, so these two levels will not pass until a record run
+renews their rows. Run U is rebuilt from commit `8964627`. The figures
+below come from those sign-off runs of run X, made on the sources of
+commit `c05b6bb` with the trial settings that the commit holding this
+README folds into `flow/fast/settings.tcl`; `build/fast`, rebuilt from the
+folded settings, gave final DEFs byte for byte equal to run X's.
+
+| Figure | Target | Run U (release 1.4) | Run X |
+|---|---|---|---|
+| Workload power, tt_025C_1v80 (estimate) | at most 172.8 mW | 203.35 mW | 169.73 mW (ECO 169.74) |
+| Strap-end IR drop, VDD / VSS (`make fast-ir-feed`) | at most 1.30% each | 1.487% / 1.457% | 1.188% / 1.176% (both revisions) |
+| Setup / hold slack, sign-off | met | +0.725 / +0.170 ns | +0.746 / +0.169 ns (both revisions) |
+| Flow's setup slack | at least 0.25 ns | +0.603 ns | +0.634 ns |
+| core_clk insertion, slow / typical / fast | at most 3.5 ns | 3.297 / 1.866 / 1.270 ns | 3.402 / 1.922 / 1.307 ns |
+| core_clk skew, slow / typical / fast | at most 0.6 ns | 0.358 / 0.275 / 0.218 ns | 0.514 / 0.358 / 0.278 ns |
+| Sign-off's clock latency (with derates) | reported | 3.425 ns | 3.550 ns |
+| Global-route overflow | at most 4,215 tracks | 4,196 | 3,382 |
+| ECO revision | 3%, clock within 20 ps | 17 changes, +0 ps | 21 changes (0.04%), +0 ps |
+| Search, 32 bins | 7 passes, 152 cycles | 7, 152 | 7, 152 |
+| Synthesized cells | at most 76,000 | 41,761 | 41,659 |
+
+Of the 33.61 mW saved in Liberty power, 28.11 mW comes off the capture
+macros' clock pins, 1.51 mW off the trees below their gates, 0.85 mW off
+their read registers and gates, and 3.57 mW off the metric macro
+(section 15.10.9). The plan was reviewed before any RTL was written
+(design review, section 8). The gates are checked by assertions bound
+into every run of `make fast-bench`, by a count of each gate's open edges
+against its rule (`make fast-power-activity`), and by a four-state run of
+the grade at 11.111 ns (`make fast-xcheck-power`); each has a bad case
+that fails.
+
+Open after this work:
+
+- `acq_fast` and `acq_fast_eco` fail the record check until the record run
+  of release 1.5 renews their rows, and the release run of all eight
+  levels was not made.
+- Run X's insertion delay keeps 98 ps below its limit at the slow corner
+  (run U 203 ps), and its skew 86 ps.
+- The locked four-state bench still runs the grade at 13.333 ns; the patch
+  that gives it the grade's period is kept in `tests/power/` for the
+  lock's renewal (finding G6).
+- Run X's global route was not checked for edges short of tracks.
+
 ## Release 1.4
 
 Release 1.4 adds a 90 MHz grade of the block, `acq_fast` (soft symbols
