@@ -59,7 +59,7 @@ FAST_VARS  := \
   SPARE_BUILD=$(FAST_BUILD)/spares \
   SPARE_BAD_DIR=$(FAST_BUILD)/checks/spares_bad \
   SPARE_CASE_DIR=$(FAST_BUILD)/checks/spares_use \
-  'SPARE_RUN=run V' \
+  'SPARE_RUN=run X' \
   SIGNOFF_DESIGN_OUT=$(FAST_BUILD)/signoff-design \
   SIGNOFF_EARLY_OUT=$(FAST_BUILD)/signoff-early
 
