@@ -49,7 +49,12 @@ their read registers and gates, and 3.57 mW off the metric macro
 into every run of `make fast-bench`, by a count of each gate's open edges
 against its rule (`make fast-power-activity`), and by a four-state run of
 the grade at 11.111 ns (`make fast-xcheck-power`); each has a bad case
-that fails.
+that fails. Every own check of the grade that `make signoff` runs passed
+on run X in `build/fast` (scan flush, four-state runs, clock report and
+ECO comparison, floorplan and pin checks, spare list after its table was
+regenerated from run X, the bench at 11.111 ns with the gate checks, the
+open-edge counts, hand-off views and their checks, and strap-end IR of
+both revisions).
 
 Open after this work:
 
@@ -62,6 +67,9 @@ Open after this work:
   that gives it the grade's period is kept in `tests/power/` for the
   lock's renewal (finding G6).
 - Run X's global route was not checked for edges short of tracks.
+- The integration notes, the interface specification, the SRAM
+  assumptions and design specification sections 15.8 and 15.9 still give
+  run U's figures for the grade; section 15.10.9 gives run X's.
 
 ## Release 1.4
 
