@@ -781,6 +781,14 @@ def write_notice(cases_dir, names):
         "The ``bench_grade`` folder holds the summary of a testbench run at the",
         "90 MHz grade's period in which one run fails, which the grade's bench",
         "judge (``make fast-bench-bad``) must see fail.",
+        "",
+        "The ``power_units`` folder holds two power files, one with an instance",
+        "that no unit holds and one with a line cut short, which",
+        "``scripts/power_units.py`` (``make fast-power-units-bad``) must see",
+        "fail. The ``power_activity`` folder holds two gate-count logs, one with",
+        "a gate open beyond its rule and one with a gate left out, which",
+        "``tests/power/gate_activity.py`` (``make fast-power-activity-bad``)",
+        "must see fail.",
     ]
     write_lines(os.path.join(cases_dir, "README.rst"), lines)
 
