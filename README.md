@@ -54,7 +54,10 @@ on run X in `build/fast` (scan flush, four-state runs, clock report and
 ECO comparison, floorplan and pin checks, spare list after its table was
 regenerated from run X, the bench at 11.111 ns with the gate checks, the
 open-edge counts, hand-off views and their checks, and strap-end IR of
-both revisions).
+both revisions). `.ci/run` alone on the idle machine, from a clean
+checkout of `94f96aa` with an empty `HOME`, passed in 23 minutes 12
+seconds; its grade chain now also judges the gates' open-edge counts of
+the bench's workload run.
 
 Open after this work:
 
