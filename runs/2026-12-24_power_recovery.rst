@@ -169,6 +169,11 @@ Run X was then rebuilt in ``build/fast`` with the grade's own settings,
 into which the trial's were folded, and ``make signoff`` now builds it for
 ``acq_fast`` and ``acq_fast_eco``.
 
+The layout scripts that changed here were checked against the 75 MHz
+grade: ``make cts`` from a checkout of ``8964627`` and from this tree gave
+byte-identical ``5_place.def`` and ``6_1_cts.def`` (md5 ``ee22e0de`` and
+``eb6dd758``). Later stages were not compared.
+
 5 Open
 ======
 
