@@ -121,6 +121,17 @@ are low while the core is in reset. The output budget is 5.3 ns of the
 the 11.111 ns period (6.11 ns in the ECO revision) at 90 MHz (design
 specification, section 15.4).
 
+Latencies are counted in ``core_clk`` edges from the edge at which the
+tracking loop takes a sample (design specification, section 5.1), that
+edge being edge 0, in both grades:
+
+- ``sym_valid``, ``sym_i`` and ``sym_q`` are registered at edge 8 after the
+  sample that produces the symbol, which is the sample after a strobe
+  (design specification, section 5.3, step 2).
+- ``sym_carrier_lock`` changes at edge 7 after the strobe sample that adds
+  the window's 256th term, and ``sym_timing_lock`` at edge 10 after the
+  sample that adds its window's 256th term, the sample after a strobe.
+
 4 AXI4-Lite transfers
 =====================
 
@@ -195,13 +206,18 @@ Offset  Name                      Type  Reset         Fields
 0x05C   SAMPLE_COUNT              RO    0             ``[31:0]``
 0x060   TRACK_FREQ                RO    0             ``[31:0]``, omega
 0x064   TRACK_RATE                RO    0             ``[31:0]``, alpha
-0x068   SEARCH_COUNT              RO    0             ``[15:0]``, wrapping
+0x068   SEARCH_COUNT              RO    0             ``[15:0]``, searches
+                                                      completed, wrapping; an
+                                                      abandoned search is not
+                                                      counted
 0x400   METRIC[0..255]            RO    --            metric store word,
                                                       0x400 to 0x7FC
 ======  ========================  ====  ============  =========================
 
-Note 1: ``HOLDOFF.LOCK_MISSES`` exists in the levels ``acq_misses`` and
-``acq_eco_misses`` (release 1.2). A window below is one whose sum is not
+Note 1: ``HOLDOFF.LOCK_MISSES`` exists in the four lock miss levels, the
+metal-only ``acq_misses`` and ``acq_eco_misses`` (release 1.2) and the
+all-layer ``acq_misses_all`` and ``acq_eco_misses_all``, whose function is
+the same. A window below is one whose sum is not
 above its threshold, so a sum equal to the threshold counts as below. A
 lock flag that is set falls only at the end of the (``LOCK_MISSES`` + 1)th
 consecutive window below since the last seed, and a window above keeps it
@@ -222,7 +238,8 @@ their event and cleared by writing 1. Live bits ignore writes.
 Bit    Name             Kind    Set by
 =====  ===============  ======  ==============================================
 0      OVERRUN          sticky  a sample dropped by the tracking loop
-1      CAPTURE_ABORT    sticky  a fill aborted by the DDC link going down
+1      CAPTURE_ABORT    sticky  a fill that had taken a sample, aborted by the
+                                DDC link going down
 2      SEARCH_DISCARD   sticky  a search abandoned by the DDC link going down
 3      PEAK_DONE        sticky  a peak reported
 4      SEEDED           sticky  a seed of the tracking loop
@@ -244,8 +261,9 @@ SLVERR is returned in these cases, and the access has no other effect:
 - an address that the register map does not list,
 - a write to the metric window,
 - a metric window read while ``STATUS.CLEAR_BUSY`` is set,
-- a transfer that was accepted before ``core_rst_n`` was asserted and has
-  not been answered.
+- a transfer that was accepted before ``core_rst_n`` was asserted (a write
+  whose address or data was accepted before it, even if its other half
+  comes after the reset) and has not been answered.
 
 7 Requests that meet
 ====================
@@ -262,6 +280,10 @@ during a search                             start (design specification,
 COMMAND.SUM_RESTART during a search         Taken at the next search start
 Write and read accepted in the same         The write is applied first, and
 ``axi_aclk`` cycle, same address            the read returns the new value
+Write and read of one register accepted     Applied in the order of
+in different ``axi_aclk`` cycles            acceptance. A write is accepted
+                                            with the later of its address
+                                            and data
 STATUS write 1 in the cycle that sets the   The bit stays set
 same bit
 Metric window read during a pass            Waits for a free cycle of the

@@ -203,12 +203,14 @@ the sample counter. The stamp of a capture is the ``smp_count`` of its first
 sample.
 
 A full fill bank is handed to the search as soon as the search is idle and
-``CTRL.SEARCH_EN`` is set. The hand-over (swap) makes the full bank the replay
-bank and the other bank the fill bank, which starts its next capture at the
-next sample whose count is a multiple of 4. When the fill bank is full while
-the replay bank is still being searched, the fill bank holds its capture and
-samples are discarded until the swap. ``SKIPPED_CAPTURES`` counts each such
-wait once.
+``CTRL.SEARCH_EN`` is set. The swap comes two core cycles after the
+capture's last sample at the earliest, and a sample that arrives before it
+is discarded, so at 40 Msample/s the next capture starts 4 samples late.
+The hand-over (swap) makes the full bank the replay bank and the other bank
+the fill bank, which starts its next capture at the next sample whose count
+is a multiple of 4. When the fill bank is full while the replay bank is
+still being searched, the fill bank holds its capture and samples are
+discarded until the swap. ``SKIPPED_CAPTURES`` counts each such wait once.
 
 Clearing ``CTRL.CAPTURE_EN`` stops the fill at once and discards the partial
 capture. A full bank is kept.
@@ -306,7 +308,8 @@ clear is done. At its start ``search_ctrl`` copies ``GRID_START``,
 pending sum restart request. The search uses only these copies, the seed
 included, so a register write during a search takes effect at the next
 search. ``GRID_SPAN`` is used as ``SPAN = min(max(GRID_SPAN, 1), 32)`` and
-``CAPTURES`` as ``max(CAPTURES, 1)``.
+``CAPTURES`` as ``max(CAPTURES, 1)``. Clearing ``CTRL.SEARCH_EN`` stops no
+running search.
 
 A new running sum starts (its first capture overwrites, section 4.3) at a
 search whose start finds any of these conditions:
@@ -322,9 +325,10 @@ search whose start finds any of these conditions:
 -----------------------------
 
 Each completed search adds one capture to the running sum. When the sum holds
-``CAPTURES`` captures, the peak search takes the largest ``R[b][f]`` over
-``b < SPAN`` and ``f = 0 .. 3``. A tie goes to the lowest word address. The
-sum is then complete, and the next search starts a new one.
+at least ``CAPTURES`` captures (the search's copy), the peak search takes the
+largest ``R[b][f]`` over ``b < SPAN`` and ``f = 0 .. 3``. A tie goes to the
+lowest word address. The sum is then complete, and the next search starts a
+new one.
 
 The peak is reported in ``PEAK_VALUE``, ``PEAK_INFO``, ``PEAK_FREQ`` and
 ``PEAK_STAMP``, and sets ``STATUS.PEAK_DONE``. ``PEAK_FREQ`` is
@@ -386,7 +390,9 @@ hold          16         seeding hold-off, in symbols
 win_c, win_t  8 each     lock window counters
 acc_c, acc_t  32 each    lock accumulators
 miss_c,       4 each     windows below the threshold held by the lock flag
-miss_t                   (levels ``acq_misses`` and ``acq_eco_misses``)
+miss_t                   (the lock miss levels ``acq_misses``,
+                         ``acq_eco_misses``, ``acq_misses_all`` and
+                         ``acq_eco_misses_all``)
 ============  =========  =====================================================
 
 5.3 Processing of one sample
@@ -497,10 +503,12 @@ in the cycle of a window end, because a seed waits until no processed
 sample is in the loop, and a window ends while its last sample is still in
 it, so the order of the two is free. The core reset clears the flags, the
 counts and
-``LOCK_MISSES``. The counts and ``LOCK_MISSES`` exist in the levels
-``acq_misses`` and ``acq_eco_misses`` (section 13). In ``acq`` and
-``acq_eco`` the flag follows each window alone and ``HOLDOFF[19:16]`` reads
-0.
+``LOCK_MISSES``. The counts and ``LOCK_MISSES`` exist in the four lock
+miss levels: the metal-only ``acq_misses`` and ``acq_eco_misses`` (section
+13) and the all-layer ``acq_misses_all`` and ``acq_eco_misses_all``, whose
+function is the same (section 13.4). In ``acq`` and ``acq_eco``, and in
+the 90 MHz grade's ``acq_fast`` and ``acq_fast_eco``, the flag follows each
+window alone and ``HOLDOFF[19:16]`` reads 0.
 
 A fall of ``carrier_lock`` sets
 ``STATUS.LOCK_LOST`` and loads ``hold`` with ``HOLDOFF``. A window below
@@ -524,7 +532,7 @@ The seed takes effect between two processed samples:
     omega = PEAK_FREQ,  alpha = 0,  tau = f << 14   (f: the winning phase)
     since = 3, strobe_prev = 0, z_prev = 0
     win_c = win_t = 0, acc_c = acc_t = 0, hold = HOLDOFF
-    miss_c = miss_t = 0                         (acq_misses and acq_eco_misses)
+    miss_c = miss_t = 0                         (the four lock miss levels)
 
 ``theta``, the filter delay line, ``y1`` to ``y3`` and the lock flags keep
 their values. A seed clears the seed request and sets ``STATUS.SEEDED``. The
@@ -634,10 +642,13 @@ after the rise are lost. The 90 MHz grade's figures are given in section 15.2.
 ``ddc_link_up`` is the core side's view. Its fall, with the core up, has
 these effects:
 
-- the fill in progress is aborted, and the fill restarts at word 0 with the
-  next aligned sample once the link is up (``STATUS.CAPTURE_ABORT``),
-- a running search is abandoned, writes no more metric words and reports no
-  peak (``STATUS.SEARCH_DISCARD``),
+- the fill in progress (from its first sample on) is aborted, and the fill
+  restarts at word 0 with the next aligned sample once the link is up
+  (``STATUS.CAPTURE_ABORT``),
+- a running search is abandoned, writes no more metric words, reports no
+  peak and its capture is not searched again (``STATUS.SEARCH_DISCARD``).
+  ``SEARCH_BUSY`` stays high until the pass in progress ends, at most
+  4,096 + 256 cycles after the drop,
 - the next search starts a new running sum, so captures taken across the gap
   are never summed with earlier ones.
 
