@@ -193,39 +193,54 @@ signoff-level-%:
 	echo $$status > $(SIGNOFF_STATUS)/$*.status; \
 	echo "signoff $*: $$(tail -n 1 $(SIGNOFF_STATUS)/$*.log)"
 
-SIGNOFF_DESIGN_OUT ?= build/signoff-design
-SIGNOFF_EARLY_OUT  ?= build/signoff-early
+SIGNOFF_DESIGN_OUT    ?= build/signoff-design
+SIGNOFF_EARLY_OUT     ?= build/signoff-early
+SIGNOFF_EARLY_ECO_OUT ?= build/signoff-early-eco
 
 signoff-design: $(VIEW_STAMP)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) --only $(CI_CHECKS) --out $(SIGNOFF_DESIGN_OUT)
 
+# The early sign-off of the base and, on the same placed and stitched DEF,
+# of the ECO revision, whose netlist differs from the base's by buffers and
+# sizes alone and whose functional constraints set their own port budgets.
+.PHONY: signoff-early-eco
 signoff-early: $(VIEW_STAMP)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_J) --early $(SCAN_DEF) --out $(SIGNOFF_EARLY_OUT)
+
+signoff-early-eco: $(VIEW_STAMP)
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_J) --early $(SCAN_DEF) --out $(SIGNOFF_EARLY_ECO_OUT)
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Three chains side by side, which share only the macro views and the
-# lock miss sources, so those are made first.
-.PHONY: ci ci-design ci-base ci-fast
+# Four chains side by side, which share only the macro views and the
+# lock miss sources, so those are made first. Every level gets an early
+# sign-off: both grades' revisions on the DEF that CI places and stitches,
+# the four lock miss levels, which CI does not place, on their synthesized
+# netlist.
+.PHONY: ci ci-design ci-misses ci-base ci-fast
 ci:
 	$(MAKE) $(VIEW_STAMP) $(MISSES_STAMP)
-	$(MAKE) -j3 --output-sync=target ci-design ci-base ci-fast
+	$(MAKE) -j4 --output-sync=target ci-design ci-misses ci-base ci-fast
 
 ci-design:
 	$(MAKE) signoff-design
 	$(MAKE) model-test
+
+ci-misses:
 	$(MAKE) signoff-design-misses misses-model-test
 
 ci-base:
 	$(MAKE) scan
 	$(MAKE) equiv EQUIV_NETLIST=$(SCAN_NETLIST)
-	$(MAKE) signoff-early
+	$(MAKE) signoff-early signoff-early-eco
 	$(MAKE) check-floorplan-bad check-floorplan clock-compare-bad pin-table-bad sram-slew-bad
 	$(MAKE) spare-list-bad spare-use-bad spare-use-case abstract-check-bad handoff-timing-bad
+	$(MAKE) signoff-early-misses
 
 ci-fast:
 	$(MAKE) fast-scan
-	$(MAKE) fast-check-floorplan fast-signoff-early fast-pin-compare-bad
+	$(MAKE) fast-equiv EQUIV_NETLIST=$(FAST_BUILD)/flow/4_scan.v
+	$(MAKE) fast-check-floorplan fast-signoff-early fast-signoff-early-eco fast-pin-compare-bad
 	$(MAKE) fast-bench fast-bench-bad
 	$(MAKE) fast-power-activity fast-power-activity-bad

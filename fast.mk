@@ -61,7 +61,8 @@ FAST_VARS  := \
   SPARE_CASE_DIR=$(FAST_BUILD)/checks/spares_use \
   'SPARE_RUN=run X' \
   SIGNOFF_DESIGN_OUT=$(FAST_BUILD)/signoff-design \
-  SIGNOFF_EARLY_OUT=$(FAST_BUILD)/signoff-early
+  SIGNOFF_EARLY_OUT=$(FAST_BUILD)/signoff-early \
+  SIGNOFF_EARLY_ECO_OUT=$(FAST_BUILD)/signoff-early-eco
 
 .PHONY: fast-%
 fast-%:

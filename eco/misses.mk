@@ -113,6 +113,21 @@ signoff-design-misses: $(MISSES_STAMP) $(VIEW_STAMP)
 misses-model-test: $(MISSES_STAMP)
 	python3 -m pytest $(MISSES_SRC)/model/
 
+# The early sign-off of the four lock miss levels. CI does not place their
+# netlist, so each runs on the patched RTL's synthesized netlist, in a
+# folder of its own; no taps are judged there.
+MISSES_EARLY_LEVELS := acq_misses acq_eco_misses acq_misses_all acq_eco_misses_all
+MISSES_EARLY        := build/signoff-early-misses
+
+.PHONY: signoff-early-misses
+signoff-early-misses: $(MISSES_NETLIST) $(VIEW_STAMP)
+	status=0; \
+	for level in $(MISSES_EARLY_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_J) --early $(MISSES_NETLIST) --out $(MISSES_EARLY)/$$level \
+	    || status=1; \
+	done; \
+	exit $$status
+
 # ============================================================================
 # Start databases
 # ============================================================================
