@@ -54,10 +54,17 @@ on run X in `build/fast` (scan flush, four-state runs, clock report and
 ECO comparison, floorplan and pin checks, spare list after its table was
 regenerated from run X, the bench at 11.111 ns with the gate checks, the
 open-edge counts, hand-off views and their checks, and strap-end IR of
-both revisions). `.ci/run` alone on the idle machine, from a clean
-checkout of `94f96aa` with an empty `HOME`, passed in 23 minutes 12
-seconds; its grade chain now also judges the gates' open-edge counts of
-the bench's workload run.
+both revisions).
+
+CI (`make ci`, see Use) holds all eight levels' constraints to their
+limits at every landing: `acq`, `acq_eco`, `acq_fast` and `acq_fast_eco`
+by an early sign-off on the DEF that CI places and stitches for their
+grade, and `acq_misses`, `acq_eco_misses`, `acq_misses_all` and
+`acq_eco_misses_all` by an early sign-off on their synthesized netlist.
+It proves both grades' stitched netlists equal to their RTL, and judges
+the grade's bench at 11.111 ns and its gates' open-edge counts. `.ci/run`
+alone on the idle machine, from a clean checkout of `ca69684` with an
+empty `HOME`, passed in 7 minutes 9 seconds.
 
 Open after this work:
 
@@ -70,6 +77,10 @@ Open after this work:
   that gives it the grade's period is kept in `tests/power/` for the
   lock's renewal (finding G6).
 - Run X's global route was not checked for edges short of tracks.
+- CI's early sign-off of the four lock miss levels runs on their
+  synthesized netlist, which CI does not place or stitch, so it judges no
+  taps, no scan output delays and no match of an exception to a path on
+  those levels; only `make signoff` does.
 - The integration notes, the interface specification, the SRAM
   assumptions and design specification sections 15.8 and 15.9 still give
   run U's figures for the grade; section 15.10.9 gives run X's.
@@ -197,13 +208,9 @@ Changes since release 1.3:
 - `make signoff` judges all eight levels and runs the grade's own checks
   (scan flush, four-state run, clock report and ECO comparison, spare
   list, floorplan check, pin comparison, hand-off views and their checks,
-  strap-end IR, the bench at the grade's period). CI runs three chains
-  side by side: the sources and the model, the 75 MHz grade through scan
-  stitching, equivalence, early sign-off and floorplan check, and the
-  90 MHz grade through scan stitching, floorplan check, early sign-off and
-  the bench at 11.111 ns.
-  `.ci/run` alone on the idle machine, from a clean checkout of `8964627`
-  with an empty `HOME`, passed in 22 minutes 6 seconds.
+  strap-end IR, the bench at the grade's period). `.ci/run` alone on the
+  idle machine, from a clean checkout of `8964627` with an empty `HOME`,
+  passed in 22 minutes 6 seconds.
 
 Still open or weak in release 1.4:
 
@@ -534,7 +541,9 @@ sky130_sram_macros, found through `PDK_ROOT` and `FLOW_HOME`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command, in three chains side by side: sign-off of the sources and model tests of both RTL versions; the 75 MHz grade through scan stitching, equivalence, early sign-off and floorplan check; the 90 MHz grade through scan stitching, floorplan check, early sign-off and the bench at 11.111 ns |
+| `make ci` | the test command, in four chains side by side: the sign-off of the sources (lock, design, bench, coverage, mutants) and the model tests; the same for the lock miss copy of the sources; the 75 MHz grade through scan stitching, equivalence of the stitched netlist, early sign-off of `acq` and `acq_eco` on the stitched DEF, floorplan and other own checks' bad cases, and early sign-off of `acq_misses`, `acq_eco_misses`, `acq_misses_all` and `acq_eco_misses_all` on their synthesized netlist; the 90 MHz grade through scan stitching, equivalence of the stitched netlist, floorplan check, early sign-off of `acq_fast` and `acq_fast_eco` on the stitched DEF, pin comparison's bad case, the bench at 11.111 ns and the gates' open-edge counts. It fails when any of these fails, so every level's constraints are held to their limits at each landing |
+| `make signoff-early signoff-early-eco` | early sign-off of `acq` and `acq_eco` on the stitched DEF (`make fast-signoff-early fast-signoff-early-eco` for the 90 MHz grade) |
+| `make signoff-early-misses` | early sign-off of the four lock miss levels on the patched RTL's synthesized netlist, in `build/signoff-early-misses/` |
 | `make bench` | every testbench run in Verilator and in the project simulator |
 | `make synth` | the synthesized netlist in `build/synth/` |
 | `make place` | the layout through detailed placement in `build/flow/` |
