@@ -122,8 +122,9 @@ the 11.111 ns period (6.11 ns in the ECO revision) at 90 MHz (design
 specification, section 15.4).
 
 Latencies are counted in ``core_clk`` edges from the edge at which the
-tracking loop takes a sample (design specification, section 5.1), that
-edge being edge 0, in both grades:
+tracking loop takes a sample, which is the ``core_clk`` edge after the one
+at which the sample reaches the core (design specification, section 3.1),
+that edge being edge 0, in both grades:
 
 - ``sym_valid``, ``sym_i`` and ``sym_q`` are registered at edge 8 after the
   sample that produces the symbol, which is the sample after a strobe

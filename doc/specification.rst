@@ -164,10 +164,11 @@ applied to I and Q alike. With ``|d| <= 255``, ``y`` lies within -1,301 to
 ``sample_cdc`` registers ``ddc_i`` and ``ddc_q`` on each ``ddc_clk`` edge at
 which ``ddc_valid`` is high, and passes them through an 8-entry FIFO with
 Gray-coded pointers into the core domain. The core side pops one sample a
-cycle whenever the FIFO is not empty, so a sample reaches the core 4 to 6
-core cycles after its ``ddc_clk`` edge, the last when a synchronizer
-resolves late. The FIFO cannot fill, because the
-core side is faster than the DDC side. Should it fill, the DDC side drops the
+cycle whenever the FIFO is not empty, so a sample reaches the core at the
+4th to 6th ``core_clk`` edge after its ``ddc_clk`` edge in the 75 MHz grade
+and at the 5th to 7th in the 90 MHz grade, counting the first ``core_clk``
+edge after it as the 1st, the last when a synchronizer resolves late. The
+FIFO cannot fill, because the core side is faster than the DDC side. Should it fill, the DDC side drops the
 sample.
 
 The sample counter ``smp_count`` is a 32-bit count in the core domain of the
