@@ -214,10 +214,12 @@ signoff-early-eco: $(VIEW_STAMP)
 # Continuous integration
 # ============================================================================
 # Four chains side by side, which share only the macro views and the
-# lock miss sources, so those are made first. Every level gets an early
-# sign-off: both grades' revisions on the DEF that CI places and stitches,
-# the four lock miss levels, which CI does not place, on their synthesized
-# netlist.
+# lock miss sources, so those are made first. Each grade's sources get
+# the sign-off of the sources (lock, design, bench, coverage, mutants),
+# the 90 MHz grade's with its access-gated SRAM clocks. Every level gets
+# an early sign-off: both grades' revisions on the DEF that CI places and
+# stitches, the four lock miss levels, which CI does not place, on their
+# synthesized netlist.
 .PHONY: ci ci-design ci-misses ci-base ci-fast
 ci:
 	$(MAKE) $(VIEW_STAMP) $(MISSES_STAMP)
@@ -244,3 +246,4 @@ ci-fast:
 	$(MAKE) fast-check-floorplan fast-signoff-early fast-signoff-early-eco fast-pin-compare-bad
 	$(MAKE) fast-bench fast-bench-bad
 	$(MAKE) fast-power-activity fast-power-activity-bad
+	$(MAKE) fast-signoff-design
