@@ -414,10 +414,10 @@ G1    The model times each sample at 75/40 core       high      The model takes 
       fails the same two runs, so gate simulation
       and the mutants check, which repeat them,
       cannot pass either.
-G2    make fast-bench runs scripts/run_bench.sh,      medium    CI adds the grade's sign-off with --only      None.
-      which passes no period, so both simulators run            lock,design,bench. run_bench.sh passes the
-      the bench at its default 13.333 ns and pass.              first clock's period of the design file that
-      CI takes the grade through scan, its floorplan            fast.mk names.
+G2    make fast-bench runs scripts/run_bench.sh,      medium    CI adds the grade's sign-off with --only      make fast-bench and the grade's
+      which passes no period, so both simulators run            lock,design,bench. run_bench.sh passes the    sign-off of the sources (lock,
+      the bench at its default 13.333 ns and pass.              first clock's period of the design file that  design, bench, coverage, mutants),
+      CI takes the grade through scan, its floorplan            fast.mk names.                                both in CI.
       check and the early sign-off alone. No landing
       runs the bench at 11.111 ns, and G1 shows only
       in a whole sign-off.

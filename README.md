@@ -61,10 +61,13 @@ limits at every landing: `acq`, `acq_eco`, `acq_fast` and `acq_fast_eco`
 by an early sign-off on the DEF that CI places and stitches for their
 grade, and `acq_misses`, `acq_eco_misses`, `acq_misses_all` and
 `acq_eco_misses_all` by an early sign-off on their synthesized netlist.
-It proves both grades' stitched netlists equal to their RTL, and judges
-the grade's bench at 11.111 ns and its gates' open-edge counts. `.ci/run`
-alone on the idle machine, from a clean checkout of `ca69684` with an
-empty `HOME`, passed in 7 minutes 9 seconds.
+It runs the sign-off of the sources (lock, design, bench, coverage,
+mutants) of both grades, the 90 MHz grade's with its access-gated SRAM
+clocks, and of the lock miss copy, proves both grades' stitched netlists
+equal to their RTL, and judges the grade's bench at 11.111 ns and its
+gates' open-edge counts. `.ci/run` alone on the idle machine, from a
+clean checkout of `00ba7a3` with an empty `HOME`, passed in 12 minutes
+23 seconds.
 
 Open after this work:
 
@@ -541,7 +544,7 @@ sky130_sram_macros, found through `PDK_ROOT` and `FLOW_HOME`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command, in four chains side by side: the sign-off of the sources (lock, design, bench, coverage, mutants) and the model tests; the same for the lock miss copy of the sources; the 75 MHz grade through scan stitching, equivalence of the stitched netlist, early sign-off of `acq` and `acq_eco` on the stitched DEF, floorplan and other own checks' bad cases, and early sign-off of `acq_misses`, `acq_eco_misses`, `acq_misses_all` and `acq_eco_misses_all` on their synthesized netlist; the 90 MHz grade through scan stitching, equivalence of the stitched netlist, floorplan check, early sign-off of `acq_fast` and `acq_fast_eco` on the stitched DEF, pin comparison's bad case, the bench at 11.111 ns and the gates' open-edge counts. It fails when any of these fails, so every level's constraints are held to their limits at each landing |
+| `make ci` | the test command, in four chains side by side: the sign-off of the sources (lock, design, bench, coverage, mutants) and the model tests; the same for the lock miss copy of the sources; the 75 MHz grade through scan stitching, equivalence of the stitched netlist, early sign-off of `acq` and `acq_eco` on the stitched DEF, floorplan and other own checks' bad cases, and early sign-off of `acq_misses`, `acq_eco_misses`, `acq_misses_all` and `acq_eco_misses_all` on their synthesized netlist; the 90 MHz grade through scan stitching, equivalence of the stitched netlist, floorplan check, early sign-off of `acq_fast` and `acq_fast_eco` on the stitched DEF, pin comparison's bad case, the bench at 11.111 ns, the gates' open-edge counts and the grade's sign-off of the sources (lock, design, bench, coverage, mutants), which judges its access-gated SRAM clocks. It fails when any of these fails, so every level's constraints are held to their limits at each landing |
 | `make signoff-early signoff-early-eco` | early sign-off of `acq` and `acq_eco` on the stitched DEF (`make fast-signoff-early fast-signoff-early-eco` for the 90 MHz grade) |
 | `make signoff-early-misses` | early sign-off of the four lock miss levels on the patched RTL's synthesized netlist, in `build/signoff-early-misses/` |
 | `make bench` | every testbench run in Verilator and in the project simulator |
