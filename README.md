@@ -84,6 +84,12 @@ Open after this work:
   synthesized netlist, which CI does not place or stitch, so it judges no
   taps, no scan output delays and no match of an exception to a path on
   those levels; only `make signoff` does.
+- CI does not fail on a single unreached branch of the grade's
+  access-gated SRAM clock enables: a copy of the sources with one dead,
+  functionally equal branch added in `metric_ram` passed `.ci/run`,
+  because the grade's branch coverage stays above the sign-off's bar. CI
+  fails on such code only when coverage falls below that bar or a mutant
+  of it survives beyond the mutants check's bar.
 - The integration notes, the interface specification, the SRAM
   assumptions and design specification sections 15.8 and 15.9 still give
   run U's figures for the grade; section 15.10.9 gives run X's.
